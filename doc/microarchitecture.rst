@@ -1,0 +1,163 @@
+.. ============================================================================
+.. microarchitecture.rst
+.. Units of dpd_adapt and the signals between them
+.. ============================================================================
+
+======================================
+dpd_adapt: units and internal signals
+======================================
+
+1. Units
+========
+
+Every unit is one module in one file under ``rtl/``. The top ``dpd_adapt`` instantiates the units below, the two
+reset synchronizers and nothing else. Instance names are ``u_`` followed by the module name, and ``u_mac_lane[l]``
+for the lanes (a generate loop named ``lane``).
+
+=====================  ========  ===============================================================================
+Unit                   Clock     Function
+=====================  ========  ===============================================================================
+capture_port           clk       pin registers, arm and trigger, two more stages, write addressing
+capture_store          clk       nine capture SRAMs, their read registers, module and combiner read selection
+basis_generator        clk       nine memory-polynomial terms and the target, as 12-bit IQ operands
+operand_crossbar       clk       two operands per lane from the module or the combiner sources
+mac_lane               clk       conj(a) b, 34-bit accumulate, rounded 32-bit result
+pass_sequencer         clk       fits and passes, sample reads, lane selects, result tags, cycle count
+equation_store         clk       three equation SRAMs, result writer, host reads
+engine_registers       clk       command decoding and checks, ``clk``-side registers, host read routing
+domain_bridge          both      request and response handshake, reset notices, status synchronization
+apb_registers          pclk      APB3 slave, ``pclk`` registers, shadow writes
+coefficient_store      both      two-port SRAM, bank pointer, port A write registers, port B arbitration
+coefficient_link       clk       credit-based reads into the pin FIFO, valid/ready output
+march_bist             clk       March C- over the 13 macros in three groups
+=====================  ========  ===============================================================================
+
+The wrappers are ``sram_1p_256x64``, ``sram_1p_256x32``, ``sram_2p_256x32`` (the kit macros with A_DLY and B_DLY
+tied to 1 and the byte masks tied high), ``clock_gate`` (``sg13g2_slgcp_1``), ``bit_synchronizer`` (two flops
+``stage1`` and ``stage2``) and ``reset_synchronizer``.
+
+2. Conventions
+==============
+
+- Every register of a unit resets synchronously on ``reset_n`` low (``preset_n`` in ``pclk``), which the top takes from
+  the reset synchronizer of that domain. Only the synchronizer flops themselves have no reset.
+- A clock gate's enable includes the reset, so that gated registers see the reset.
+- Pulses are one cycle of their clock. Levels crossing between domains go through ``bit_synchronizer``.
+- Complex 12-bit operands are packed as ``{Q, I}`` in 24 bits; complex 16-bit samples as ``{Q, I}`` in 32 bits.
+- Sample flags ``first`` (n = 0) and ``last`` (n = 255) travel with the data through every stage.
+
+3. Wrappers
+===========
+
+The wrapper ports are listed below. Names with ``a_`` are port A, ``b_`` port B, ``bist_`` the BIST port.
+
+==================  ==========================================================================================
+Wrapper             Ports
+==================  ==========================================================================================
+sram_1p_256x64      clk, men, wen, ren, address[7:0], wdata[63:0], rdata[63:0], bist_en, bist_men, bist_wen,
+                    bist_ren, bist_address[7:0], bist_wdata[63:0]
+sram_1p_256x32      as above with 32-bit data
+sram_2p_256x32      a_clk, a_men, a_wen, a_address[7:0], a_wdata[31:0], b_clk, b_men, b_ren, b_address[7:0],
+                    b_rdata[31:0], bist_clk, bist_en, bist_a_men, bist_a_wen, bist_a_address[7:0],
+                    bist_a_wdata[31:0], bist_b_men, bist_b_ren, bist_b_address[7:0]
+clock_gate          clk, enable, test_enable, gated_clk
+bit_synchronizer    clk, d, q (two flops, no reset)
+reset_synchronizer  clk, rst_n_in, test_mode, rst_n_out (two flops sampling rst_n_in, no reset of their own;
+                    ``rst_n_out`` = ``rst_n_in`` in test_mode)
+==================  ==========================================================================================
+
+The single-port wrappers tie A_BIST_CLK to ``clk``. ``rdata`` is the macro's DOUT, to be registered by the unit
+with no logic in between.
+
+4. Signals between units
+========================
+
+4.1 Capture
+-----------
+
+``capture_port`` drives the write side of ``capture_store`` from its third stage:
+
+=====================  =====  ================================================================
+Signal                 Width  Meaning
+=====================  =====  ================================================================
+capture_write          1      write this cycle into all nine capture memories
+capture_address        8      sample index
+capture_data           544    the capture word, in pin order
+armed, capturing       1      status levels
+capture_valid          1      a complete capture is held
+arm, disarm            1      command pulses from ``engine_registers``
+=====================  =====  ================================================================
+
+4.2 Sample reads
+----------------
+
+``pass_sequencer`` drives the sample reads of ``capture_store``, which returns the samples two cycles later (read
+cycle, then the read register), plus one cycle of module selection on the module path:
+
+=====================  =====  ================================================================
+Signal                 Width  Meaning
+=====================  =====  ================================================================
+sample_read            1      read sample ``sample_address`` this cycle
+sample_address         8      n
+sample_module          3      module whose memory is read in module mode
+sample_combiner        1      combiner mode: read all nine memories
+sample_first           1      n = 0 of a pass
+sample_last            1      n = 255 of a pass
+module_valid           1      module path output valid (first and last alike)
+module_drive           32     drive sample {Q, I}
+module_target          32     output sample {Q, I}
+combiner_valid         1      combiner path output valid
+combiner_outputs       256    eight module outputs {Q, I}, module 0 in bits 31:0
+combiner_combined      32     combined output {Q, I}
+=====================  =====  ================================================================
+
+``basis_generator`` takes ``module_*`` and returns ``terms`` (10 x 24 bits, b_0 .. b_8 and then d, b_0 in bits
+23:0) with ``term_valid``, ``term_first`` and ``term_last`` after its fixed latency. ``operand_crossbar`` takes the
+terms and the combiner samples (which it converts to 12 bits), and drives each lane's ``operand_a``, ``operand_b``,
+``operand_valid``, ``operand_first``, ``operand_last`` and ``lane_enable``. The crossbar latches the pass selects
+``next_select_a``, ``next_select_b`` (4 bits per lane) and ``next_lane_enable`` when a first sample enters it. The
+sequencer changes them only between the first read of a pass and the first read of the next pass. Each lane
+returns ``result_valid`` (a pulse one or more cycles after its last sample), ``result_i`` and ``result_q``.
+
+4.3 Results
+-----------
+
+At the first read of each pass ``pass_sequencer`` pushes a tag (``tag_push``, ``tag_fit`` 4 bits with 8 for the
+combiner, ``tag_base_entry`` 6 bits, ``tag_lane_enable``) into ``equation_store``, which pops one tag when the lane
+results of a pass arrive and writes the enabled lanes' entries, one per cycle. ``equation_store`` reports
+``results_idle`` when no result is waiting, which ends the update.
+
+4.4 Host reads
+--------------
+
+``engine_registers`` reads the memories for APB through one interface per store: ``host_read`` (pulse),
+``host_select``, ``host_address`` (8 bits), answered by ``host_rdata`` and ``host_rvalid`` a fixed number of cycles
+later. It issues a host read only when the owner of that memory is idle (interface, section 4.4).
+
+4.5 Coefficients and link
+-------------------------
+
+``engine_registers`` pulses ``commit`` to ``coefficient_store``, which flips ``active_bank``, and to
+``coefficient_link``, which then reads 80 words of the new active bank through port B (``link_read``,
+``link_address``, ``link_rdata``, ``link_rvalid``) and reports ``streaming`` and ``set_done`` (word 79
+transferred). ``apb_registers`` writes the shadow bank through ``shadow_write``, ``shadow_word`` (7 bits) and
+``shadow_wdata`` on ``pclk``. ``coefficient_store`` synchronizes ``active_bank`` into ``pclk`` to form the shadow
+address.
+
+4.6 BIST
+--------
+
+``march_bist`` drives, per store, ``bist_enable`` (one bit per macro), ``bist_men``, ``bist_wen``, ``bist_ren``,
+``bist_address`` and ``bist_wdata`` (registered once per group before the fan-out), and reads each macro's read
+register (``bist_rdata``). It raises ``port_a_block`` before a test and waits for ``port_a_blocked``, which
+``domain_bridge`` returns from ``pclk``. ``bist_active`` is a register output, high from the first raised BIST_EN to
+the last one lowered, used for the ``bist`` mode's case analysis.
+
+4.7 Domain bridge
+-----------------
+
+The ``pclk`` side takes a request (``request``, ``request_write``, ``request_address``, ``request_wdata``) from
+``apb_registers`` and returns ``response``, ``response_error`` and ``response_rdata``. The ``clk`` side presents
+``host_request`` with the held fields to ``engine_registers`` and takes ``host_response``, ``host_error`` and
+``host_rdata``. The bridge also carries ``clk_in_reset`` into ``pclk``, ``pclk_in_reset`` into ``clk``, and the status
+levels ``commit_pending`` and ``port_a_block`` into ``pclk``.

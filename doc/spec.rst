@@ -1,0 +1,298 @@
+.. ============================================================================
+.. spec.rst
+.. Specification of the predistortion adaptation engine
+.. ============================================================================
+
+===========================================
+dpd_adapt: predistortion adaptation engine
+===========================================
+
+1. Design
+=========
+
+``dpd_adapt`` is the adaptation engine of an eight-module solid-state RF amplifier controller. On a trigger it
+captures 256 consecutive samples of the drive and coupled output of each of the eight amplifier modules and of the
+combined output. It then accumulates the normal equations of nine least-squares fits: one memory-polynomial fit
+for each module and one fit of the combiner weights. Station firmware reads the equations over APB, solves them and
+writes a new coefficient set, which the block streams to the forward path on commit. A march BIST controller tests
+the 13 SRAM macros.
+
+The block is flat, in IHP SG13G2, with 13 SRAM macros of the kit and about 32,000 standard cells. Ports and
+registers are specified in the interface document (``doc/interface.rst``); this document gives the function,
+number formats, timing and physical plan.
+
+The size parameter is the lane count ``LANES`` (3 to 5). It is 4 (section 12).
+
+2. Clocks, resets and modes
+===========================
+
+Two clocks enter the block, and no clock is generated or divided inside it.
+
+=======  =========  ==================  ==========================================================
+Clock    Period     Uncertainty         Drives
+                    (hold / setup)
+=======  =========  ==================  ==========================================================
+clk      7.41 ns    0.05 / 0.22 ns      capture, update, link, BIST, coefficient port B
+pclk     20 ns      0.05 / 0.6 ns       APB slave, coefficient port A in function
+=======  =========  ==================  ==========================================================
+
+The clocks are asynchronous. All traffic between them uses four-phase level handshakes through two-flop
+synchronizers, with the data held stable while the request is high.
+
+Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
+flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
+takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
+as in any other. Each domain's reset state is passed to the other domain and held there until acknowledged
+(interface, section 6).
+
+The block is timed in three modes.
+
+======  ================================  =====================================  =====================================
+Mode    Clocks                            Case analysis                          Use
+======  ================================  =====================================  =====================================
+func    clk 7.41 ns, pclk 20 ns, async    test_mode 0, scan_en 0                 normal operation
+bist    as func                           as func, BIST-active register 1        march test at full rate
+shift   clk and pclk 40 ns, one source    test_mode 1, scan_en 1                 scan shift at 25 MHz
+======  ================================  =====================================  =====================================
+
+In ``test_mode`` the reset synchronizers are bypassed, so that the reset pins control every register, and the clock
+gates are held open through their test enables.
+
+3. Data flow
+============
+
+3.1 Capture
+-----------
+
+The 544-bit capture word, ``cap_valid`` and ``cap_trigger`` are registered at the pins on edge 1, pass two more
+register stages on edges 2 and 3, and are written into the nine capture memories on edge 4. Module m's drive and
+output go to ``cap_module[m]`` (drive in bits 31:0, output in 63:32) and the combined output to ``cap_combined``.
+Arming, triggering and gaps follow the interface document, section 2.
+
+3.2 Update
+----------
+
+An update runs the fits selected by its mask, module 0 to 7 first and the combiner last. Each fit runs as a series
+of passes. A pass reads the 256 stored samples, one per cycle, and each active lane accumulates one entry of the fit
+over those samples. Passes run back to back, since each accumulator loads rather than adds on the first sample of a
+pass. A lane's result is held in a result register and written to the equation memory during the next pass.
+
+A module fit has 54 entries and needs ceil(54/L) passes. The combiner fit has 44 entries and needs ceil(44/L) passes.
+Entry e of a fit is computed by lane e mod L in pass floor(e/L). Lanes without an entry in the last pass of a fit
+are idle and their clocks are gated.
+
+Module operands pass through the basis generator and combiner operands do not. Before the first combiner pass
+that follows a module pass, the sequencer waits for the difference of the two latencies, so that the last module
+samples and the first combiner samples never reach the lanes in the same cycle.
+
+3.3 Update length
+-----------------
+
+A full update at L lanes takes (8 x ceil(54/L) + ceil(44/L)) x 256 cycles of passes, plus one pipeline fill, the
+combiner gap and the final drain of results, which together must stay under 64 cycles. At 4 lanes this is
+(8 x 14 + 11) x 256 = 31,488 cycles plus at most 64, so at most 31,552. The count starts in the cycle the sequencer
+leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES register holds it.
+
+3.4 Coefficient sets
+--------------------
+
+The coefficient memory holds two banks of 80 words: bank b, word k at address 128 b + k. The bank pointer lives in
+the ``clk`` domain only. APB writes go to the shadow bank (the one that is not active) through port A on ``pclk``.
+A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts and reads
+it through port B. The commit stays pending until word 79 has transferred; meanwhile a second commit and every
+shadow write are refused. Port A and port B therefore never address one word at the same time, which the two-port
+macro does not arbitrate.
+
+The link issues its reads against credits into a FIFO at the pins. The FIFO holds at least as many words as can be
+in flight from the read request to the pins, so that no word is lost when ``coef_ready`` falls.
+
+4. Number formats
+=================
+
+All samples and operands are two's complement. Rounding is half up, that is floor(v / 2^s + 1/2), written
+round(v, s) below. sat12(v) limits v to -2048 .. 2047.
+
+4.1 Conversion to operands
+--------------------------
+
+Every 16-bit sample x becomes a 12-bit operand as q(x) = sat12(round(x, 4)). A sample at positive full scale
+(0x7FFF) therefore becomes 2047 and never wraps. This applies to the drive (both components), the target (the
+module's output) and the combiner sources (the eight module outputs and the combined output).
+
+4.2 Basis terms
+---------------
+
+For one sample with operand components xi = q(drive I) and xq = q(drive Q):
+
+=========  ====================================  ================  ====================
+Quantity   Definition                            Range             Width
+=========  ====================================  ================  ====================
+p2         xi^2 + xq^2                           0 .. 2^23         24-bit unsigned
+m2         round(p2, 8)                          0 .. 2^15         16-bit unsigned
+s2         round(p2, 12)                         0 .. 2^11         12-bit unsigned
+p4         s2 m2                                 0 .. 2^26         27-bit unsigned
+m4         round(p4, 11)                         0 .. 2^15         16-bit unsigned
+t1         (xi, xq)                              -2048 .. 2047     12-bit IQ
+t3         (round(xi m2, 15), round(xq m2, 15))  -2048 .. 2047     12-bit IQ
+t5         (round(xi m4, 15), round(xq m4, 15))  -2048 .. 2047     12-bit IQ
+=========  ====================================  ================  ====================
+
+Every product is at most 12 x 16 bits, and t3 and t5 fit in 12 bits without saturation, because m2 and m4 never
+exceed 2^15. For sample n and tap m (0, 1, 2), the term t_k(n - m) is zero for n < m in
+every pass, whatever ran before the pass. The nine basis terms are numbered b_j with j = 3m + (k - 1)/2:
+
+====  =========  ====  =========  ====  =========
+j     term       j     term       j     term
+====  =========  ====  =========  ====  =========
+0     t1(n)      3     t1(n-1)    6     t1(n-2)
+1     t3(n)      4     t3(n-1)    7     t3(n-2)
+2     t5(n)      5     t5(n-1)    8     t5(n-2)
+====  =========  ====  =========  ====  =========
+
+The target is d(n) = (q(output I), q(output Q)) of the same module and sample, with no delay.
+
+4.3 Entries
+-----------
+
+An entry is the sum over n = 0 .. 255 of conj(a(n)) b(n), with the conjugate taken through the signs of the products:
+
+    I = ar br + ai bi,      Q = ar bi - ai br
+
+No operand is negated. Each product is 12 x 12 bits (at most 2^22 in size), their sum 25 bits, and 256 samples at
+most 2^31 in size, so the 34-bit accumulator cannot overflow. The stored entry is (round(acc_I, 2), round(acc_Q, 2))
+as two 32-bit words.
+
+4.4 Entry order
+---------------
+
+A module fit has sources s_0 .. s_8 = b_0 .. b_8 and s_9 = d. Its entries are the upper triangle of the covariance
+row by row, then the cross entries:
+
+- e = 0 .. 44: (a, b) = (s_i, s_j) for i = 0 .. 8 and j = i .. 8, in that order, so e = 0 is (0,0), e = 1 is (0,1),
+  e = 9 is (1,1) and e = 44 is (8,8).
+- e = 45 .. 53: (a, b) = (s_i, s_9) for i = 0 .. 8.
+
+The combiner fit has sources s_0 .. s_7 = the eight module outputs q(output) and s_8 = the combined output
+q(combined). Its entries are:
+
+- e = 0 .. 35: (s_i, s_j) for i = 0 .. 7 and j = i .. 7.
+- e = 36 .. 43: (s_i, s_8) for i = 0 .. 7.
+
+Module m's entry e is stored in ``equation_module[m / 4]`` at address 64 (m mod 4) + e, and combiner entry e in
+``equation_combiner`` at address e, with I in bits 31:0 and Q in bits 63:32.
+
+5. Memories
+===========
+
+The block holds thirteen SRAM macros of the kit, none rotated. Every A_DLY and B_DLY is tied to 1 and every byte
+mask is tied high. Every read output goes straight into a register with no logic in between, in every mode.
+
+=====================  ================================  ==========================  =================================
+Instances              Macro                             Ports                       Contents
+=====================  ================================  ==========================  =================================
+cap_module0..7         RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    drive (31:0) and output (63:32)
+cap_combined           RM_IHPSG13_1P_256x32_c2_bm_bist   A on clk                    combined output
+equation_module0..1    RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    entries of modules 0-3 and 4-7
+equation_combiner      RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    combiner entries
+coefficients           RM_IHPSG13_2P_256x32_c2_bm_bist   A write on pclk,            two banks of 80 words
+                                                         B read on clk
+=====================  ================================  ==========================  =================================
+
+6. BIST
+=======
+
+The march controller tests every macro through its BIST ports at full rate on ``clk``. In BIST both ports of the
+coefficient macro run on ``clk``: writes use port A and reads port B, so that port A's write path is tested (its read
+path is unused in function and is not). The test is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
+one operation per cycle, once with a solid background (all zeros and all ones) and once with a checkerboard
+(0x5555... and 0xAAAA..., alternating by address). The macros run in three groups, to keep the write current under
+the power virus's: the west capture column (``cap_module0..3``), the east capture column with the combined memory
+(``cap_module4..7``, ``cap_combined``), then the equation and coefficient memories. The BIST data is registered once
+before it fans out to a group.
+
+On entry, the BIST first blocks APB writes to port A through the bridge and waits until the ``pclk`` side has
+acknowledged. The functional and BIST memory enables are then held low for two cycles before a group's BIST_EN
+rises, because BIST_EN switches the macro's internal clock. Exit mirrors entry. No memory enable is high within one
+cycle of a BIST_EN change. The BIST leaves every memory undefined, which STATUS.CONTENTS_LOST reports.
+
+7. Test
+=======
+
+Every register is on one of eight scan chains, balanced to within one flop, swapped after the floorplan and stitched
+by location after the first placement. The ``pclk`` registers form one section of one chain, behind a lockup latch.
+No chain ends on a synchronizer's first stage. The clock gates of the lanes, the capture write stages and the capture
+read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable driven by ``test_mode``.
+Scan capture is not a timed mode, so the pattern generator must mask the registers that receive a path between
+``clk`` and ``pclk`` in a capture cycle.
+
+8. Timing budgets
+=================
+
+At the slow corner an SRAM's clock-to-output is 5.2 to 5.4 ns, or up to 5.7 ns with the 5% derate, out of the
+7.41 ns period, so every read output goes straight into a register placed beside the macro's pins. The SRAM inputs
+need 0.9 to 1.0 ns of hold at the slow corner, so the macro clock pins are placed about 0.3 ns early on the tree,
+within the skew limit.
+
+The capture inputs arrive 3.3 ns into the cycle and leave about 3.8 ns to a register, so the pin registers stand
+under their pins. ``coef_data``, ``coef_valid``, ``coef_first`` and ``coef_last`` come straight from registers at the
+pins, and ``coef_ready`` drives only the pop side of the link FIFO. Each multiplier has a register on both sides, the
+two products of a component are summed in the stage before the accumulator, and the 34-bit accumulate is the only
+arithmetic loop.
+
+The targets, at the slow corner (1.08 V, 125 C) with hold also at the fast corner, are:
+
+==========================================  ================
+Target                                      Value
+==========================================  ================
+clk period                                  7.41 ns
+clk setup / hold uncertainty                0.22 / 0.05 ns
+pclk setup / hold uncertainty               0.6 / 0.05 ns
+Capture input delay                         3.3 ns
+Link output delay, coef_ready input delay   3.7 ns
+APB input and output delay                  8 ns
+clk skew                                    0.6 ns
+clk insertion delay                         3.0 ns
+Starting utilization                        52%
+Static IR drop at 1.25 x virus power        2% per rail (24 mV)
+==========================================  ================
+
+9. Floorplan
+============
+
+The outline is a rectangle of about 3:2 with the long edge north. Every wide interface is on the north edge in the
+neighbor's order, west to east: ``cap_data[0]`` to ``cap_data[543]``, ``cap_valid``, ``cap_trigger``, then
+``coef_data[0]`` to ``coef_data[31]``, ``coef_valid``, ``coef_first``, ``coef_last`` and ``coef_ready``. APB,
+clocks, resets, scan and test pins are on the west edge. The south edge carries only supply taps. Signals use Metal1
+to Metal5, and the grid Metal5, TopMetal1 and TopMetal2.
+
+The core area follows from the starting utilization of 52%, counted as standard-cell area of the scan netlist
+before tree and repair buffers plus the macro area, over the core area. The macros stand in two columns of 784 um
+with a spine between them and an open logic column on the east. Rows are placed back to back in pairs, so that each
+row's pin edge faces a logic channel (MX puts a macro's pins on its north edge, R0 on its south edge). The rows and
+channels are derived from the synthesized netlist in the run records and the figures below are updated from them.
+
+10. Power grid
+==============
+
+Each rail has five TopMetal2 taps: two on the west edge and two on the east edge at the heights of the lane channel
+and the pin channel, and one at the middle of the south edge. VDD and VSS taps stand side by side. The grid has
+Metal1 rails, Metal5 straps over every macro crossing its Metal4 supply pins, TopMetal1 straps north to south and
+TopMetal2 straps east to west, with a TopMetal1 and TopMetal2 core ring fed at the taps.
+
+Static drop is linear in the load current, so 2% (24 mV) at 1.25 times the virus power is the same bar as 1.6% at
+the virus power. The power virus is combiner-mode accumulation on full-scale uncorrelated samples, with every lane
+active, all nine capture SRAMs read every cycle and the link streaming, in a testbench run of at most 5,000 cycles.
+
+11. Verification
+================
+
+The testbench is self-checking and compares every entry, link word and register read with the reference model in
+``model/``, which is bit-exact to section 4. Its runs are listed in the testbench's own header table and in the
+design review table. The run ``test=workload`` performs a full update and prints ``FIGURE update_cycles N`` from the
+UPDATE_CYCLES register. The run ``test=virus`` is the power workload.
+
+12. Size
+========
+
+The lane count is set from the first synthesis of the full design to the value in 3 to 5 whose cell count comes
+nearest 32,000. The counts by unit are recorded in the run records.
