@@ -1,0 +1,33 @@
+# ============================================================================
+# flow.sdc
+# Implementation constraints for synthesis and layout
+# ============================================================================
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 7.41 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks pclk]
+set_clock_uncertainty -hold  0.05 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+source [file join $constraints_dir environment.sdc]
+source [file join $constraints_dir mission.sdc]
+
+# ----------------------------------------------------------------------------
+# clk: test controls
+# ----------------------------------------------------------------------------
+# scan_en and test_mode are not held here, unlike in the sign-off modes, so
+# the scan paths get hold repair and both nets get buffer trees.
+set test_controls [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_outside -max $scan_budget $test_controls
+set_input_delay {*}$clk_outside -min 0.0          $test_controls

@@ -1,0 +1,70 @@
+# ============================================================================
+# mission.sdc
+# Port budgets and crossings at the functional clocks
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the registers, so the same
+# figures hold before and after the clock tree.
+source /opt/signoff/sdc.tcl
+
+set clk_outside  [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# ----------------------------------------------------------------------------
+# clk: capture and trigger
+# ----------------------------------------------------------------------------
+set capture_inputs [get_ports {cap_data[*] cap_valid cap_trigger}]
+set_input_delay {*}$clk_outside -max 3.3 $capture_inputs
+set_input_delay {*}$clk_outside -min 0.0 $capture_inputs
+
+# ----------------------------------------------------------------------------
+# clk: coefficient link
+# ----------------------------------------------------------------------------
+set link_outputs [get_ports {coef_data[*] coef_valid coef_first coef_last}]
+set_output_delay {*}$clk_outside -max 3.7 $link_outputs
+set_output_delay {*}$clk_outside -min 0.0 $link_outputs
+
+set_input_delay  {*}$clk_outside -max 3.7 [get_ports coef_ready]
+set_input_delay  {*}$clk_outside -min 0.0 [get_ports coef_ready]
+
+# ----------------------------------------------------------------------------
+# clk: scan ports
+# ----------------------------------------------------------------------------
+set scan_budget [expr {0.40 * 7.41}]
+set_input_delay  {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$clk_outside -min 0.0          [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0.0          [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# pclk: APB
+# ----------------------------------------------------------------------------
+set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay  {*}$pclk_outside -max 8.0 $apb_inputs
+set_input_delay  {*}$pclk_outside -min 0.0 $apb_inputs
+set_output_delay {*}$pclk_outside -max 8.0 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+set faster_period 7.41
+set reset_inputs  [get_ports {rst_n presetn}]
+
+# rst_n and presetn are asynchronous and reach only their reset synchronizers
+# here. Their wires are bounded to one clk period, and release is left to the
+# synchronizers, so no removal check applies.
+set_max_delay $faster_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+# The clocks are asynchronous. Every path between them ends in a bit
+# synchronizer or carries handshake data held stable until it is taken, so its
+# delay is bounded to one period of the faster clock and hold is not checked.
+set_max_delay $faster_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $faster_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,58 @@
+# ============================================================================
+# shift.sdc
+# Scan shift mode constraints
+# ============================================================================
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester drives both clock pins from one source, so clk and pclk are timed
+# against each other and the chain through the pclk flops is checked.
+create_clock -name clk  -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks pclk]
+set_clock_uncertainty -hold  0.05 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# test_mode bypasses the reset synchronizers and opens the clock gates.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en selects the scan input of every flop, so only the chains are timed.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join $constraints_dir environment.sdc]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set clk_outside  [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+set shift_budget [expr {0.40 * 40.0}]
+
+# clk
+set clk_inputs  [get_ports {cap_data[*] cap_valid cap_trigger coef_ready rst_n scan_in[*] test_mode scan_en}]
+set clk_outputs [get_ports {coef_data[*] coef_valid coef_first coef_last scan_out[*]}]
+set_input_delay  {*}$clk_outside  -max $shift_budget $clk_inputs
+set_input_delay  {*}$clk_outside  -min 0.0           $clk_inputs
+set_output_delay {*}$clk_outside  -max $shift_budget $clk_outputs
+set_output_delay {*}$clk_outside  -min 0.0           $clk_outputs
+
+# pclk
+set pclk_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn}]
+set pclk_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay  {*}$pclk_outside -max $shift_budget $pclk_inputs
+set_input_delay  {*}$pclk_outside -min 0.0           $pclk_inputs
+set_output_delay {*}$pclk_outside -max $shift_budget $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0.0           $pclk_outputs
