@@ -52,9 +52,9 @@ set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 set faster_period 7.41
 set reset_inputs  [get_ports {rst_n presetn}]
 
-# rst_n and presetn are asynchronous and reach only their reset synchronizers
-# here. Their wires are bounded to one clk period, and release is left to the
-# synchronizers, so no removal check applies.
+# rst_n and presetn are asynchronous, and in function they reach only the
+# first flop of their reset synchronizers. The path is bounded to one clk
+# period, and hold is not checked because the synchronizer absorbs any arrival.
 set_max_delay $faster_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

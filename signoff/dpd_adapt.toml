@@ -45,6 +45,42 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each reset pin is sampled by the two flops of its own reset synchronizer,
+# and every register of the domain resets synchronously from the result.
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n", "presetn"]
+reason = "each reset pin reaches only the first flop of its reset synchronizer"
+
+# In shift, test_mode bypasses the reset synchronizers so that the tester's
+# reset pins control every register. The pins are then timed as inputs of
+# their clocks, and the bypass is tested by the scan shift simulation.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins reach every register in shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the lockup latch are put in after the floorplan, and both test controls are low in function"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=virus"
+mode     = "func"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the locked limits
 # ----------------------------------------------------------------------------
 # coef_first marks word 0 of a coefficient set and leaves from a pin register
