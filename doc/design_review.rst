@@ -1,0 +1,218 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and how each is covered
+.. ============================================================================
+
+========================
+dpd_adapt: design review
+========================
+
+1. Findings on the plan
+=======================
+
+Before the RTL was written, the plan of the adaptation engine was read against the customer's requirements by
+working concrete cases through it: area and pin counts against the floorplan, timing budgets across the clock and
+corner boundaries, the clock and power plans, and the hazards of the design itself. Only faults that could be shown
+with a failing case were kept, and the plan was corrected for each. The macro figures were checked against the
+kit's Liberty, LEF and datasheets.
+
+The findings are listed below with the case that fails, its severity, the fix that went into the specification
+and the testbench run (``test=NAME``) or flow run that covers it. Severity is high where results are silently
+wrong or a target is out of reach, medium where the failure needs a narrower set of conditions or costs margin that
+the layout can recover, and low where the case is a margin, a power figure or a rule of use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A sample at positive full scale (0x7FFF) rounded to 12 bits by adding 8 and shifting gives 2048, which
+       reads as -2048. Clipping samples then enter the cross and off-diagonal entries with the wrong sign, each
+       by about 2^23. Negating a Q component of -2048 to form the conjugate wraps in the same way.
+     - high
+     - Every conversion to a 12-bit operand rounds half up and then saturates to -2048 to 2047. The conjugate is
+       formed through the signs of the product terms, and no operand is negated (specification, section 4).
+     - ``test=fullscale``: all 17 streams held at 0x7FF8 to 0x7FFF and at 0x8000, entries compared with the
+       saturating reference model.
+   * - DR-2
+     - A commit's pending flag fell long before its set had left the link, which takes at least 80 cycles and
+       longer under backpressure. A second commit could then mix two sets on the link, or APB could write words
+       that port B was still reading, and the two-port macro does not arbitrate between its ports.
+     - high
+     - The link latches its bank when the stream starts. A commit stays pending until word 79 has transferred,
+       and while it is pending a second commit and every shadow write are refused with ``pslverr``.
+     - ``test=collide``: a commit, then ``coef_ready`` held low for 5 us with a shadow write and a second commit
+       inside that time. Both are refused and exactly the first set is delivered.
+   * - DR-3
+     - Passes run back to back, so the tap registers still hold x(255) of the previous pass, or of another
+       module, when a pass starts. Entries of one fit then sum over different sequences, the matrix is not a
+       Gram matrix, and the result depends on the fit mask and is unknown after reset.
+     - high
+     - The delayed taps are zero for n < 1 and n < 2 in every pass. A first-sample flag that travels with the
+       data clears the tap registers.
+     - ``test=fitmask``: a module that ends at full scale followed by one that starts at zero, with equal
+       results under every fit mask. The four-state reset simulation shows no unknown output.
+   * - DR-4
+     - Module operands pass through the basis generator and combiner operands do not. With passes back to back,
+       the last samples of module 7 and the first of the combiner fit would reach the lanes in the same cycles.
+     - medium
+     - The sequencer waits for the difference of the two latencies before the first combiner pass. The wait is
+       part of the update length (specification, section 3.3).
+     - ``test=workload``: passes 111 and 112, the last module pass and the first combiner pass, checked entry by
+       entry against the model.
+   * - DR-5
+     - A basis generator at full precision needs 16 x 64-bit multipliers and an 80-bit adder for the fifth-order
+       terms, about 21,000 cells. The block would then reach about 50,000 cells at four lanes, and the sizing
+       rule would force three lanes and 40,704 cycles an update.
+     - high
+     - The operand is rounded to 12 bits, and the squared and fourth-power magnitudes are rounded again before
+       each further product, so no multiplier is wider than 12 x 16 bits. The model is bit-exact to these
+       roundings.
+     - First synthesis, cells by unit.
+   * - DR-6
+     - A reset of one domain alone broke the bridge. With ``rst_n`` low, APB could still start a read into the
+       held ``clk`` logic, which hung or returned stale data. A toggle synchronizer replayed a commit after
+       ``rst_n``. ``presetn`` alone reset the APB side's copy of the active bank to the wrong value, and a
+       transfer just after ``presetn`` rose met registers still in reset.
+     - high
+     - Each domain's reset state is synchronized into the other. Commands and reads use four-phase level
+       handshakes that either reset clears on both sides. ``clk`` addresses answer ``pslverr`` at once while
+       ``clk`` is in reset. The bank pointer exists only in ``clk``. ``pready`` stays low while the ``pclk``
+       reset is asserted or being released.
+     - ``test=reset_clk`` and ``test=reset_pclk``: each reset alone during a capture, an update, a stream, an
+       APB transfer and a commit, and an access in the first cycle after each reset ends.
+   * - DR-7
+     - A BIST start in mid-stream raised BIST_EN while the port B memory enable was high, which the datasheet
+       forbids, and the link then sent march data with ``coef_valid`` high. A capture or update in progress was
+       corrupted without notice. BIST_EN also switches the macro's internal clock, a transition that no timed
+       mode covers.
+     - high
+     - BIST start is refused unless the ``clk`` side is idle, and every functional command is refused while the
+       BIST runs. On entry, port A writes are blocked and both memory enables are held low for two cycles before
+       BIST_EN rises. Exit is the mirror image. STATUS.CONTENTS_LOST reports that the memories are undefined.
+     - ``test=bist``: BIST start refused during a stream, a capture and an update. An assertion that no memory
+       enable is high within one cycle of a BIST_EN change.
+   * - DR-8
+     - With only data, valid and ready on the link, a ``rst_n`` at word 37 left the forward path counting the
+       next set from slot 37, and the count stayed shifted.
+     - medium
+     - ``coef_last`` marks word 79 of a set (``coef_first`` was added later, SR-4).
+     - ``test=reset_clk``: ``rst_n`` at word 40, then a whole set with ``coef_last`` on word 79 only.
+   * - DR-9
+     - The read register sits beside the macro, about 2 mm from the pins, so two or three words are in flight
+       when ``coef_ready`` falls. A one-entry skid buffer loses them.
+     - medium
+     - Reads are issued against credits into a FIFO at the pins that is as deep as the read round trip.
+     - ``test=link``: ``coef_ready`` low for 1, 2, 3 and 10 cycles at every word position, with all 80 words
+       delivered in order.
+   * - DR-10
+     - ``paddr[13:0]`` spans 16 KB, but the captures alone need 17 KB and the equations 6 KB.
+     - medium
+     - ``paddr[15:0]`` with a flat map. Unmapped addresses complete with ``pslverr``.
+     - ``test=apb``: the first and last word of every window, and an unmapped address.
+   * - DR-11
+     - The channels lacked routing tracks. S0 at 60 um had about 215 nets for 192 usable tracks, CH2 at 150 um
+       about 430 for 482, and the 274 um of openings across R1 about 680 nets for 686 tracks.
+     - medium
+     - S0 is at least 110 um and CH2 at least 220 um. ``cap_combined`` moved to the east slot of R2, so that the
+       east column is open across R1, and the spine is kept free of cells across R1 and R2. The byte masks are
+       tied and the BIST data is registered once before it fans out.
+     - First global route of the placed design: overflow, with the congestion map kept in the run record.
+   * - DR-12
+     - The hold times of the SRAM inputs at the slow corner are 1.03 ns on DIN, 0.89 ns on ADDR and up to
+       1.38 ns at slow slews, not 0.76 ns. On about 1,500 data pins that means some 3,300 delay cells.
+     - medium
+     - The macro clock pins are placed about 0.3 ns early on the tree, the byte masks are tied high, the BIST
+       data is registered once before it fans out, and about 2,000 hold cells are budgeted in the channels beside
+       the macros.
+     - Hold at both corners after the clock tree, with the number of hold cells.
+   * - DR-13
+     - Arming during an update lets a trigger overwrite samples that later passes still read.
+     - low
+     - ARM is refused while an update or the BIST runs.
+     - ``test=collide``: ARM and a trigger during an update.
+   * - DR-14
+     - A march write costs 63 pJ on a 256x64 macro against 50 pJ for a read, so a BIST over all nine capture
+       macros at once draws more current than the power virus.
+     - low
+     - The BIST runs in three groups of at most five macros.
+     - Power of the BIST run, compared with the virus.
+   * - DR-15
+     - The two-port macro reads out in up to 5.85 ns at the slow corner with derate, which leaves little of the
+       7.41 ns period.
+     - low
+     - Its read register is clocked from the macro's own leaf of the clock tree.
+     - Placed timing of the coefficient read path.
+   * - DR-16
+     - Scan capture is not a timed mode, and paths between ``clk`` and ``pclk`` fail hold in a capture cycle.
+     - low
+     - None in the design. The pattern generator masks the registers that receive such a path in capture, as
+       the integration notes state (section 7).
+     - None. The masking is the pattern generator's.
+   * - DR-17
+     - The virus load needs the link streaming through the whole accumulation, but one commit delivers a set in
+       about 80 cycles.
+     - low
+     - The virus run commits again as soon as each set has been delivered.
+     - ``test=virus``: the activity window shows the link streaming.
+
+One further concern was examined and needs no change. The link's output budget does not lose the 3.0 ns insertion
+delay of the clock tree, because port budgets are counted from the mean clock arrival at the registers.
+
+2. Second reading of the plan
+=============================
+
+A second reading of the corrected plan, made with the reset and handshake rules in place, found five more cases.
+They are listed below in the same form, and their fixes are part of the specification and the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - UPDATE could start while a capture was armed. A trigger during the update then overwrites samples that
+       later passes read.
+     - high
+     - UPDATE is refused while ARMED or CAPTURING, and the DISARM command withdraws an armed capture.
+     - ``test=collide``
+   * - SR-2
+     - An asynchronous reset assertion can change the address and enable pins of an SRAM inside their hold
+       window and corrupt a word, including a word of the active coefficient set.
+     - high
+     - Both edges of each reset are synchronized, and every register resets synchronously, so the SRAM pins
+       change only on clock edges in the reset cycle too.
+     - ``test=reset_clk`` and ``test=reset_pclk`` check that a reset loses at most the access in progress. The
+       timing of the reset cycle is covered by static timing, since the internal reset is then an ordinary
+       synchronous input.
+   * - SR-3
+     - A reset of ``clk`` alone returns the bank pointer to bank 0 and swaps the bank roles under the firmware,
+       which can then finish a half-written shadow bank in the other bank and stream a mixed set.
+     - high
+     - PSTATUS.COEF_STALE is set by every reset and COMMIT is refused until it is cleared. The firmware then
+       rewrites all 80 shadow words.
+     - ``test=reset_clk``
+   * - SR-4
+     - ``coef_last`` alone cannot frame the first set after this block is reset in mid-stream, because the
+       forward path has no way to find that set's first word.
+     - medium
+     - The output ``coef_first`` marks word 0 and takes the link's output budget. The forward path restarts its
+       word count there.
+     - ``test=reset_clk`` and ``test=link``
+   * - SR-5
+     - After a short ``clk`` reset, a request still held by the ``pclk`` side could be taken as new and a command
+       executed twice.
+     - high
+     - Each domain holds its reset notice until the other acknowledges it. After a reset the ``clk`` side takes
+       a request only once it has seen the request line low.
+     - ``test=reset_clk``
