@@ -1,0 +1,199 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing dpd_adapt in the chip
+.. ============================================================================
+
+=============================
+dpd_adapt: integration notes
+=============================
+
+1. Block
+========
+
+``dpd_adapt`` is a flat hard block in IHP SG13G2 with 13 SRAM macros of the kit. It takes the 544-bit capture bus
+and the trigger from the amplifier controller on its north edge, sends coefficient sets to the forward path on the
+same edge, and is controlled by station firmware over APB on its west edge. Supply enters at TopMetal2 taps on the
+south, east and west edges. The function, number formats and floorplan are given in the specification, and every
+port, register and protocol rule in the interface specification. These notes collect what the chip needs to place,
+connect, time, power and test the block.
+
+2. Pins
+=======
+
+The outline is a rectangle of about 3:2 with the long edge north. Every wide interface is on the north edge in the
+order of the neighboring blocks, listed below from west to east.
+
+=========================================  ============================================================
+Pins, west to east                         Interface
+=========================================  ============================================================
+``cap_data[0]`` to ``cap_data[255]``       modules 0 to 3, over the west macro column
+``cap_data[256]`` to ``cap_data[511]``     modules 4 to 7, over the east macro column
+``cap_data[512]`` to ``cap_data[543]``     combined output, over the east logic column
+``cap_valid``, ``cap_trigger``             capture qualifier and trigger
+``coef_data[0]`` to ``coef_data[31]``      coefficient link data
+``coef_valid``, ``coef_first``,            coefficient link framing and flow control
+``coef_last``, ``coef_ready``
+=========================================  ============================================================
+
+Within each module's 64 bits the order is drive then output, I then Q, least significant bit first, so module m
+occupies ``cap_data[64m]`` to ``cap_data[64m+63]`` (interface specification, section 2). ``coef_first`` was added
+to the link after its first plan (the design review, SR-4). It marks word 0 of a set, lies between ``coef_valid``
+and ``coef_last``, and has the link's output budget.
+
+The west edge carries the other pins, grouped from north to south at the heights of the logic channels:
+
+========================  ======================================================================================
+Channel                   Pins, north to south
+========================  ======================================================================================
+N0 (pin channel)          ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
+                          ``scan_out[7]``
+CB (lane channel)         ``clk``, ``rst_n``
+CH2 (bridge channel)      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to
+                          ``paddr[15]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``,
+                          ``pready``, ``pslverr``
+========================  ======================================================================================
+
+North pins are on Metal4 and west pins on Metal3. The south edge carries only supply taps. Signals inside the
+block use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2, so no chip wire may cross the block.
+
+3. Port budgets
+===============
+
+Each port is timed against the clock listed below. A budget is the share of the period taken outside the block,
+counted from the mean arrival of that clock at the block's own registers. The Liberty model of the block carries
+the insertion delay of its clock tree (at most 3.0 ns), so the chip balances its clock to the block's registers
+through that model and not to the clock pin.
+
+=========================================  ======  ===============================================
+Ports                                      Clock   Budget outside the block (``func`` and ``bist``)
+=========================================  ======  ===============================================
+``cap_data``, ``cap_valid``,               clk     input delay 3.3 ns
+``cap_trigger``
+``coef_data``, ``coef_valid``,             clk     output delay 3.7 ns
+``coef_first``, ``coef_last``
+``coef_ready``                             clk     input delay 3.7 ns
+``paddr``, ``psel``, ``penable``,          pclk    input delay 8 ns
+``pwrite``, ``pwdata``
+``prdata``, ``pready``, ``pslverr``        pclk    output delay 8 ns
+``scan_in``, ``scan_out``                  clk     40% of the period
+=========================================  ======  ===============================================
+
+In the ``shift`` mode every port takes 40% of the 40 ns period. Every input is characterized with an
+``sg13g2_buf_4`` driver and every output with a 20 fF load. The capture inputs go straight to pin registers under
+their pins, and the link outputs come straight from registers at their pins, so the chip's share of these paths is
+all wire and its own registers.
+
+4. Clocks and resets
+====================
+
+Two clocks enter the block. Neither is divided or generated inside it.
+
+=======  =========  ========================================  =========================================
+Clock    Period     Relation                                  Domain
+=======  =========  ========================================  =========================================
+clk      7.41 ns    asynchronous to ``pclk`` in function      capture, update, link, BIST
+pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coefficient write port
+=======  =========  ========================================  =========================================
+
+The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. In ``shift`` both
+clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed against each other.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
+and released at any time, independently and in any order. Each pin is synchronized at both edges, so a reset takes
+effect two to three cycles of its own clock after the pin falls and ends two to three cycles after it rises. The
+clock of a domain must run while its reset is asserted, or the reset never reaches the registers. A pulse shorter
+than one cycle of the clock may be missed, so the chip holds each reset for at least three cycles of its clock. The
+reset wires are timed to one ``clk`` period from the pin to the first synchronizer flop. What a reset of one domain
+alone does is stated in the interface specification, section 6.
+
+5. Protocols
+============
+
+The capture bus is valid-only. A cycle with ``cap_valid`` high carries one sample of all 17 streams, and a capture
+starts at the first ``cap_trigger`` after firmware has armed it. Every sample is written into the block's memories a
+fixed number of cycles after its pins, identically for all 17 streams, so the drive-to-output alignment that the
+firmware calibrates is the alignment at the pins. The rules are in the interface specification, section 2.
+
+The coefficient link is a valid/ready stream on ``clk``. A set is 80 words, with ``coef_first`` on word 0 and
+``coef_last`` on word 79. The forward path must restart its word count at every word with ``coef_first`` high, and
+discard a partial set, because a reset of this block abandons a set in mid-stream and a reset of the forward path
+can fall anywhere in a set. ``coef_ready`` may be low for any number of cycles without loss. The rules are in the
+interface specification, section 3.
+
+The APB slave follows APB3 with a 16-bit byte address and 32-bit data. Addresses served by the ``clk`` domain insert
+wait states, and refused transfers complete with ``pslverr``. The address map, registers and refusal rules are in
+the interface specification, section 4.
+
+6. Power
+========
+
+Each rail has five TopMetal2 taps from the chip grid: two on the west edge and two on the east edge at the heights
+of the lane channel (CB) and the pin channel (N0), and one in the middle of the south edge. VDD and VSS taps stand
+side by side, and the north edge has none, because the chip routes the buses there. Each tap is 10 um wide. The
+chip must connect every tap, because the block's grid is designed to be fed at all five taps of each rail.
+
+The block's own limit is a static drop of 2% (24 mV) per rail at 1.25 times the power of its power-virus load,
+measured from the taps to the cells. The drops of the chip grid and of the block add, so the chip's budget for the
+path from its supply to the block's cells must leave at least the block's drop for the block. In other words, the
+chip grid may drop at most its total budget less 24 mV at the taps, with this block drawing its virus current.
+The figures of the block's drop and of its virus current per rail are recorded in the run record of the IR-drop
+analysis.
+
+7. Scan and test
+================
+
+Every register of the block is on one of eight scan chains, balanced to within one register. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Shift is entered with ``test_mode`` and ``scan_en`` both high, at 25 MHz, with
+both clock pins driven from one source. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
+directly on every register, and holds the clock gates open. ``scan_en`` selects the scan input of every register.
+Both must be low in function.
+
+The ``pclk`` registers form one section of one chain, behind a lockup latch at the boundary, so the chain shifts
+correctly across the two clock trees. No chain ends on the first stage of a synchronizer.
+
+Scan capture is not a timed mode. Paths between ``clk`` and ``pclk`` are timed only as asynchronous crossings, and
+they fail hold in a capture cycle. The pattern generator must therefore mask every register that receives a path
+from the other clock in capture (the design review, DR-16). The registers concerned are the first stages of the
+bit synchronizers and the registers that take handshake data from the other domain.
+
+The SRAM macros are tested by the block's own march BIST, started from APB (section 9 and the specification,
+section 6). The BIST does not use the scan pins.
+
+8. Hand-off views
+=================
+
+The views below are handed to the chip team. They are built from the final routed database of the block.
+
+============  ===========================================================================================
+View          Contents
+============  ===========================================================================================
+GDS           layout of the block with the macros merged
+LEF           abstract with the pins, the supply taps and the obstructions on Metal1 to TopMetal2
+Liberty       timing model of the ``func`` mode, one for the slow corner (1.08 V, 125 C) and one for the
+              fast corner
+Netlist       final Verilog netlist with the scan chains
+SPEF          parasitics extracted from the final layout
+SDC           constraints of the ``func`` mode with the port budgets of section 3
+============  ===========================================================================================
+
+9. Firmware sequence
+====================
+
+After power-up the firmware brings the block up in this order:
+
+1. Hold ``presetn`` and ``rst_n`` low while both clocks start, then release them.
+2. Poll PSTATUS until CLK_RESET is 0. Accesses to ``clk`` addresses are refused until then.
+3. Read INFO for the lane count and revision.
+4. Optionally run the march test: write COMMAND.BIST, poll STATUS until BIST_DONE is 1, and read BIST_FAIL. The test
+   leaves every memory undefined.
+5. Write 1 to PSTATUS.COEF_STALE, then write all 80 words of the shadow set, then write COMMAND.COMMIT.
+6. Poll PSTATUS until COMMIT_PENDING is 0. The forward path now holds a complete set.
+
+The adaptation step that follows (capture, update, equation reads, new set, commit) is given in the interface
+specification, section 7.
+
+COEF_STALE is cleared before the shadow words are written, not after. A reset of either domain during the writes
+then sets it again, the COMMIT is refused, and the firmware starts the set again. After any reset of either domain,
+the firmware repeats steps 2 and 5, because a reset of ``clk`` alone makes bank 0 active and can swap the roles of
+the two banks. A transfer that completes with ``pslverr`` has changed nothing, and the firmware reads STATUS and
+PSTATUS to find the reason before it tries again.
