@@ -42,10 +42,10 @@ module pass_sequencer #(
   localparam int COMBINER_ENTRIES = 44;
   localparam int COMBINER_FIT     = 8;
 
-  // Latency from a read to the lanes, module path against combiner path
-  // (selection register, basis generator, crossbar against the crossbar alone).
-  // Both must follow the basis generator and operand crossbar.
-  localparam int MODULE_PATH_LATENCY   = 1 + 7 + 1;
+  // Latency from the read registers to the select stage of the crossbar. The
+  // module path has the selection register and the basis generator (LATENCY),
+  // the combiner path the crossbar's conversion register.
+  localparam int MODULE_PATH_LATENCY   = 1 + 7;
   localparam int COMBINER_PATH_LATENCY = 1;
   localparam int COMBINER_GAP          = MODULE_PATH_LATENCY - COMBINER_PATH_LATENCY;
 
