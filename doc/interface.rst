@@ -3,9 +3,9 @@
 .. Ports, register map and access rules of dpd_adapt
 .. ============================================================================
 
-=====================================
-dpd_adapt: ports and registers
-=====================================
+===================================
+dpd_adapt: interface specification
+===================================
 
 1. Ports
 ========
@@ -37,10 +37,10 @@ pwdata             in     32      pclk       APB write data
 prdata             out    32      pclk       APB read data
 pready             out    1       pclk       APB transfer complete
 pslverr            out    1       pclk       APB transfer refused
-test_mode          in     1       static     Test mode: reset synchronizers bypassed, clock gates open
+test_mode          in     1       static     Test mode (reset synchronizers bypassed, clock gates open)
 scan_en            in     1       static     Scan shift enable
-scan_in            in     8       clk/pclk   Scan chain inputs
-scan_out           out    8       clk/pclk   Scan chain outputs
+scan_in            in     8       clk        Scan chain inputs, chain i at bit i
+scan_out           out    8       clk        Scan chain outputs, chain i at bit i
 =================  =====  ======  =========  ====================================================
 
 In functional use ``test_mode`` and ``scan_en`` must be low.
@@ -52,73 +52,81 @@ The capture bus carries one sample of every stream in a cycle in which ``cap_val
 ``cap_valid`` low carries no sample. Module m occupies ``cap_data[64m+63:64m]`` as listed below, and the combined
 output occupies ``cap_data[543:512]`` with I in the low half. Every field is 16-bit two's complement.
 
-=============  =================  ==========================
+=============  =================  =======================================
 Field          Bits within 64     Stream
-=============  =================  ==========================
+=============  =================  =======================================
 drive I        15:0               drive of module m, in phase
 drive Q        31:16              drive of module m, quadrature
 output I       47:32              coupled output of module m, in phase
 output Q       63:48              coupled output of module m, quadrature
-=============  =================  ==========================
+=============  =================  =======================================
 
-A capture is armed by the ARM command. The first cycle in which ``cap_trigger`` is high while the capture is armed
-starts the capture. From that cycle on, every sample (cycle with ``cap_valid`` high) is stored, in order, until 256
-samples are stored. The sample present at the pins in the trigger cycle is stored at address 0 when ``cap_valid``
-is high in that cycle; otherwise the first later sample is. Gaps in ``cap_valid`` are skipped and do not advance the
-address. ``cap_trigger`` is ignored while the capture is not armed and after the capture has started.
+A capture is armed by the ARM command. The first cycle in which ``cap_trigger`` is high while STATUS.ARMED is 1
+starts the capture. From that cycle on, every sample is stored, in order, until 256 samples are stored. The sample
+present at the pins in the trigger cycle is stored at address 0 when ``cap_valid`` is high in that cycle, and
+otherwise the first later sample is. Cycles with ``cap_valid`` low are skipped and do not advance the address.
+``cap_trigger`` is ignored while the capture is not armed and after the capture has started.
 
-Every sample reaches its SRAM on the fourth rising edge of ``clk`` after the edge that registers it at the pins,
-identically for all 17 streams. The pins of drive and output streams therefore stay aligned in the memories.
+A sample is registered at the pins on a rising edge of ``clk`` and written into its SRAM on the third rising edge
+after that one, so that four edges separate the pins from the memory. The delay is the same for all 17 streams, so
+the drive and output streams keep their alignment at the pins in the memories. CAPTURING stays 1 until the 256th
+sample has been written, and CAPTURE_VALID is set in the cycle in which CAPTURING falls.
 
 3. Coefficient link
 ===================
 
 The link is a valid/ready stream on ``clk``. A word transfers on a rising edge at which ``coef_valid`` and
 ``coef_ready`` are both high. Once ``coef_valid`` is high it stays high, with ``coef_data``, ``coef_first`` and
-``coef_last`` unchanged, until the word transfers. A set is 80 words in address order: 72 module coefficients (word
-9m + i for coefficient i of module m) and then 8 combiner weights (word 72 + m). ``coef_first`` is high on word 0 and
-``coef_last`` on word 79. The block does not interpret the words. The firmware convention is I in bits 15:0 and Q in
-bits 31:16.
+``coef_last`` unchanged, until the word transfers. A reset of the ``clk`` domain is the only exception (section 6).
+``coef_ready`` may be low for any number of cycles, and no word is lost or repeated.
 
-After a reset of either side, the forward path discards any partial set and starts counting at the next word with
-``coef_first`` high. A reset of the ``clk`` domain abandons a set in mid-stream, and ``coef_valid`` is low from the
-cycle the reset takes effect.
+A set is 80 words in address order: 72 module coefficients (word 9m + i for coefficient i of module m), then 8
+combiner weights (word 72 + m). ``coef_first`` is high on word 0 and ``coef_last`` on word 79. The block does not
+interpret the words. The firmware convention is I in bits 15:0 and Q in bits 31:16. Each accepted COMMIT sends
+exactly one set, and the time from the COMMIT to the first word is not specified.
+
+The forward path counts words from the last word with ``coef_first`` high and discards a partial set. A reset of
+the ``clk`` domain abandons a set in mid-stream, with ``coef_valid`` low from the cycle in which the reset takes
+effect until the next accepted COMMIT.
 
 4. APB
 ======
 
-The slave follows APB3 with 32-bit data. Addresses are byte addresses and must be word aligned (``paddr[1:0]`` = 0,
-else the transfer is refused). A refused transfer completes with ``pslverr`` high and changes nothing. Registers of
-the ``pclk`` domain and writes of the shadow coefficients complete without wait states. Every other address is
-served by the ``clk`` domain through the domain bridge and completes with wait states, typically 6 to 10 ``pclk``
-cycles. Reads of write-only fields return 0.
+The slave follows APB3 with 32-bit data. Addresses are byte addresses and must be word aligned (``paddr[1:0]`` = 0),
+or the transfer is refused. A refused transfer completes with ``pslverr`` high and changes nothing. Registers of the
+``pclk`` domain and writes of the shadow coefficients complete without wait states. Every other address is served
+by the ``clk`` domain through the domain bridge and completes with wait states, about 6 to 10 ``pclk`` cycles
+depending on the phase of the two clocks. Reads of write-only fields return 0.
 
 4.1 Address map
 ---------------
 
-The map is flat. Each window below is fully decoded. An address outside every window is refused.
+The map is flat, and each window below is fully decoded. An address outside every window is refused.
 
-===============  ===============  ======  ======  ==============================================
-Window           Bytes            Domain  Access  Contents
-===============  ===============  ======  ======  ==============================================
-Registers        0x0000-0x001F    both    R/W     Section 4.2
-Shadow set       0x0400-0x053F    pclk    R/W     80 words of the shadow coefficient bank
-Active set       0x0600-0x073F    clk     R       80 words of the active coefficient bank
-Module captures  0x4000-0x7FFF    clk     R       Module m at 0x4000 + 0x800 m, sample n at + 8n
-Combined         0x8000-0x83FF    clk     R       Sample n at 0x8000 + 4n
-Equations        0xA000-0xAFFF    clk     R       Module m at 0xA000 + 0x200 m, entry e at + 8e
-Combiner fit     0xB000-0xB7FF    clk     R       Entry e at 0xB000 + 8e
-===============  ===============  ======  ======  ==============================================
+===============  ===============  ==========  ======  ==============================================
+Window           Bytes            Domain      Access  Contents
+===============  ===============  ==========  ======  ==============================================
+Registers        0x0000-0x001F    both        R/W     Section 4.2
+Shadow set       0x0400-0x053F    pclk (W),   R/W     80 words of the shadow coefficient bank
+                                  clk (R)
+Active set       0x0600-0x073F    clk         R       80 words of the active coefficient bank
+Module captures  0x4000-0x7FFF    clk         R       Module m at 0x4000 + 0x800 m, sample n at + 8n
+Combined         0x8000-0x83FF    clk         R       Sample n at 0x8000 + 4n
+Equations        0xA000-0xAFFF    clk         R       Module m at 0xA000 + 0x200 m, entry e at + 8e
+Combiner fit     0xB000-0xB7FF    clk         R       Entry e at 0xB000 + 8e
+===============  ===============  ==========  ======  ==============================================
 
-A module capture word at offset 0 holds the drive (I in bits 15:0, Q in 31:16) and at offset 4 the output. An equation
-entry holds I at offset 0 and Q at offset 4, as 32-bit two's complement. Module m's entries lie in equation memory
-m / 4 at word address 64 (m mod 4) + e. Words beyond the entries that a fit writes are mapped and hold undefined
-data. Reads of the shadow set are served through the ``clk`` domain over the coefficient memory's port B.
+A module capture word at offset 0 holds the drive (I in bits 15:0, Q in 31:16) and at offset 4 the output. An
+equation entry holds I at offset 0 and Q at offset 4, as 32-bit two's complement. Module m's entries lie in
+equation memory floor(m / 4) at word address 64 (m mod 4) + e. Words beyond the entries that a fit writes are
+mapped and hold undefined data. The shadow set is written through port A of the coefficient memory on ``pclk`` and
+read through port B on ``clk``, like the active set.
 
 4.2 Registers
 -------------
 
-The registers are listed below. Fields not listed read as 0 and ignore writes.
+The registers are listed below. Fields not listed read as 0 and ignore writes. Offset 0x1C is reserved, reads as 0
+and ignores writes.
 
 =======  =============  ======  ======  ===========================================================
 Offset   Name           Domain  Access  Fields
@@ -134,50 +142,72 @@ Offset   Name           Domain  Access  Fields
                                         [10] CONTENTS_LOST
 0x10     BIST_FAIL      clk     R       [12:0] one bit per macro, set when its march test failed
 0x14     UPDATE_CYCLES  clk     R       [31:0] length of the last update in ``clk`` cycles
-0x18     SETS_SENT      clk     R       [15:0] sets delivered since reset, wraps
+0x18     SETS_SENT      clk     R       [15:0] sets delivered since the ``clk`` reset, wraps
 =======  =============  ======  ======  ===========================================================
 
-The status bits have these meanings.
+The status bits are set and cleared as follows. The reset column gives the value after a reset of the bit's own
+domain.
 
 ==============  =====  =========================================================================
-Bit             Reset  Set / cleared
+Bit             Reset  Meaning
 ==============  =====  =========================================================================
-CLK_RESET       1      The ``clk`` domain is in reset, as seen in ``pclk``
-COEF_STALE      1      Set by every reset of either domain; cleared by writing 1
-COMMIT_PENDING  0      A commit was accepted and its 80th word has not been taken yet
-ARMED           0      ARM accepted, trigger not seen yet
-CAPTURING       0      Trigger seen, fewer than 256 samples stored
-CAPTURE_VALID   0      A complete capture of 256 samples is held. Cleared by ARM, BIST and reset
-UPDATE_BUSY     0      An update runs
-UPDATE_DONE     0      The last update wrote all its entries. Cleared by the next UPDATE and by BIST
-STREAMING       0      The link sends a set
-ACTIVE_BANK     0      Bank that the link sends; the other is the shadow bank
-BIST_BUSY       0      The march test runs
-BIST_DONE       0      The march test has finished; BIST_FAIL is valid
-CONTENTS_LOST   0      Set by BIST, because it leaves every memory undefined; cleared by the next
-                       accepted COMMIT
+CLK_RESET       1      The ``clk`` domain is in reset, as seen in ``pclk`` (section 6).
+COEF_STALE      1      Set by every reset of either domain and held at 1 while CLK_RESET is 1.
+                       Cleared by writing 1.
+COMMIT_PENDING  0      In PSTATUS, 1 from the completion of an accepted COMMIT until a few
+                       ``pclk`` cycles after word 79 of its set has transferred.
+ARMED           0      ARM accepted and no trigger seen yet.
+CAPTURING       0      Trigger seen and fewer than 256 samples written.
+CAPTURE_VALID   0      A complete capture of 256 samples is held. Cleared by ARM and BIST.
+UPDATE_BUSY     0      An update runs, until its last equation write.
+UPDATE_DONE     0      The last update wrote all its entries. Cleared by the next UPDATE and by
+                       BIST.
+COMMIT_PENDING  0      In STATUS, 1 from an accepted COMMIT until word 79 of its set transfers.
+STREAMING       0      The link sends a set.
+ACTIVE_BANK     0      Bank that the link sends. The other is the shadow bank.
+BIST_BUSY       0      The march test runs.
+BIST_DONE       0      The march test has finished and BIST_FAIL is valid. Cleared by the next
+                       BIST.
+CONTENTS_LOST   0      Set by BIST, which leaves every memory undefined. Cleared by the next
+                       accepted COMMIT.
 ==============  =====  =========================================================================
 
-Macro index in BIST_FAIL: 0 to 7 ``cap_module0`` to ``cap_module7``, 8 ``cap_combined``, 9 and 10
-``equation_module0`` and ``equation_module1``, 11 ``equation_combiner``, 12 ``coefficients``.
+BIST_FAIL holds one bit for each macro, in the order below.
+
+=======  =====================
+Bit      Macro
+=======  =====================
+0 to 7   ``cap_module0`` to ``cap_module7``
+8        ``cap_combined``
+9        ``equation_module0``
+10       ``equation_module1``
+11       ``equation_combiner``
+12       ``coefficients``
+=======  =====================
+
+UPDATE_CYCLES counts from the cycle in which the sequencer leaves idle to the cycle of the last equation write
+(specification, section 3.3). SETS_SENT counts a set when its word 79 transfers.
 
 4.3 Commands
 ------------
 
-A write to COMMAND must set exactly one of bits 4:0, else it is refused. A command that is not allowed in the current
-state is refused with ``pslverr`` and has no effect. An accepted command has taken effect in the ``clk`` domain when
-its transfer completes. The table lists when each command is allowed.
+A write to COMMAND must set exactly one of bits 4:0, or it is refused. The fit mask is read only with UPDATE, in
+which bit 16 + m selects module m and bit 24 the combiner fit. A command that is not allowed in the current state is
+refused with ``pslverr`` and has no effect. An accepted command has taken effect in the ``clk`` domain when its
+transfer completes. The table lists when each command is allowed.
 
 =========  ====================================================  =====================================================
 Command    Allowed when                                          Effect
 =========  ====================================================  =====================================================
-ARM        not CAPTURING, UPDATE_BUSY or BIST_BUSY                ARMED set, CAPTURE_VALID cleared
-DISARM     not BIST_BUSY                                          ARMED and CAPTURING cleared; a capture in progress
-                                                                  is abandoned and CAPTURE_VALID stays 0
-UPDATE     CAPTURE_VALID and not ARMED, CAPTURING, UPDATE_BUSY   Update of the fits in the mask (bit m module m,
-           or BIST_BUSY                                           bit 8 the combiner); an empty mask ends at once
-COMMIT     not COEF_STALE, COMMIT_PENDING or BIST_BUSY            Shadow bank becomes active, the link sends it
-BIST       not ARMED, CAPTURING, UPDATE_BUSY, COMMIT_PENDING,     March test of all 13 macros
+ARM        not CAPTURING, UPDATE_BUSY or BIST_BUSY               ARMED set and CAPTURE_VALID cleared. While ARMED is
+                                                                 already 1 nothing else changes.
+DISARM     not BIST_BUSY                                         ARMED and CAPTURING cleared. A capture in progress is
+                                                                 abandoned and CAPTURE_VALID stays 0.
+UPDATE     CAPTURE_VALID, and not ARMED, CAPTURING,              Update of the fits in the mask. An empty mask writes
+           UPDATE_BUSY or BIST_BUSY                              no entry, sets UPDATE_DONE at once and sets
+                                                                 UPDATE_CYCLES to 0.
+COMMIT     not COEF_STALE, COMMIT_PENDING or BIST_BUSY           The shadow bank becomes active and the link sends it.
+BIST       not ARMED, CAPTURING, UPDATE_BUSY, COMMIT_PENDING,    March test of all 13 macros.
            STREAMING or BIST_BUSY
 =========  ====================================================  =====================================================
 
@@ -188,75 +218,129 @@ Besides refused commands, these transfers complete with ``pslverr``:
 
 - Any access to a ``clk``-domain address (COMMAND, STATUS, BIST_FAIL, UPDATE_CYCLES, SETS_SENT, active set,
   captures, equations, and reads of the shadow set) while CLK_RESET is 1.
-- A write of the shadow set while CLK_RESET or COMMIT_PENDING is 1, or while the BIST owns the coefficient memory.
-- A read of the shadow or active set while STREAMING or BIST_BUSY is 1.
-- A read of the captures while ARMED, CAPTURING, UPDATE_BUSY or BIST_BUSY is 1, because a trigger can start
-  writes at any cycle while armed.
+- A write of the shadow set while CLK_RESET or PSTATUS.COMMIT_PENDING is 1, or while the BIST owns the coefficient
+  memory.
+- A read of the shadow or active set while STREAMING or BIST_BUSY is 1, because port B then belongs to the link or
+  the BIST.
+- A read of the captures while ARMED, CAPTURING, UPDATE_BUSY or BIST_BUSY is 1, because a trigger can start writes
+  in any cycle while the capture is armed.
 - A read of the equations while UPDATE_BUSY or BIST_BUSY is 1.
 - A write to a read-only window or register, and any access with ``paddr[1:0]`` not 0.
 
 5. Requests that meet
 =====================
 
-Each case in which two requests meet on one address, memory or port has the outcome below.
+Each case in which two requests meet on one address, memory or port has the outcome below. Where the outcome
+depends on the order in which the two arrive, the order is free and both outcomes are listed.
 
-======================================================  ====================================================================
-Case                                                    Outcome
-======================================================  ====================================================================
-COMMIT while a set is streaming                         Refused: COMMIT_PENDING stays 1 until word 79 transfers
-Shadow write while a commit is pending                  Refused; the word is not written
-Shadow write and link read                              Never the same word: APB writes only the shadow bank, and the link
-                                                        latches the active bank when the stream starts
-ARM during an update or BIST                            Refused
-UPDATE while armed or capturing                         Refused, so a fit never mixes two captures
-Trigger during an update                                Impossible: arming is refused while an update runs
-BIST start while armed, capturing, updating,            Refused
-committing or streaming
-Any command while BIST runs                             Refused, except DISARM, which has no effect then
-Read of a memory whose owner is busy                    Refused (section 4.4)
-``cap_valid`` low inside a capture                      The cycle is skipped; the next sample takes the next address
-``cap_trigger`` while capturing or not armed            Ignored
-``coef_ready`` low                                      The word is held; no word is lost or repeated
-Two APB transfers                                       APB serializes them; each completes before the next starts
-COEF_STALE write and a reset of the ``clk`` domain      The reset wins: COEF_STALE is set again
-======================================================  ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - COMMIT while a set is streaming
+     - Refused. COMMIT_PENDING stays 1 until word 79 transfers.
+   * - COMMIT just after word 79 has transferred
+     - Refused until PSTATUS.COMMIT_PENDING reads 0, then accepted.
+   * - Shadow write while a commit is pending, including the first write after the COMMIT completes
+     - Refused. The word is not written.
+   * - Shadow write and a link read
+     - Never on the same word. APB writes only the shadow bank, and the link latches the active bank when the
+       stream starts.
+   * - Shadow write followed by a read of the same word
+     - The read returns the word written.
+   * - ARM during an update or the BIST
+     - Refused.
+   * - ARM while already armed
+     - Accepted with no change.
+   * - ``cap_trigger`` during the ARM transfer
+     - The trigger either starts the capture or is ignored (free). A trigger after the transfer completes starts
+       the capture.
+   * - ``cap_trigger`` during the DISARM transfer
+     - The capture either does not start or starts and is abandoned (free). In both cases ARMED, CAPTURING and
+       CAPTURE_VALID are 0 when the transfer completes.
+   * - UPDATE while armed or capturing
+     - Refused, so that a fit never mixes two captures.
+   * - Trigger during an update
+     - Ignored, because ARM is refused while an update runs and UPDATE is refused while the capture is armed.
+   * - BIST start while armed, capturing, updating, committing or streaming
+     - Refused.
+   * - Any command while the BIST runs
+     - Refused.
+   * - Read of a memory whose owner is busy
+     - Refused (section 4.4).
+   * - Read of a memory in the cycle its owner becomes idle
+     - Either refused or served with the final contents (free). A read is never served with part of a capture
+       or an update.
+   * - ``cap_valid`` low inside a capture
+     - The cycle is skipped, and the next sample takes the next address.
+   * - ``cap_trigger`` while capturing or not armed
+     - Ignored.
+   * - ``coef_ready`` low
+     - The word is held. No word is lost or repeated.
+   * - Two APB transfers
+     - APB serializes them, and each completes before the next starts.
+   * - COEF_STALE cleared while either domain is in reset
+     - The reset wins, and COEF_STALE stays 1.
 
 6. Resets
 =========
 
 Each domain is reset by its own pin. A reset takes effect two to three cycles of the domain's clock after the pin is
-asserted, and ends two to three cycles after it is released, because the reset is synchronized at both edges. Every
-register of the domain then resets synchronously, so that the registers that drive the SRAM pins meet their setup and
-hold times in the reset cycle too and a reset loses at most the access in progress. The clock of a domain must run
-while its reset is asserted. In ``test_mode`` the reset pins act directly.
+asserted, and ends two to three cycles after it is released, because the pin is synchronized at both edges. Every
+register of the domain then resets synchronously, so the registers that drive the SRAM pins meet their setup and
+hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a domain
+must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed, and a
+pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
 
 The table lists what a reset of one domain alone does.
 
-======================  ============================================  ==============================================
-Item                    Reset of ``clk`` alone (``rst_n``)             Reset of ``pclk`` alone (``presetn``)
-======================  ============================================  ==============================================
-Capture                 Abandoned; ARMED, CAPTURING and                Continues
-                        CAPTURE_VALID cleared
-Update                  Abandoned; entries written so far remain       Continues
-Link                    Stops at once; the set is abandoned            Continues; COMMIT_PENDING reads 1 after the
-                                                                       reset until the set is delivered
-Bank pointer            Bank 0 becomes active                          Unchanged (it lives in ``clk``)
-BIST                    Abandoned; BIST_FAIL and BIST_DONE cleared     Continues
-APB transfer            A transfer to a ``clk`` address completes      Abandoned; ``pready`` is low from the cycle the
-                        with ``pslverr``                               reset takes effect until it ends
-Pending request         Withdrawn by the ``pclk`` side; never replayed Withdrawn; executes at most once if the ``clk``
-                        after the reset                                side had already accepted it
-COEF_STALE              Set                                            Set (reset value)
-Memory contents         Kept                                           Kept
-======================  ============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - Reset of ``clk`` alone (``rst_n``)
+     - Reset of ``pclk`` alone (``presetn``)
+   * - Capture
+     - Abandoned. ARMED, CAPTURING and CAPTURE_VALID are cleared.
+     - Continues.
+   * - Update
+     - Abandoned. Entries written so far remain, and UPDATE_DONE is cleared.
+     - Continues.
+   * - Link
+     - Stops at once, and the set is abandoned (section 3).
+     - Continues. PSTATUS.COMMIT_PENDING reads 1 after the reset until the set is delivered.
+   * - Bank pointer
+     - Bank 0 becomes active.
+     - Unchanged, because it exists only in ``clk``.
+   * - BIST
+     - Abandoned. BIST_FAIL and BIST_DONE are cleared, and the memories are undefined.
+     - Continues.
+   * - APB transfer
+     - A transfer to a ``clk`` address, in progress or new, completes with ``pslverr`` until CLK_RESET reads 0.
+     - Abandoned. ``pready`` is low from the cycle the reset takes effect until it ends.
+   * - Pending request
+     - Withdrawn by the ``pclk`` side and never replayed after the reset.
+     - Withdrawn. It executes at most once, if the ``clk`` side had already accepted it.
+   * - First access after the reset ends
+     - Refused while CLK_RESET still reads 1, then served.
+     - Served. A transfer whose access phase meets the end of the reset completes once the reset has ended.
+   * - COEF_STALE
+     - Set.
+     - Set (reset value).
+   * - Memory contents
+     - Kept, except the access in progress.
+     - Kept, except the access in progress.
 
 After a reset of the ``clk`` domain the bank roles may have changed under the firmware. COMMIT is therefore refused
-until the firmware clears COEF_STALE. The firmware must clear it and then write all 80 shadow words before the next
-commit.
+until the firmware clears COEF_STALE, and the firmware must clear it and then write all 80 shadow words before the
+next commit.
 
-The ``clk`` side accepts a new request only after it has seen the request line low following its own reset, and each
-domain holds its reset indication until the other domain has acknowledged it. A short pulse on either reset pin
-therefore cannot be missed by the other domain, and no command is executed twice.
+Each domain holds its reset notice until the other domain has acknowledged it, and after its own reset the ``clk``
+side accepts a new request only after it has seen the request line low. A short pulse on either reset pin therefore
+cannot be missed by the other domain, and no command is executed twice.
 
 7. Firmware sequence
 ====================
@@ -270,4 +354,5 @@ A normal adaptation step is, in order:
 5. Write the 80 words of the shadow set, then COMMAND.COMMIT.
 6. Poll PSTATUS until COMMIT_PENDING is 0 before the next shadow write.
 
-After any reset, clear COEF_STALE before step 5.
+After any reset, and after the BIST, the firmware waits until CLK_RESET is 0, clears COEF_STALE, and writes all 80
+shadow words before the next COMMIT.

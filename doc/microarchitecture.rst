@@ -3,9 +3,9 @@
 .. Units of dpd_adapt and the signals between them
 .. ============================================================================
 
-======================================
-dpd_adapt: units and internal signals
-======================================
+============================
+dpd_adapt: microarchitecture
+============================
 
 1. Units
 ========
@@ -132,7 +132,7 @@ results of a pass arrive and writes the enabled lanes' entries, one per cycle. `
 
 ``engine_registers`` reads the memories for APB through one interface per store: ``host_read`` (pulse),
 ``host_select``, ``host_address`` (8 bits), answered by ``host_rdata`` and ``host_rvalid`` a fixed number of cycles
-later. It issues a host read only when the owner of that memory is idle (interface, section 4.4).
+later. It issues a host read only when the owner of that memory is idle (interface specification, section 4.4).
 
 4.5 Coefficients and link
 -------------------------

@@ -3,9 +3,9 @@
 .. Specification of the predistortion adaptation engine
 .. ============================================================================
 
-===========================================
-dpd_adapt: predistortion adaptation engine
-===========================================
+========================
+dpd_adapt: specification
+========================
 
 1. Design
 =========
@@ -17,11 +17,12 @@ for each module and one fit of the combiner weights. Station firmware reads the 
 writes a new coefficient set, which the block streams to the forward path on commit. A march BIST controller tests
 the 13 SRAM macros.
 
-The block is flat, in IHP SG13G2, with 13 SRAM macros of the kit and about 32,000 standard cells. Ports and
-registers are specified in the interface document (``doc/interface.rst``); this document gives the function,
-number formats, timing and physical plan.
+The block is flat, in IHP SG13G2, with 13 SRAM macros of the kit and about 32,000 standard cells. This document
+gives the function, number formats, timing and physical plan. The ports, registers and access rules are given in
+the interface specification.
 
-The size parameter is the lane count ``LANES`` (3 to 5). It is 4 (section 12).
+The size parameter is the lane count ``LANES`` (3 to 5). It is planned at 4 and set from the first synthesis
+(section 12).
 
 2. Clocks, resets and modes
 ===========================
@@ -42,8 +43,8 @@ synchronizers, with the data held stable while the request is high.
 Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
 flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
 takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
-as in any other. Each domain's reset state is passed to the other domain and held there until acknowledged
-(interface, section 6).
+as in any other. Each domain's reset state is passed to the other domain and held there until acknowledged. What a
+reset of one domain alone does is given in the interface specification, section 6.
 
 The block is timed in three modes.
 
@@ -67,12 +68,12 @@ gates are held open through their test enables.
 The 544-bit capture word, ``cap_valid`` and ``cap_trigger`` are registered at the pins on edge 1, pass two more
 register stages on edges 2 and 3, and are written into the nine capture memories on edge 4. Module m's drive and
 output go to ``cap_module[m]`` (drive in bits 31:0, output in 63:32) and the combined output to ``cap_combined``.
-Arming, triggering and gaps follow the interface document, section 2.
+Arming, triggering and gaps in ``cap_valid`` follow the interface specification, section 2.
 
 3.2 Update
 ----------
 
-An update runs the fits selected by its mask, module 0 to 7 first and the combiner last. Each fit runs as a series
+An update runs the fits selected by its mask, modules 0 to 7 first and the combiner last. Each fit runs as a series
 of passes. A pass reads the 256 stored samples, one per cycle, and each active lane accumulates one entry of the fit
 over those samples. Passes run back to back, since each accumulator loads rather than adds on the first sample of a
 pass. A lane's result is held in a result register and written to the equation memory during the next pass.
@@ -89,7 +90,7 @@ samples and the first combiner samples never reach the lanes in the same cycle.
 -----------------
 
 A full update at L lanes takes (8 x ceil(54/L) + ceil(44/L)) x 256 cycles of passes, plus one pipeline fill, the
-combiner gap and the final drain of results, which together must stay under 64 cycles. At 4 lanes this is
+combiner gap and the final drain of results, which together must not exceed 64 cycles. At 4 lanes this is
 (8 x 14 + 11) x 256 = 31,488 cycles plus at most 64, so at most 31,552. The count starts in the cycle the sequencer
 leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES register holds it.
 
@@ -99,9 +100,10 @@ leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES 
 The coefficient memory holds two banks of 80 words: bank b, word k at address 128 b + k. The bank pointer lives in
 the ``clk`` domain only. APB writes go to the shadow bank (the one that is not active) through port A on ``pclk``.
 A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts and reads
-it through port B. The commit stays pending until word 79 has transferred; meanwhile a second commit and every
-shadow write are refused. Port A and port B therefore never address one word at the same time, which the two-port
-macro does not arbitrate.
+it through port B. The commit stays pending until word 79 has transferred, and while it is pending a second commit
+and every shadow write are refused. Port A and port B therefore never address one word at the same time, which the
+two-port macro does not arbitrate. A reset of ``clk`` alone makes bank 0 active, so after every reset COMMIT waits
+until the firmware has acknowledged the reset and rewritten the shadow bank (interface specification, section 6).
 
 The link issues its reads against credits into a FIFO at the pins. The FIFO holds at least as many words as can be
 in flight from the read request to the pins, so that no word is lost when ``coef_ready`` falls.
@@ -178,21 +180,22 @@ q(combined). Its entries are:
 - e = 0 .. 35: (s_i, s_j) for i = 0 .. 7 and j = i .. 7.
 - e = 36 .. 43: (s_i, s_8) for i = 0 .. 7.
 
-Module m's entry e is stored in ``equation_module[m / 4]`` at address 64 (m mod 4) + e, and combiner entry e in
+Module m's entry e is stored in ``equation_module[floor(m / 4)]`` at address 64 (m mod 4) + e, and combiner entry e in
 ``equation_combiner`` at address e, with I in bits 31:0 and Q in bits 63:32.
 
 5. Memories
 ===========
 
-The block holds thirteen SRAM macros of the kit, none rotated. Every A_DLY and B_DLY is tied to 1 and every byte
-mask is tied high. Every read output goes straight into a register with no logic in between, in every mode.
+The block holds thirteen SRAM macros of the kit, none rotated, as listed below. Every A_DLY and B_DLY is tied to 1
+and every byte mask is tied high. Every read output goes straight into a register with no logic in between, in
+every mode.
 
 =====================  ================================  ==========================  =================================
 Instances              Macro                             Ports                       Contents
 =====================  ================================  ==========================  =================================
 cap_module0..7         RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    drive (31:0) and output (63:32)
 cap_combined           RM_IHPSG13_1P_256x32_c2_bm_bist   A on clk                    combined output
-equation_module0..1    RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    entries of modules 0-3 and 4-7
+equation_module0..1    RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    entries of modules 0 to 3, 4 to 7
 equation_combiner      RM_IHPSG13_1P_256x64_c2_bm_bist   A on clk                    combiner entries
 coefficients           RM_IHPSG13_2P_256x32_c2_bm_bist   A write on pclk,            two banks of 80 words
                                                          B read on clk
@@ -201,7 +204,8 @@ coefficients           RM_IHPSG13_2P_256x32_c2_bm_bist   A write on pclk,       
 6. BIST
 =======
 
-The march controller tests every macro through its BIST ports at full rate on ``clk``. In BIST both ports of the
+The march controller tests every macro through its BIST ports at full rate on ``clk``. It starts only while the
+``clk`` side is idle, and every other command is refused while it runs (interface specification, section 4.3). In BIST both ports of the
 coefficient macro run on ``clk``: writes use port A and reads port B, so that port A's write path is tested (its read
 path is unused in function and is not). The test is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 one operation per cycle, once with a solid background (all zeros and all ones) and once with a checkerboard
@@ -218,78 +222,173 @@ cycle of a BIST_EN change. The BIST leaves every memory undefined, which STATUS.
 7. Test
 =======
 
-Every register is on one of eight scan chains, balanced to within one flop, swapped after the floorplan and stitched
-by location after the first placement. The ``pclk`` registers form one section of one chain, behind a lockup latch.
-No chain ends on a synchronizer's first stage. The clock gates of the lanes, the capture write stages and the capture
-read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable driven by ``test_mode``.
-Scan capture is not a timed mode, so the pattern generator must mask the registers that receive a path between
-``clk`` and ``pclk`` in a capture cycle.
+Every register is on one of eight scan chains, balanced to within one register, swapped to scan registers after the
+floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+The ``pclk`` registers form one section of one chain, behind a lockup latch. No chain ends on the first stage of a
+synchronizer. The clock gates of the lanes, the capture write stages and the capture read registers are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test enable. Scan capture is not
+a timed mode, so the pattern generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a
+capture cycle.
 
 8. Timing budgets
 =================
 
 At the slow corner an SRAM's clock-to-output is 5.2 to 5.4 ns, or up to 5.7 ns with the 5% derate, out of the
 7.41 ns period, so every read output goes straight into a register placed beside the macro's pins. The SRAM inputs
-need 0.9 to 1.0 ns of hold at the slow corner, so the macro clock pins are placed about 0.3 ns early on the tree,
-within the skew limit.
+need 0.9 to 1.0 ns of hold at the slow corner at ordinary slews (1.03 ns on DIN, 0.89 ns on ADDR, up to 1.38 ns at
+slow slews). The macro clock pins are therefore placed about 0.3 ns early on the tree, within the skew limit, which
+helps both this hold and the read path. About 2,000 hold cells are budgeted in the channels beside the macros.
 
 The capture inputs arrive 3.3 ns into the cycle and leave about 3.8 ns to a register, so the pin registers stand
 under their pins. ``coef_data``, ``coef_valid``, ``coef_first`` and ``coef_last`` come straight from registers at the
 pins, and ``coef_ready`` drives only the pop side of the link FIFO. Each multiplier has a register on both sides, the
 two products of a component are summed in the stage before the accumulator, and the 34-bit accumulate is the only
-arithmetic loop.
+arithmetic loop. Long paths are broken in the RTL until placed timing at the slow corner, with scan registers, clock
+gates, derates and uncertainty included, is within 5% of the period.
 
-The targets, at the slow corner (1.08 V, 125 C) with hold also at the fast corner, are:
+Port budgets are counted from the mean arrival of the clock at the block's registers. The targets below hold at the
+slow corner (1.08 V, 125 C) in the ``func`` and ``bist`` modes, and hold is met at the fast corner as well.
 
-==========================================  ================
+==========================================  =====================================
 Target                                      Value
-==========================================  ================
+==========================================  =====================================
 clk period                                  7.41 ns
+pclk period                                 20 ns
 clk setup / hold uncertainty                0.22 / 0.05 ns
 pclk setup / hold uncertainty               0.6 / 0.05 ns
 Capture input delay                         3.3 ns
 Link output delay, coef_ready input delay   3.7 ns
 APB input and output delay                  8 ns
+Scan port delay                             40% of the period, in every mode
+Every port in ``shift``                     40% of the 40 ns period
+Port driver and load                        ``sg13g2_buf_4``, 20 fF
+On-chip variation                           5% on cell and net delays
 clk skew                                    0.6 ns
 clk insertion delay                         3.0 ns
 Starting utilization                        52%
 Static IR drop at 1.25 x virus power        2% per rail (24 mV)
-==========================================  ================
+==========================================  =====================================
+
+Skew and insertion delay are measured over every ``clk`` register and macro clock pin.
 
 9. Floorplan
 ============
 
+9.1 Outline and pins
+--------------------
+
 The outline is a rectangle of about 3:2 with the long edge north. Every wide interface is on the north edge in the
 neighbor's order, west to east: ``cap_data[0]`` to ``cap_data[543]``, ``cap_valid``, ``cap_trigger``, then
-``coef_data[0]`` to ``coef_data[31]``, ``coef_valid``, ``coef_first``, ``coef_last`` and ``coef_ready``. APB,
-clocks, resets, scan and test pins are on the west edge. The south edge carries only supply taps. Signals use Metal1
-to Metal5, and the grid Metal5, TopMetal1 and TopMetal2.
+``coef_data[0]`` to ``coef_data[31]``, ``coef_valid``, ``coef_first``, ``coef_last`` and ``coef_ready``. The pins of
+modules 0 to 3 lie over the west macro column, those of modules 4 to 7 over the east macro column, and the rest
+over the east logic column. APB, clocks, resets, scan and test pins are on the west edge. The south edge carries
+only supply taps. Signals use Metal1 to Metal5, and the grid Metal5, TopMetal1 and TopMetal2.
 
-The core area follows from the starting utilization of 52%, counted as standard-cell area of the scan netlist
-before tree and repair buffers plus the macro area, over the core area. The macros stand in two columns of 784 um
-with a spine between them and an open logic column on the east. Rows are placed back to back in pairs, so that each
-row's pin edge faces a logic channel (MX puts a macro's pins on its north edge, R0 on its south edge). The rows and
-channels are derived from the synthesized netlist in the run records and the figures below are updated from them.
+The core area follows from the starting utilization of 52%, counted as the standard-cell area of the scan netlist
+before tree and repair buffers plus the macro area, over the core area. The macro areas are listed below.
+
+=================================  =====  ====================  ==============
+Macro                              Count  Size (um)             Area (mm2)
+=================================  =====  ====================  ==============
+RM_IHPSG13_1P_256x64_c2_bm_bist    11     784.48 x 118.78       1.025
+RM_IHPSG13_1P_256x32_c2_bm_bist    1      416.64 x 118.78       0.049
+RM_IHPSG13_2P_256x32_c2_bm_bist    1      702.83 x 136.97       0.096
+Total                              13                           1.171
+=================================  =====  ====================  ==============
+
+With the planned 0.6 mm2 of cells the core is (0.6 + 1.171) / 0.52 = 3.41 mm2, which at 3:2 is about 2,260 um by
+1,506 um. The floorplan script derives the outline again from the cell area of the synthesized netlist, and the
+outline is frozen with the RTL.
+
+9.2 Macro rows and channels
+---------------------------
+
+The macros stand in two columns 784.48 um wide with a 160 um spine between them, which leaves a logic column of
+about 530 um on the east. Rows are placed back to back in pairs, so that each row's pin edge faces a logic channel.
+MX puts a macro's pins on its north edge and R0 on its south edge. The rows are listed below from north to south.
+
+=====  ===================  ==================  ==============  ======  ==================
+Row    West column          East column         Logic column    Orient  Pins face
+=====  ===================  ==================  ==============  ======  ==================
+R1     cap_module0          cap_module4                         MX      N0
+R2     cap_module1          cap_module5         cap_combined    R0      CB
+R3     cap_module2          cap_module6                         MX      CB
+R4     cap_module3          cap_module7                         R0      CH2
+R5     equation_module0     equation_module1                    MX      CH2
+R6     equation_combiner    coefficients                        R0      S0
+=====  ===================  ==================  ==============  ======  ==================
+
+Metal5 is the only signal layer over a macro and runs east to west, so every bus that passes a macro row north to
+south uses the spine or the east column. The spine is kept free of cells across R1 and R2, and ``cap_combined``
+stands in the east slot of R2, so that the whole east column is open across R1. Macros carry a placement halo and
+the channels a soft blockage at their mouths, so that the placer does not crowd them.
+
+Channel heights follow the signal nets that leave the facing macro rows, at the number of tracks that the channel
+offers beside the cells' own wiring. The channels are listed below with their planned heights.
+
+=======  ==============================================================  ============  ===============
+Channel  Contents                                                        Faces rows    Height (um)
+=======  ==============================================================  ============  ===============
+N0       pin registers, capture write stages, R1 read registers          R1            about 125
+CB       basis generator, crossbar, lanes, sequencer                     R2, R3        about 240
+CH2      equation writer, bridge, BIST, APB registers                    R4, R5        at least 220
+S0       R6 read registers, link read pipeline                           R6            at least 110
+=======  ==============================================================  ============  ===============
+
+Back-to-back rows keep 20 um between them for straps. The six rows take 5 x 118.78 + 136.97 + 3 x 20 = 791 um of
+height and the channels 695 um, which leaves about 20 um of the 1,506 um core height to share among the channels.
+The floorplan script derives the channel heights again from the synthesized netlist and records them in its run
+record. The plan is drawn below.
+
+::
+
+    north pins:  m0 m1 m2 m3 | m4 m5 m6 m7 | combined valid trigger | link
+    +------------------------------------------------------------------------+
+    | N0   pin registers, capture write stages, R1 read registers            |
+    | cap_module0 MX      | spine  | cap_module4 MX     |                    |  R1
+    | cap_module1 R0      | (open) | cap_module5 R0     | cap_combined R0    |  R2
+    | CB   basis generator, crossbar, lanes, sequencer                       |
+    | cap_module2 MX      |        | cap_module6 MX     |  east logic        |  R3
+    | cap_module3 R0      |        | cap_module7 R0     |  column            |  R4
+    | CH2  equation writer, bridge, BIST, APB registers                      |
+    | equation_module0 MX |        | equation_module1 MX|                    |  R5
+    | equation_combiner R0|        | coefficients R0    |                    |  R6
+    | S0   R6 read registers, link read pipeline                             |
+    +------------------------------------------------------------------------+
+    west: APB, clocks, resets, test                      taps: south, east, west
 
 10. Power grid
 ==============
 
 Each rail has five TopMetal2 taps: two on the west edge and two on the east edge at the heights of the lane channel
-and the pin channel, and one at the middle of the south edge. VDD and VSS taps stand side by side. The grid has
-Metal1 rails, Metal5 straps over every macro crossing its Metal4 supply pins, TopMetal1 straps north to south and
-TopMetal2 straps east to west, with a TopMetal1 and TopMetal2 core ring fed at the taps.
+(CB) and the pin channel (N0), and one at the middle of the south edge. VDD and VSS taps stand side by side. The
+grid has Metal1 rails, Metal5 straps over every macro crossing its Metal4 supply pins, TopMetal1 straps north to
+south and TopMetal2 straps east to west, with a TopMetal1 and TopMetal2 core ring fed at the taps. Metal5 over the
+logic is left to signals, and local Metal4 and Metal5 straps are added only where the IR analysis shows a hot spot.
+
+The power virus is combiner-mode accumulation on full-scale uncorrelated samples, with every lane active, all nine
+capture SRAMs read every cycle and the link streaming, in a testbench run of at most 5,000 cycles. The run commits
+again as soon as each set has been delivered, so that the link streams through the whole accumulation window. Hot
+spots are cleared with local straps, vias and spread clock buffers, with timing held.
 
 Static drop is linear in the load current, so 2% (24 mV) at 1.25 times the virus power is the same bar as 1.6% at
-the virus power. The power virus is combiner-mode accumulation on full-scale uncorrelated samples, with every lane
-active, all nine capture SRAMs read every cycle and the link streaming, in a testbench run of at most 5,000 cycles.
+the virus power itself. The sign-off limit is therefore 1.6% per rail at the virus power, and the maps of both rails
+are also solved at 1.25 times the virus currents. The limit is measured from the taps, and the chip's grid adds its
+own drop ahead of them (integration notes, section 6).
+
+A march write takes 63 pJ on a 256x64 macro against 50 pJ for a read. The BIST therefore runs the macros in three
+groups of at most five (section 6), which keeps its memory current under the virus's.
 
 11. Verification
 ================
 
-The testbench is self-checking and compares every entry, link word and register read with the reference model in
-``model/``, which is bit-exact to section 4. Its runs are listed in the testbench's own header table and in the
-design review table. The run ``test=workload`` performs a full update and prints ``FIGURE update_cycles N`` from the
-UPDATE_CYCLES register. The run ``test=virus`` is the power workload.
+The testbench is self-checking. It compares every entry, link word and register read with the reference model
+(``model/dpd_model.py``), which is bit-exact to section 4. The run ``test=workload`` performs a full update and
+prints ``FIGURE update_cycles N`` from the UPDATE_CYCLES register, which must not exceed the bound of section 3.3.
+The run ``test=virus`` is the power workload of section 10. The other runs cover full-scale samples, the BIST, APB
+errors, link backpressure, the fit mask, each reset alone in mid-traffic with an access in the first cycle after it
+ends, and every case of the interface specification, section 5. The design review lists the run that covers each of
+its findings.
 
 12. Size
 ========
