@@ -201,8 +201,9 @@ Command    Allowed when                                          Effect
 =========  ====================================================  =====================================================
 ARM        not CAPTURING, UPDATE_BUSY or BIST_BUSY               ARMED set and CAPTURE_VALID cleared. While ARMED is
                                                                  already 1 nothing else changes.
-DISARM     not BIST_BUSY                                         ARMED and CAPTURING cleared. A capture in progress is
-                                                                 abandoned and CAPTURE_VALID stays 0.
+DISARM     not BIST_BUSY                                         ARMED and CAPTURING cleared, CAPTURE_VALID unchanged.
+                                                                 A capture in progress is abandoned, and since ARM
+                                                                 has cleared CAPTURE_VALID it stays 0.
 UPDATE     CAPTURE_VALID, and not ARMED, CAPTURING,              Update of the fits in the mask. An empty mask writes
            UPDATE_BUSY or BIST_BUSY                              no entry, sets UPDATE_DONE at once and sets
                                                                  UPDATE_CYCLES to 0.

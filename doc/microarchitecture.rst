@@ -67,7 +67,8 @@ reset_synchronizer  clk, rst_n_in, test_mode, rst_n_out (two flops sampling rst_
 ==================  ==========================================================================================
 
 The single-port wrappers tie A_BIST_CLK to ``clk``. ``rdata`` is the macro's DOUT, to be registered by the unit
-with no logic in between.
+with no logic in between. Each single-port wrapper asserts that ``men`` and ``bist_men`` are both low in the cycle
+before, the cycle of and the cycle after any change of ``bist_en``.
 
 4. Signals between units
 ========================
@@ -83,10 +84,17 @@ Signal                 Width  Meaning
 capture_write          1      write this cycle into all nine capture memories
 capture_address        8      sample index
 capture_data           544    the capture word, in pin order
-armed, capturing       1      status levels
-capture_valid          1      a complete capture is held
+armed, capturing       1      status levels, from registers
+capture_valid          1      a complete capture is held, from a register
 arm, disarm            1      command pulses from ``engine_registers``
+capture_clear          1      pulse from ``engine_registers`` at BIST start
 =====================  =====  ================================================================
+
+``disarm`` clears ``armed`` and ``capturing`` and drops the writes still in the two stages, so that a last write in
+flight cannot mark the capture valid. It leaves ``capture_valid`` as it is. ``capture_clear`` does the same and also
+clears ``capture_valid``. ``capturing`` falls and ``capture_valid`` rises in the cycle of the write to address 255.
+The data registers of the three stages are clock-gated per stream group and load only while a capture is armed or
+running.
 
 4.2 Sample reads
 ----------------
@@ -119,6 +127,11 @@ terms and the combiner samples (which it converts to 12 bits), and drives each l
 sequencer changes them only between the first read of a pass and the first read of the next pass. Each lane
 returns ``result_valid`` (a pulse one or more cycles after its last sample), ``result_i`` and ``result_q``.
 
+``basis_generator`` has a latency of 7 cycles. With the selection register in front of it, the module path is 8
+cycles from the read registers to the crossbar's select stage, against 1 cycle for the combiner path (the
+crossbar's conversion register). The sequencer therefore waits 7 cycles before the first combiner pass that follows
+a module pass.
+
 4.3 Results
 -----------
 
@@ -127,12 +140,33 @@ combiner, ``tag_base_entry`` 6 bits, ``tag_lane_enable``) into ``equation_store`
 results of a pass arrive and writes the enabled lanes' entries, one per cycle. ``equation_store`` reports
 ``results_idle`` when no result is waiting, which ends the update.
 
+``engine_registers`` starts an update with the ``update`` pulse and ``fit_mask[8:0]``, valid with the pulse, and
+pulses ``update_clear`` at BIST start. ``pass_sequencer`` returns ``busy`` (UPDATE_BUSY), ``done`` (UPDATE_DONE) and
+``update_cycles[31:0]``, whose upper 16 bits are 0. An empty mask sets ``done`` at once, never raises ``busy`` and
+sets ``update_cycles`` to 0. ``update_clear`` clears ``done``.
+
 4.4 Host reads
 --------------
 
 ``engine_registers`` reads the memories for APB through one interface per store: ``host_read`` (pulse),
-``host_select``, ``host_address`` (8 bits), answered by ``host_rdata`` and ``host_rvalid`` a fixed number of cycles
-later. It issues a host read only when the owner of that memory is idle (interface specification, section 4.4).
+``host_select``, ``host_address`` (8 bits), answered by ``host_rdata`` (64 bits) and ``host_rvalid`` a fixed number
+of cycles later. It issues a host read only when the owner of that memory is idle (interface specification,
+section 4.4), so that a host read never meets a sample read or a capture write in the same cycle. The two stores
+answer as listed below.
+
+=================  ================================  =======  ==================================================
+Store              host_select                       Latency  host_rdata
+=================  ================================  =======  ==================================================
+capture_store      4 bits: 0 to 7 ``cap_module0``    3        module: drive word in bits 31:0 (APB offset 0),
+                   to ``cap_module7``, 8                      output word in 63:32 (offset 4).
+                   ``cap_combined``                           ``cap_combined``: bits 31:0
+equation_store     2 bits: 0 ``equation_module0``,   2        I in bits 31:0, Q in 63:32. A multiplexer of the
+                   1 ``equation_module1``, 2                  read registers, to be registered by the reader
+                   ``equation_combiner``
+=================  ================================  =======  ==================================================
+
+The latency counts cycles from ``host_read`` to ``host_rvalid``. The capture store's three cycles are the read
+cycle, the read register and a selection register.
 
 4.5 Coefficients and link
 -------------------------
@@ -146,6 +180,14 @@ address.
 
 4.6 BIST
 --------
+
+Each store takes a ``bist_enable`` vector, one bit per macro (``capture_store`` 9 bits for macros 0 to 8,
+``equation_store`` 3 bits for macros 9 to 11, in the order of BIST_FAIL), and shares ``bist_men``, ``bist_wen``,
+``bist_ren``, ``bist_address[7:0]`` and ``bist_wdata[63:0]`` among its macros, with ``cap_combined`` taking bits 31:0.
+Each store returns ``bist_rdata`` from its read registers (``capture_store`` 544 bits with macro m at bit 64 m and
+``cap_combined`` at 543:512, ``equation_store`` 192 bits with macro m at 64 m). A BIST read presented in cycle k shows
+in ``bist_rdata`` in cycle k + 2. The capture read registers are clock-gated and load only after a read of their own
+macro, functional or BIST (``bist_enable``, ``bist_men`` and ``bist_ren`` high).
 
 ``march_bist`` drives, per store, ``bist_enable`` (one bit per macro), ``bist_men``, ``bist_wen``, ``bist_ren``,
 ``bist_address`` and ``bist_wdata`` (registered once per group before the fan-out), and reads each macro's read
