@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk
+# Tool commands and their standard options
+# ============================================================================
+
+THREADS      ?= 8
+
+# Synthesis
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, one OpenROAD Tcl stage a call
+PNR          := laypnr
+PNR_CMD       = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation
+SIM          := poppy
+SIM_CMD       = $(SIM) sim
+
+# Equivalence
+EQUIV        := eqcheck
+EQUIV_CMD     = $(EQUIV) --config
+
+# Pictures, by the open placer's viewer
+VIEW         := openroad
+VIEW_CMD      = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -no_splash -exit -threads $(THREADS)
