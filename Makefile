@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile
+# Build targets of dpd_adapt
+# ============================================================================
+
+include tools/tools.mk
+
+TOP         := dpd_adapt
+BUILD       := build
+FLOW_DIR    := $(BUILD)/flow
+NETLIST     := $(FLOW_DIR)/synth.v
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC    ?= constraints/flow.sdc
+SDC_FILES   := $(wildcard constraints/*.sdc)
+PYTHON      ?= python3
+
+export FLOW_DIR THREADS
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SDC
+
+.PHONY: all synth floorplan place flow-ci check-floorplan check-floorplan-bad picture clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(FLOW_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_NETLIST=$@ \
+	$(SYNTH_CMD) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage starts from the database of the one before, so a change reruns
+# only the stages from there on.
+STAGE_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+
+define run_stage
+	$(PNR_CMD) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+endef
+
+$(FLOW_DIR)/01_floorplan.odb: flow/01_floorplan.tcl $(STAGE_COMMON) $(NETLIST)
+	$(call run_stage,01_floorplan)
+
+$(FLOW_DIR)/02_grid.odb: flow/02_grid.tcl $(STAGE_COMMON) $(FLOW_DIR)/01_floorplan.odb
+	$(call run_stage,02_grid)
+
+$(FLOW_DIR)/03_scan_swap.odb: flow/03_scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/02_grid.odb
+	$(call run_stage,03_scan_swap)
+
+$(FLOW_DIR)/04_global_place.odb: flow/04_global_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/03_scan_swap.odb
+	$(call run_stage,04_global_place)
+
+$(FLOW_DIR)/05_scan_stitch.odb: flow/05_scan_stitch.tcl $(STAGE_COMMON) $(FLOW_DIR)/04_global_place.odb
+	$(call run_stage,05_scan_stitch)
+
+$(FLOW_DIR)/06_detail_place.odb: flow/06_detail_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/05_scan_stitch.odb
+	$(call run_stage,06_detail_place)
+
+floorplan: $(FLOW_DIR)/02_grid.odb
+
+place: $(FLOW_DIR)/06_detail_place.odb
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	--scan-def $(FLOW_DIR)/03_scan_swap.def --chains $(FLOW_DIR)/scan_chains.txt \
+	$(if $(FLOW_CELL_AREA),--cell-area $(FLOW_CELL_AREA))
+
+check-floorplan: $(FLOW_DIR)/06_detail_place.odb
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/06_detail_place.def
+
+# One pin moved to the west edge must fail the check
+check-floorplan-bad: $(FLOW_DIR)/06_detail_place.odb
+	mkdir -p $(FLOW_DIR)/tests
+	sed -f tests/cases/pin_wrong_edge.sed $(FLOW_DIR)/06_detail_place.def > $(FLOW_DIR)/tests/pin_wrong_edge.def
+	! $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/tests/pin_wrong_edge.def > $(FLOW_DIR)/tests/pin_wrong_edge.log 2>&1
+	grep -q "cap_data\[5\]" $(FLOW_DIR)/tests/pin_wrong_edge.log
+	@echo "check-floorplan-bad: the moved pin fails the check as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+flow-ci: $(FLOW_DIR)/05_scan_stitch.odb check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+picture: doc/figures/placed.png
+
+doc/figures/placed.png: $(FLOW_DIR)/06_detail_place.odb flow/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_DIR)/06_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.0 \
+	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,81 @@
+# ============================================================================
+# load.tcl
+# Shared loading and saving for every stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $flow_dir $flow_dir/reports
+
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_stage {stage} {
+    read_libraries
+    read_db $::flow_dir/$stage.odb
+}
+
+# The constraints must name only objects that exist, so a name that matches
+# nothing stops the stage instead of passing as a warning.
+proc read_constraints {} {
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set log [utl::teeStringEnd]
+    set misses [regexp -all -inline -line {^.*not found.*$} $log]
+    if {[llength $misses] > 0} {
+        error "constraints name objects that do not exist:\n[join $misses \n]"
+    }
+    source $::rc_script
+}
+
+proc save_stage {stage {with_def 0}} {
+    write_db $::flow_dir/$stage.odb
+    if {$with_def} {
+        write_def $::flow_dir/$stage.def
+    }
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# A macro is found by its master and by the plan's name at the end of its
+# instance name, with the hierarchy above it, an index written as
+# cap_module0 or cap_module[0], and the wrapper's own macro instance below.
+proc find_macro {leaf master} {
+    regexp {^(.*?)([0-9]*)$} $leaf -> stem index
+    set name_part $stem
+    if {$index ne ""} {
+        append name_part "(_?${index}|\\\\?\\\[${index}\\\\?\\\])"
+    }
+    set pattern "(^|\[./\])${name_part}(\[./\]\[^./\]+)?$"
+    set found {}
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $leaf ($master): [llength $found] instances match"
+    }
+    return [lindex $found 0]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,133 @@
+# ============================================================================
+# settings.tcl
+# Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+set design        dpd_adapt
+set flow_dir      $::env(FLOW_DIR)
+set netlist_file  $::env(FLOW_NETLIST)
+set sdc_file      $::env(FLOW_SDC)
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set macro_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set slow_libs     [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_lefs    {}
+foreach master $macro_masters {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+    lappend slow_libs  $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script     $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization  0.52
+set aspect_ratio        1.5
+set site_name           CoreSite
+set core_margin_x       20.16
+set core_margin_y       26.46
+set spine_width         160.0
+set back_to_back_gap    20.0
+set macro_halo          10.0
+set mouth_depth         30.0
+
+# Channel heights come from the nets that leave the facing macro rows. A
+# channel carries them east and west on Metal3 and Metal5, of which about
+# 2 nets per um of height are usable beside the cells' own wiring.
+set channel_nets_per_um 2.0
+
+# Spare height goes to the channels in these shares.
+set channel_shares      {N0 125 CB 240 CH2 220 S0 110}
+
+# Macro plan: leaf name, master, row, column, orientation
+set macro_plan {
+    cap_module0        RM_IHPSG13_1P_256x64_c2_bm_bist  R1  west   MX
+    cap_module4        RM_IHPSG13_1P_256x64_c2_bm_bist  R1  east   MX
+    cap_module1        RM_IHPSG13_1P_256x64_c2_bm_bist  R2  west   R0
+    cap_module5        RM_IHPSG13_1P_256x64_c2_bm_bist  R2  east   R0
+    cap_combined       RM_IHPSG13_1P_256x32_c2_bm_bist  R2  logic  R0
+    cap_module2        RM_IHPSG13_1P_256x64_c2_bm_bist  R3  west   MX
+    cap_module6        RM_IHPSG13_1P_256x64_c2_bm_bist  R3  east   MX
+    cap_module3        RM_IHPSG13_1P_256x64_c2_bm_bist  R4  west   R0
+    cap_module7        RM_IHPSG13_1P_256x64_c2_bm_bist  R4  east   R0
+    equation_module0   RM_IHPSG13_1P_256x64_c2_bm_bist  R5  west   MX
+    equation_module1   RM_IHPSG13_1P_256x64_c2_bm_bist  R5  east   MX
+    equation_combiner  RM_IHPSG13_1P_256x64_c2_bm_bist  R6  west   R0
+    coefficients       RM_IHPSG13_2P_256x32_c2_bm_bist  R6  east   R0
+}
+
+# Rows facing each channel
+set channel_rows {N0 {R1} CB {R2 R3} CH2 {R4 R5} S0 {R6}}
+
+# Pins
+set north_pin_layer     Metal4
+set west_pin_layer      Metal3
+set west_pin_pitch      2.1
+
+# West edge, north to south, by the channel at whose height each group sits
+set west_pin_groups {
+    N0  {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+         scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2]
+         scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+    CB  {clk rst_n}
+    CH2 {pclk presetn psel penable pwrite
+         paddr[*] pwdata[*] prdata[*] pready pslverr}
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers       Metal1-Metal5
+set grid_layers         {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set ring_width          4.0
+set ring_spacing        5.0
+set ring_offset         2.0
+set top1_width          2.2
+set top1_pitch          75.6
+set top1_offset         13.6
+set top2_width          2.2
+set top2_pitch          75.6
+set top2_offset         13.6
+set macro_strap_width   2.0
+set macro_strap_pitch   20.0
+set macro_strap_offset  5.0
+set tap_width           10.0
+set tap_spacing         5.0
+set strap_spacing       5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count    8
+set scan_flop_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set lockup_latch        sg13g2_dllrq_1
+set scan_out_buffer     sg13g2_buf_2
+set scan_band_height    60.0
+set synchronizer_first_stage {(^|[./])stage1($|[$_.\[])}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set setup_margin        0.0
+set max_repair_buffers  0.2
