@@ -304,6 +304,10 @@ The table lists what a reset of one domain alone does.
    * - Item
      - Reset of ``clk`` alone (``rst_n``)
      - Reset of ``pclk`` alone (``presetn``)
+   * - Ports of the domain
+     - ``cap_valid`` and ``cap_trigger`` are ignored and ``coef_valid`` is low from the cycle the reset takes
+       effect until it ends.
+     - ``pready`` is low from the cycle the reset takes effect until it ends.
    * - Capture
      - Abandoned. ARMED, CAPTURING and CAPTURE_VALID are cleared.
      - Continues.

@@ -111,21 +111,38 @@ sample_module          3      module whose memory is read in module mode
 sample_combiner        1      combiner mode: read all nine memories
 sample_first           1      n = 0 of a pass
 sample_last            1      n = 255 of a pass
-module_valid           1      module path output valid (first and last alike)
+module_valid           1      module path output valid
+module_first           1      n = 0 on the module path
+module_last            1      n = 255 on the module path
 module_drive           32     drive sample {Q, I}
 module_target          32     output sample {Q, I}
 combiner_valid         1      combiner path output valid
+combiner_first         1      n = 0 on the combiner path
+combiner_last          1      n = 255 on the combiner path
 combiner_outputs       256    eight module outputs {Q, I}, module 0 in bits 31:0
 combiner_combined      32     combined output {Q, I}
 =====================  =====  ================================================================
 
 ``basis_generator`` takes ``module_*`` and returns ``terms`` (10 x 24 bits, b_0 .. b_8 and then d, b_0 in bits
-23:0) with ``term_valid``, ``term_first`` and ``term_last`` after its fixed latency. ``operand_crossbar`` takes the
-terms and the combiner samples (which it converts to 12 bits), and drives each lane's ``operand_a``, ``operand_b``,
-``operand_valid``, ``operand_first``, ``operand_last`` and ``lane_enable``. The crossbar latches the pass selects
-``next_select_a``, ``next_select_b`` (4 bits per lane) and ``next_lane_enable`` when a first sample enters it. The
-sequencer changes them only between the first read of a pass and the first read of the next pass. Each lane
-returns ``result_valid`` (a pulse one or more cycles after its last sample), ``result_i`` and ``result_q``.
+23:0) with ``term_valid``, ``term_first`` and ``term_last`` 7 cycles later. Its tap registers shift on valid samples
+only and clear on a first sample. ``operand_crossbar`` takes the terms and the combiner samples
+(``combiner_outputs``, ``combiner_combined``, ``combiner_valid``, ``combiner_first``, ``combiner_last``), converts
+the combiner samples to 12 bits, and drives ``operand_a`` and ``operand_b`` (24 bits per lane, lane l at bits
+24 l + 23 : 24 l), ``operand_valid``, ``operand_first`` and ``operand_last`` (one bit each, shared by all lanes) and
+``lane_enable`` (one bit per lane). A lane is active when ``operand_valid`` and its ``lane_enable`` bit are both
+high. The terms reach the operands in 1 cycle (select register) and the combiner samples in 2 (conversion register,
+then select register).
+
+The crossbar takes the pass selects ``next_select_a``, ``next_select_b`` (4 bits per lane) and
+``next_lane_enable`` in the cycle in which the first sample of a pass reaches its select stage. The sequencer
+changes them only between the first read of a pass and the first read of the next pass, which holds them long
+enough. Select codes 10 to 15 give a zero operand. The crossbar asserts that a term and a converted combiner sample
+never arrive in the same cycle, and that an enabled lane selects a code below 10 in module mode and below 9 in
+combiner mode.
+
+Each ``mac_lane`` returns ``result_valid``, a pulse 4 cycles after the cycle in which ``operand_last`` is high at its
+inputs, with ``result_i`` and ``result_q``, which hold until the next pass's result. A disabled lane gives no
+``result_valid``. Each lane contains its own clock gate (``u_clock_gate``).
 
 ``basis_generator`` has a latency of 7 cycles. With the selection register in front of it, the module path is 8
 cycles from the read registers to the crossbar's select stage, against 1 cycle for the combiner path (the
