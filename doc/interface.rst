@@ -289,9 +289,10 @@ depends on the order in which the two arrive, the order is free and both outcome
 =========
 
 Each domain is reset by its own pin. A reset takes effect two to three cycles of the domain's clock after the pin is
-asserted, and ends two to three cycles after it is released, because the pin is synchronized at both edges. Every
-register of the domain then resets synchronously, so the registers that drive the SRAM pins meet their setup and
-hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a domain
+asserted, and ends two to three cycles after it is released, because the pin is synchronized at both edges. The
+registers of the domain then reset synchronously (the SRAM read registers aside, see the specification, section 2),
+so the registers that drive the SRAM pins meet their setup and hold times in the reset cycle too, and a reset loses
+at most the memory access in progress. The clock of a domain
 must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed, and a
 pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
 

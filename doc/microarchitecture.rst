@@ -40,10 +40,12 @@ tied to 1 and the byte masks tied high), ``clock_gate`` (``sg13g2_slgcp_1``), ``
 ==============
 
 - Every register of a unit resets synchronously on ``reset_n`` low (``preset_n`` in ``pclk``), which the top takes from
-  the reset synchronizer of that domain. Only the synchronizer flops themselves have no reset.
+  the reset synchronizer of that domain. The synchronizer flops and the registers that take an SRAM's ``rdata``
+  have no reset. A reset term on a read register would be logic in the read path, so every consumer of a read
+  register is qualified by a flag that does reset.
 - A clock gate's enable includes the reset, so that gated registers see the reset.
 - Pulses are one cycle of their clock. Levels crossing between domains go through ``bit_synchronizer``.
-- Complex 12-bit operands are packed as ``{Q, I}`` in 24 bits; complex 16-bit samples as ``{Q, I}`` in 32 bits.
+- Complex 12-bit operands are packed as ``{Q, I}`` in 24 bits, and complex 16-bit samples as ``{Q, I}`` in 32 bits.
 - Sample flags ``first`` (n = 0) and ``last`` (n = 255) travel with the data through every stage.
 
 3. Wrappers

@@ -41,7 +41,9 @@ The clocks are asynchronous. All traffic between them uses four-phase level hand
 synchronizers, with the data held stable while the request is high.
 
 Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
-flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
+flops at both edges, and every register of the domain resets synchronously from the result. The registers that take
+an SRAM read output have no reset, because a reset term would be logic between the macro and the register, and
+every use of their contents is qualified by state that does reset. A reset therefore
 takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
 as in any other. Each domain's reset state is passed to the other domain and held there until acknowledged. What a
 reset of one domain alone does is given in the interface specification, section 6.
