@@ -41,12 +41,12 @@ The clocks are asynchronous. All traffic between them uses four-phase level hand
 synchronizers, with the data held stable while the request is high.
 
 Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
-flops at both edges, and every register of the domain resets synchronously from the result. The registers that take
-an SRAM read output have no reset, because a reset term would be logic between the macro and the register, and
-every use of their contents is qualified by state that does reset. A reset therefore
+flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
 takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
-as in any other. Each domain's reset state is passed to the other domain and held there until acknowledged. What a
-reset of one domain alone does is given in the interface specification, section 6.
+as in any other. The registers that take an SRAM read output have no reset, because a reset term would be logic
+between the macro and the register, and every use of their contents is qualified by state that does reset. Each
+domain's reset state is passed to the other domain and held there until acknowledged. What a reset of one domain
+alone does is given in the interface specification, section 6.
 
 The block is timed in three modes.
 
@@ -104,8 +104,9 @@ the ``clk`` domain only. APB writes go to the shadow bank (the one that is not a
 A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts and reads
 it through port B. The commit stays pending until word 79 has transferred, and while it is pending a second commit
 and every shadow write are refused. Port A and port B therefore never address one word at the same time, which the
-two-port macro does not arbitrate. A reset of ``clk`` alone makes bank 0 active, so after every reset COMMIT waits
-until the firmware has acknowledged the reset and rewritten the shadow bank (interface specification, section 6).
+two-port macro does not arbitrate. A reset of ``clk`` alone makes bank 0 active, so after every reset COMMIT is
+refused until the firmware clears PSTATUS.COEF_STALE, after which it rewrites the whole shadow bank (interface
+specification, section 6).
 
 The link issues its reads against credits into a FIFO at the pins. The FIFO holds at least as many words as can be
 in flight from the read request to the pins, so that no word is lost when ``coef_ready`` falls.
@@ -207,13 +208,15 @@ coefficients           RM_IHPSG13_2P_256x32_c2_bm_bist   A write on pclk,       
 =======
 
 The march controller tests every macro through its BIST ports at full rate on ``clk``. It starts only while the
-``clk`` side is idle, and every other command is refused while it runs (interface specification, section 4.3). In BIST both ports of the
-coefficient macro run on ``clk``: writes use port A and reads port B, so that port A's write path is tested (its read
-path is unused in function and is not). The test is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
-one operation per cycle, once with a solid background (all zeros and all ones) and once with a checkerboard
-(0x5555... and 0xAAAA..., alternating by address). The macros run in three groups, to keep the write current under
-the power virus's: the west capture column (``cap_module0..3``), the east capture column with the combined memory
-(``cap_module4..7``, ``cap_combined``), then the equation and coefficient memories. The BIST data is registered once
+``clk`` side is idle, and every other command is refused while it runs (interface specification, section 4.3). In
+BIST both ports of the coefficient macro run on ``clk``. Writes use port A and reads use port B, so that the write
+path of port A is tested. Its read path is unused in function and is not tested.
+
+The test is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), one operation per cycle, once with a
+solid background (all zeros and all ones) and once with a checkerboard (0x5555... and 0xAAAA..., alternating by
+address). The macros run in three groups, to keep the write current under that of the power virus (section 10).
+The groups are the west capture column (``cap_module0..3``), the east capture column with the combined memory
+(``cap_module4..7``, ``cap_combined``), and the equation and coefficient memories. The BIST data is registered once
 before it fans out to a group.
 
 On entry, the BIST first blocks APB writes to port A through the bridge and waits until the ``pclk`` side has
