@@ -69,7 +69,7 @@ otherwise the first later sample is. Cycles with ``cap_valid`` low are skipped a
 
 A sample is registered at the pins on a rising edge of ``clk`` and written into its SRAM on the third rising edge
 after that one, so that four edges separate the pins from the memory. The delay is the same for all 17 streams, so
-the drive and output streams keep their alignment at the pins in the memories. CAPTURING stays 1 until the 256th
+the drive and output streams keep in the memories the alignment that they had at the pins. CAPTURING stays 1 until the 256th
 sample has been written, and CAPTURE_VALID is set in the cycle in which CAPTURING falls.
 
 3. Coefficient link
@@ -85,7 +85,8 @@ combiner weights (word 72 + m). ``coef_first`` is high on word 0 and ``coef_last
 interpret the words. The firmware convention is I in bits 15:0 and Q in bits 31:16. Each accepted COMMIT sends
 exactly one set, and the time from the COMMIT to the first word is not specified.
 
-The forward path counts words from the last word with ``coef_first`` high and discards a partial set. A reset of
+The forward path takes a word with ``coef_first`` high as word 0 of a new set, whatever it has counted before,
+and discards a partial set. A reset of
 the ``clk`` domain abandons a set in mid-stream, with ``coef_valid`` low from the cycle in which the reset takes
 effect until the next accepted COMMIT.
 
