@@ -72,7 +72,7 @@ module dpd_adapt #(
   // ==========================================================================
   logic        request;
   logic        request_write;
-  logic [13:0] request_address;
+  logic [15:2] request_address;
   logic [13:0] request_command;
   logic        response;
   logic        response_error;
@@ -114,7 +114,7 @@ module dpd_adapt #(
 
   logic        host_request;
   logic        host_write;
-  logic [13:0] host_address;
+  logic [15:2] host_address;
   logic [13:0] host_command;
   logic        host_response;
   logic        host_error;
