@@ -83,7 +83,8 @@ module mac_lane (
   // Sums
   // --------------------------------------------------------------------------
 
-  // The conjugate of a is taken through the signs of its products.
+  // The conjugate of a is taken through the signs of its products. A cycle
+  // without a sample gives zero sums, so that the accumulators hold.
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
   logic               sum_first;
@@ -97,8 +98,8 @@ module mac_lane (
       sum_first <= 1'b0;
       sum_last  <= 1'b0;
     end else begin
-      sum_i     <= 25'(product_ii) + 25'(product_qq);
-      sum_q     <= 25'(product_iq) - 25'(product_qi);
+      sum_i     <= product_valid ? 25'(product_ii) + 25'(product_qq) : '0;
+      sum_q     <= product_valid ? 25'(product_iq) - 25'(product_qi) : '0;
       sum_valid <= product_valid;
       sum_first <= product_first;
       sum_last  <= product_last;
@@ -109,13 +110,15 @@ module mac_lane (
   // Accumulators
   // --------------------------------------------------------------------------
 
+  // Each pass starts the accumulators at 2, the rounding constant of the
+  // result, so that the result is the accumulator shifted right by two.
   logic signed [33:0] accumulator_i;
   logic signed [33:0] accumulator_q;
   logic signed [33:0] base_i;
   logic signed [33:0] base_q;
 
-  assign base_i = sum_first ? '0 : accumulator_i;
-  assign base_q = sum_first ? '0 : accumulator_q;
+  assign base_i = sum_first ? 34'sd2 : accumulator_i;
+  assign base_q = sum_first ? 34'sd2 : accumulator_q;
 
   always_ff @(posedge lane_clk) begin
     if (!reset_n) begin
@@ -123,10 +126,8 @@ module mac_lane (
       accumulator_q    <= '0;
       accumulator_last <= 1'b0;
     end else begin
-      if (sum_valid) begin
-        accumulator_i <= base_i + 34'(sum_i);
-        accumulator_q <= base_q + 34'(sum_q);
-      end
+      accumulator_i    <= base_i + 34'(sum_i);
+      accumulator_q    <= base_q + 34'(sum_q);
       accumulator_last <= sum_valid & sum_last;
     end
   end
@@ -142,8 +143,8 @@ module mac_lane (
       result_valid <= 1'b0;
     end else begin
       if (accumulator_last) begin
-        result_i <= 32'((accumulator_i + 34'sd2) >>> 2);
-        result_q <= 32'((accumulator_q + 34'sd2) >>> 2);
+        result_i <= 32'(accumulator_i >>> 2);
+        result_q <= 32'(accumulator_q >>> 2);
       end
       result_valid <= accumulator_last;
     end
