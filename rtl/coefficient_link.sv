@@ -190,12 +190,12 @@ module coefficient_link (
   // Assertions
   // --------------------------------------------------------------------------
   fifo_never_overflows : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     carry_valid |-> (write_pointer != {~read_pointer[3], read_pointer[2:0]})
   );
 
   word_held_until_taken : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     (coef_valid && !coef_ready) |=> (coef_valid && $stable(coef_data) && $stable(coef_first)
                                      && $stable(coef_last))
   );

@@ -181,20 +181,20 @@ module coefficient_store (
   assign any_enable = a_write || b_read || bist_write || bist_read;
 
   bist_enable_quiet_at_change : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     ($past(reset_n) && $past(reset_n, 2) && (bist_enable != $past(bist_enable)))
       |-> (!any_enable && !$past(any_enable))
   );
 
   bist_enable_quiet_after_change : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     ($past(reset_n) && $past(reset_n, 2) && $past(reset_n, 3)
       && ($past(bist_enable) != $past(bist_enable, 2)))
       |-> !any_enable
   );
 
   link_and_host_apart : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     !(link_read && host_read)
   );
 
