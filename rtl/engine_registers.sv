@@ -209,7 +209,7 @@ module engine_registers (
         host_rdata    <= (host_write || read_refused || !in_registers) ? 32'd0 : register_rdata;
       end else if (host_request) begin
         waiting    <= 1'b1;
-        upper_half <= host_address[2];
+        upper_half <= host_address[2] && !in_combined;
 
         if (read_capture) begin
           read_source          <= 2'd0;
