@@ -282,33 +282,37 @@ module march_bist (
   // --------------------------------------------------------------------------
   // The read register of a macro holds the word two cycles after the BIST
   // port registers issued the read, and the fail flags take it one later.
+  // The expected word follows as the values of its odd and even bits.
   logic        read_issued;
   logic        read_sampled;
   logic        compare;
-  logic [63:0] expected_issued;
-  logic [63:0] expected_sampled;
+  logic [1:0]  code_issued;
+  logic [1:0]  code_sampled;
+  logic [1:0]  code;
   logic [63:0] expected;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_issued      <= 1'b0;
-      read_sampled     <= 1'b0;
-      compare          <= 1'b0;
-      expected_issued  <= 64'd0;
-      expected_sampled <= 64'd0;
-      expected         <= 64'd0;
+      read_issued  <= 1'b0;
+      read_sampled <= 1'b0;
+      compare      <= 1'b0;
+      code_issued  <= 2'd0;
+      code_sampled <= 2'd0;
+      code         <= 2'd0;
     end else begin
       read_issued  <= operate && step_read;
       read_sampled <= read_issued;
       compare      <= read_sampled;
       if (operate && step_read)
-        expected_issued <= step_data;
+        code_issued <= step_data[1:0];
       if (read_issued)
-        expected_sampled <= expected_issued;
+        code_sampled <= code_issued;
       if (read_sampled)
-        expected <= expected_sampled;
+        code <= code_sampled;
     end
   end
+
+  assign expected = {32{code}};
 
   logic [12:0] mismatch;
 
