@@ -64,6 +64,45 @@ modes  = ["shift"]
 from   = ["rst_n", "presetn"]
 reason = "test_mode bypasses the reset synchronizers, so the reset pins reach every register in shift"
 
+# Handshake levels: the request line from pclk and its acknowledgement from clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_domain_bridge.request_line", "u_domain_bridge.ack_line"]
+reason = "four-phase request and acknowledgement levels, each through a bit synchronizer"
+
+# Reset notices, so that a reset of one domain clears both halves of every
+# handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_domain_bridge.pclk_notice", "u_domain_bridge.pclk_notice_ack",
+          "u_domain_bridge.clk_notice", "u_domain_bridge.clk_notice_ack"]
+reason = "each domain's reset notice and its acknowledgement, held as levels through bit synchronizers"
+
+# Port A block for BIST and its acknowledgement
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_march_bist.port_a_block", "u_domain_bridge.blocked"]
+reason = "the BIST request to block port A writes and the pclk acknowledgement, as levels through bit synchronizers"
+
+# Status read by the APB side
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_coefficient_link.commit_pending", "u_coefficient_store.active_bank"]
+reason = "commit pending and active bank are clk levels that the APB side reads as status through bit synchronizers"
+
+# Request fields, held from before the request line rises until it has been
+# low for two pclk cycles
+[[crossing]]
+scheme = "qualified"
+from   = ["u_domain_bridge.field_write", "u_domain_bridge.field_address", "u_domain_bridge.field_command"]
+reason = "request fields held stable while the request line is high, taken in clk on the synchronized request"
+
+# Response fields, held while the acknowledgement line is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_domain_bridge.ack_rdata", "u_domain_bridge.ack_error"]
+reason = "response data and error held stable while the acknowledgement is high, taken in pclk on the synchronized acknowledgement"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
