@@ -29,5 +29,5 @@ source [file join $constraints_dir mission.sdc]
 # scan_en and test_mode are not held here, unlike in the sign-off modes, so
 # the scan paths get hold repair and both nets get buffer trees.
 set test_controls [get_ports {test_mode scan_en}]
-set_input_delay {*}$clk_outside -max $scan_budget $test_controls
+set_input_delay {*}$clk_outside -max $clk_scan_budget $test_controls
 set_input_delay {*}$clk_outside -min 0.0          $test_controls

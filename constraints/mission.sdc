@@ -28,13 +28,20 @@ set_input_delay  {*}$clk_outside -max 3.7 [get_ports coef_ready]
 set_input_delay  {*}$clk_outside -min 0.0 [get_ports coef_ready]
 
 # ----------------------------------------------------------------------------
-# clk: scan ports
+# Scan ports
 # ----------------------------------------------------------------------------
-set scan_budget [expr {0.40 * 7.41}]
-set_input_delay  {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$clk_outside -min 0.0          [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0.0          [get_ports {scan_out[*]}]
+# The pclk flops end the last chain, so scan_out[7] leaves from pclk and is
+# budgeted against it. Every other scan port belongs to clk.
+set clk_scan_budget  [expr {0.40 * 7.41}]
+set pclk_scan_budget [expr {0.40 * 20.0}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$clk_outside  -max $clk_scan_budget  [get_ports {scan_in[*]}]
+set_input_delay  {*}$clk_outside  -min 0.0               [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside  -max $clk_scan_budget  $clk_scan_outputs
+set_output_delay {*}$clk_outside  -min 0.0               $clk_scan_outputs
+set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0.0               [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # pclk: APB

@@ -43,15 +43,16 @@ set shift_budget [expr {0.40 * 40.0}]
 
 # clk
 set clk_inputs  [get_ports {cap_data[*] cap_valid cap_trigger coef_ready rst_n scan_in[*] test_mode scan_en}]
-set clk_outputs [get_ports {coef_data[*] coef_valid coef_first coef_last scan_out[*]}]
+set clk_outputs [get_ports {coef_data[*] coef_valid coef_first coef_last scan_out[0] scan_out[1] scan_out[2]
+                             scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$clk_outside  -max $shift_budget $clk_inputs
 set_input_delay  {*}$clk_outside  -min 0.0           $clk_inputs
 set_output_delay {*}$clk_outside  -max $shift_budget $clk_outputs
 set_output_delay {*}$clk_outside  -min 0.0           $clk_outputs
 
-# pclk
+# pclk, with scan_out[7], because the pclk flops end the last chain
 set pclk_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn}]
-set pclk_outputs [get_ports {prdata[*] pready pslverr}]
+set pclk_outputs [get_ports {prdata[*] pready pslverr scan_out[7]}]
 set_input_delay  {*}$pclk_outside -max $shift_budget $pclk_inputs
 set_input_delay  {*}$pclk_outside -min 0.0           $pclk_inputs
 set_output_delay {*}$pclk_outside -max $shift_budget $pclk_outputs
