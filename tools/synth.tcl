@@ -47,6 +47,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Units by name
+# Logic is optimized across the module borders as in a flat build, and each
+# cell is then named after the unit it came from, for reports by unit.
+set_keep_hierarchy -all -across
+set_flatten_separator .
+
 # Source
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -57,4 +63,4 @@ report_results                 > $out_dir/results.rpt
 report_cell_usage              > $out_dir/cells.rpt
 report_design_area             > $out_dir/area.rpt
 report_checks -path_count 20   > $out_dir/paths.rpt
-write_netlist $::env(SYNTH_NETLIST)
+write_netlist -flat -paths $::env(SYNTH_NETLIST)
