@@ -31,6 +31,7 @@ $(NETLIST): $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(FLOW_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_NETLIST=$@ \
 	$(SYNTH_CMD) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
+	$(PYTHON) scripts/cells_by_unit.py $@ > $(FLOW_DIR)/synth/cells_by_unit.rpt
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -90,17 +90,13 @@ proc row_nets {row} {
     return [dict size $nets]
 }
 
-set channel_need {}
-set report [open $flow_dir/reports/floorplan.rpt w]
-puts $report [format "%-8s %-10s %8s %10s" channel rows nets min_um]
+set channel_nets {}
 foreach {channel rows} $channel_rows {
     set nets 0
     foreach row $rows {
         incr nets [row_nets $row]
     }
-    set need [expr {$nets / $channel_nets_per_um}]
-    dict set channel_need $channel $need
-    puts $report [format "%-8s %-10s %8d %10.1f" $channel [join $rows ,] $nets $need]
+    dict set channel_nets $channel $nets
 }
 
 set stack 0.0
@@ -125,21 +121,25 @@ set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width  [expr {sqrt($aspect_ratio * $core_area)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 
-set least_height [expr {$stack + [tcl::mathop::+ {*}[dict values $channel_need]]}]
-set spare [expr {$core_height - $least_height}]
-if {$spare < 0} {
-    puts "floorplan: channels need [format %.1f $least_height] um, the outline gives [format %.1f $core_height] um"
-    set core_height $least_height
-    set core_width  [expr {$core_height * $aspect_ratio}]
-    set spare 0.0
-}
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_pitch) * $row_pitch}]
+set spare [expr {$core_height - $stack}]
+if {$spare <= 0} {
+    error "the macro rows need [format %.1f $stack] um, the outline gives [format %.1f $core_height] um"
+}
 
-set share_total [tcl::mathop::+ {*}[dict values $channel_shares]]
+set net_total [tcl::mathop::+ {*}[dict values $channel_nets]]
 set channel_height {}
-foreach channel {N0 CB CH2 S0} {
-    dict set channel_height $channel [expr {[dict get $channel_need $channel] + $spare * [dict get $channel_shares $channel] / $share_total}]
+set report [open $flow_dir/reports/floorplan.rpt w]
+puts $report [format "%-8s %-8s %8s %10s %10s" channel rows nets height_um nets_per_um]
+foreach {channel rows} $channel_rows {
+    set nets [dict get $channel_nets $channel]
+    set height [expr {$spare * $nets / $net_total}]
+    dict set channel_height $channel $height
+    puts $report [format "%-8s %-8s %8d %10.1f %10.2f" $channel [join $rows ,] $nets $height [expr {$nets / $height}]]
+    if {$nets / $height > $usable_tracks_per_um} {
+        puts "floorplan: channel $channel carries [format %.2f [expr {$nets / $height}]] nets per um, over the $usable_tracks_per_um usable tracks"
+    }
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin_x}]

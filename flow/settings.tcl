@@ -41,13 +41,12 @@ set back_to_back_gap    20.0
 set macro_halo          10.0
 set mouth_depth         30.0
 
-# Channel heights come from the nets that leave the facing macro rows. A
-# channel carries them east and west on Metal3 and Metal5, of which about
-# 2 nets per um of height are usable beside the cells' own wiring.
-set channel_nets_per_um 2.0
-
-# Spare height goes to the channels in these shares.
-set channel_shares      {N0 125 CB 240 CH2 220 S0 110}
+# The outline is fixed by the utilization, and the height left beside the
+# macro rows goes to the channels in proportion to the nets that leave their
+# facing rows. A channel carries those nets east and west on Metal3 and
+# Metal5, of which about 3.2 tracks per um of height are usable beside the
+# cells' own wiring.
+set usable_tracks_per_um 3.2
 
 # Macro plan: leaf name, master, row, column, orientation
 set macro_plan {
