@@ -63,8 +63,8 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - medium
      - The sequencer waits for the difference of the two latencies before the first combiner pass. The wait is
        part of the update length (specification, section 3.3).
-     - ``test=workload``: passes 111 and 112, the last module pass and the first combiner pass, checked entry by
-       entry against the model.
+     - ``test=workload``: passes 111 and 112 of a full update at four lanes (numbered as in the specification,
+       section 3.2), the last module pass and the first combiner pass, checked entry by entry against the model.
    * - DR-5
      - A basis generator at full precision needs 16 x 64-bit multipliers and an 80-bit adder for the fifth-order
        terms, about 21,000 cells. The block would then reach about 50,000 cells at four lanes, and the sizing

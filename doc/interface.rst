@@ -120,7 +120,8 @@ Combiner fit     0xB000-0xB7FF    clk         R       Entry e at 0xB000 + 8e
 A module capture word at offset 0 holds the drive (I in bits 15:0, Q in 31:16) and at offset 4 the output. An
 equation entry holds I at offset 0 and Q at offset 4, as 32-bit two's complement. Module m's entries lie in
 equation memory floor(m / 4) at word address 64 (m mod 4) + e. Words beyond the entries that a fit writes are
-mapped and hold undefined data. The shadow set is written through port A of the coefficient memory on ``pclk`` and
+mapped and hold undefined data, and so does every word that has not been written since power-up or since the
+BIST. The shadow set is written through port A of the coefficient memory on ``pclk`` and
 read through port B on ``clk``, like the active set.
 
 4.2 Registers

@@ -138,9 +138,25 @@ then select register).
 The crossbar takes the pass selects ``next_select_a``, ``next_select_b`` (4 bits per lane) and
 ``next_lane_enable`` in the cycle in which the first sample of a pass reaches its select stage. The sequencer
 changes them only between the first read of a pass and the first read of the next pass, which holds them long
-enough. Select codes 10 to 15 give a zero operand. The crossbar asserts that a term and a converted combiner sample
-never arrive in the same cycle, and that an enabled lane selects a code below 10 in module mode and below 9 in
-combiner mode.
+enough. The crossbar has no mode input. The mode of a sample follows from the path on which it arrives, a term
+(``term_valid``) or a converted combiner sample. The select codes are listed below.
+
+=========  ================================================  ==========================================
+Code       Module mode                                       Combiner mode
+=========  ================================================  ==========================================
+0 to 8     b_0 to b_8                                        output of module 0 to 7 (codes 0 to 7),
+                                                             combined output (code 8)
+9          d, the module's target                            not used by an enabled lane (asserted)
+10 to 15   zero operand                                      zero operand
+=========  ================================================  ==========================================
+
+The crossbar asserts that a term and a converted combiner sample never arrive in the same cycle, and that an
+enabled lane selects a code below 10 in module mode and below 9 in combiner mode.
+
+``lane_enable`` is loaded with ``next_lane_enable`` as the first sample of a pass enters the select stage, so it
+can rise in the same cycle as ``operand_first``. A lane's clock gate must therefore already pass the edge at which
+``operand_valid`` and ``lane_enable`` are first high together. Its enable is formed from those two inputs and from
+the lane's own pipeline valid flags, and from the reset.
 
 Each ``mac_lane`` returns ``result_valid``, a pulse 4 cycles after the cycle in which ``operand_last`` is high at its
 inputs, with ``result_i`` and ``result_q``, which hold until the next pass's result. A disabled lane gives no
@@ -167,21 +183,28 @@ sets ``update_cycles`` to 0. ``update_clear`` clears ``done``.
 4.4 Host reads
 --------------
 
-``engine_registers`` reads the memories for APB through one interface per store: ``host_read`` (pulse),
-``host_select``, ``host_address`` (8 bits), answered by ``host_rdata`` (64 bits) and ``host_rvalid`` a fixed number
-of cycles later. It issues a host read only when the owner of that memory is idle (interface specification,
-section 4.4), so that a host read never meets a sample read or a capture write in the same cycle. The two stores
-answer as listed below.
+``engine_registers`` reads the memories for APB through one interface per store, with its ports prefixed
+``capture_host_``, ``equation_host_`` and ``coefficient_host_``. Each interface has ``host_read`` (pulse),
+``host_select`` and ``host_address``, answered by ``host_rdata`` and ``host_rvalid`` a fixed number of cycles later.
+The engine waits for ``host_rvalid``, so any fixed latency serves, but ``host_read`` must reach the macro pins in
+the cycle after the engine registers it. The engine issues a host read only when the owner of that memory is idle
+(interface specification, section 4.4), so that a host read never meets a sample read, a capture write or a link
+read in the same cycle. The three stores answer as listed below.
 
 =================  ================================  =======  ==================================================
-Store              host_select                       Latency  host_rdata
+Store              host_select, host_address         Latency  host_rdata
 =================  ================================  =======  ==================================================
-capture_store      4 bits: 0 to 7 ``cap_module0``    3        module: drive word in bits 31:0 (APB offset 0),
-                   to ``cap_module7``, 8                      output word in 63:32 (offset 4).
-                   ``cap_combined``                           ``cap_combined``: bits 31:0
-equation_store     2 bits: 0 ``equation_module0``,   2        I in bits 31:0, Q in 63:32. A multiplexer of the
-                   1 ``equation_module1``, 2                  read registers, to be registered by the reader
-                   ``equation_combiner``
+capture_store      4 bits: 0 to 7 ``cap_module0``    3        64 bits. Module: drive word in bits 31:0 (APB
+                   to ``cap_module7``, 8                      offset 0), output word in 63:32 (offset 4).
+                   ``cap_combined``. Address 8 bits           ``cap_combined``: bits 31:0
+                   (sample n)
+equation_store     2 bits: 0 ``equation_module0``,   2        64 bits, I in 31:0, Q in 63:32. A multiplexer of
+                   1 ``equation_module1``, 2                  the read registers, to be registered by the reader
+                   ``equation_combiner``. Address
+                   8 bits
+coefficient_store  1 bit: 1 shadow set, 0 active     3        32 bits
+                   set. Address 7 bits (word 0 to
+                   79), the store adds the bank
 =================  ================================  =======  ==================================================
 
 The latency counts cycles from ``host_read`` to ``host_rvalid``. The capture store's three cycles are the read
@@ -191,34 +214,74 @@ cycle, the read register and a selection register.
 -------------------------
 
 ``engine_registers`` pulses ``commit`` to ``coefficient_store``, which flips ``active_bank``, and to
-``coefficient_link``, which then reads 80 words of the new active bank through port B (``link_read``,
-``link_address``, ``link_rdata``, ``link_rvalid``) and reports ``streaming`` and ``set_done`` (word 79
-transferred). ``apb_registers`` writes the shadow bank through ``shadow_write``, ``shadow_word`` (7 bits) and
-``shadow_wdata`` on ``pclk``. ``coefficient_store`` synchronizes ``active_bank`` into ``pclk`` to form the shadow
-address.
+``coefficient_link``, which latches the new active bank and reads its 80 words through port B (``link_read``,
+``link_address[7:0]`` = {bank, word}, ``link_rdata``, ``link_rvalid``). The link reports ``commit_pending``,
+``streaming`` and ``set_done`` (word 79 transferred). The read register after port B has no reset, like those of the
+other stores.
+
+``apb_registers`` writes the shadow bank through ``shadow_write``, ``shadow_word`` (7 bits) and ``shadow_wdata`` on
+``pclk``. ``coefficient_store`` registers the write for port A and takes the shadow bank from a copy of
+``active_bank`` synchronized into ``pclk``. The pointer changes only on a commit, and shadow writes are refused from
+the completion of the COMMIT until the set has been delivered, so the synchronized copy has settled before the next
+shadow write.
 
 4.6 BIST
 --------
 
-Each store takes a ``bist_enable`` vector, one bit per macro (``capture_store`` 9 bits for macros 0 to 8,
-``equation_store`` 3 bits for macros 9 to 11, in the order of BIST_FAIL), and shares ``bist_men``, ``bist_wen``,
-``bist_ren``, ``bist_address[7:0]`` and ``bist_wdata[63:0]`` among its macros, with ``cap_combined`` taking bits 31:0.
-Each store returns ``bist_rdata`` from its read registers (``capture_store`` 544 bits with macro m at bit 64 m and
-``cap_combined`` at 543:512, ``equation_store`` 192 bits with macro m at 64 m). A BIST read presented in cycle k shows
-in ``bist_rdata`` in cycle k + 2. The capture read registers are clock-gated and load only after a read of their own
-macro, functional or BIST (``bist_enable``, ``bist_men`` and ``bist_ren`` high).
+``march_bist`` drives one BIST port per store, with its outputs prefixed ``capture_bist_``, ``equation_bist_`` and
+``coefficient_bist_``. The single-port stores take a ``bist_enable`` vector, one bit per macro (``capture_store`` 9
+bits for macros 0 to 8, ``equation_store`` 3 bits for macros 9 to 11, in the order of BIST_FAIL), and share
+``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_address[7:0]`` and ``bist_wdata[63:0]`` among their macros, with
+``cap_combined`` taking bits 31:0. They return ``bist_rdata`` from their read registers (``capture_store`` 544 bits
+with macro m at bit 64 m and ``cap_combined`` at 543:512, ``equation_store`` 192 bits with macro m at 64 m).
+``coefficient_store`` takes ``bist_enable``, ``bist_write`` (memory and write enables of port A), ``bist_read``
+(memory and read enables of port B), ``bist_address[7:0]`` and ``bist_wdata[31:0]``, and returns
+``bist_rdata[31:0]``, because its BIST writes go through port A and its reads through port B.
 
-``march_bist`` drives, per store, ``bist_enable`` (one bit per macro), ``bist_men``, ``bist_wen``, ``bist_ren``,
-``bist_address`` and ``bist_wdata`` (registered once per group before the fan-out), and reads each macro's read
-register (``bist_rdata``). It raises ``port_a_block`` before a test and waits for ``port_a_blocked``, which
-``domain_bridge`` returns from ``pclk``. ``bist_active`` is a register output, high from the first raised BIST_EN to
-the last one lowered, used for the ``bist`` mode's case analysis.
+Every store's read register loads two edges after the BIST read is registered, so a read presented in cycle k
+shows in ``bist_rdata`` in cycle k + 2, and ``march_bist`` compares three cycles after its port registers issue the
+read. The capture read registers are clock-gated and load only after a read of their own macro, functional or
+BIST (``bist_enable``, ``bist_men`` and ``bist_ren`` high). The BIST data is registered once per group before the
+fan-out.
+
+Each macro's BIST_EN is its group register ANDed with ``bist_active``, a register that is high from the first
+raised BIST_EN to the last one lowered. The ``bist`` mode sets ``bist_active`` to 1 by case analysis, and with
+``bist_active`` at 0 every BIST_EN is low. ``march_bist`` raises ``port_a_block`` before a test and
+waits for ``port_a_blocked`` from ``domain_bridge``.
 
 4.7 Domain bridge
 -----------------
 
-The ``pclk`` side takes a request (``request``, ``request_write``, ``request_address``, ``request_wdata``) from
-``apb_registers`` and returns ``response``, ``response_error`` and ``response_rdata``. The ``clk`` side presents
-``host_request`` with the held fields to ``engine_registers`` and takes ``host_response``, ``host_error`` and
-``host_rdata``. The bridge also carries ``clk_in_reset`` into ``pclk``, ``pclk_in_reset`` into ``clk``, and the status
-levels ``commit_pending`` and ``port_a_block`` into ``pclk``.
+The ``pclk`` side takes a request from ``apb_registers``: ``request``, a level held until the one-cycle
+``response``, with ``request_write``, ``request_address[15:2]`` (a word address) and ``request_command[13:0]``
+(``pwdata[24:16]``, the fit mask, above ``pwdata[4:0]``, the command bits). Only COMMAND is written through the
+bridge, so no other write data crosses. ``response``, ``response_error`` and ``response_rdata`` come from bridge
+registers and synchronizers without further logic, and ``apb_registers`` registers them. The ``clk`` side presents
+``host_request``, ``host_write``, ``host_address[15:2]`` and ``host_command[13:0]`` to ``engine_registers`` and takes
+``host_response``, ``host_error`` and ``host_rdata``.
+
+The bridge also carries these levels between the domains:
+
+====================  ===========  ================================================================================
+Signal                Into         Meaning
+====================  ===========  ================================================================================
+clk_in_reset          pclk         the ``clk`` domain is in reset, held until acknowledged (PSTATUS.CLK_RESET)
+pclk_in_reset         clk          the ``pclk`` domain is in reset, used inside the bridge
+commit_pending_pclk   pclk         ``commit_pending`` of the link, synchronized
+port_a_block_pclk     pclk         ``port_a_block`` of the BIST, synchronized
+port_a_blocked        clk          acknowledgement of the block, made by two ``pclk`` registers after
+                                   ``port_a_block_pclk`` and synchronized back
+====================  ===========  ================================================================================
+
+4.8 APB registers
+-----------------
+
+``apb_registers`` decodes every address in ``pclk``. Unaligned and unmapped addresses, writes to read-only windows
+and registers, INFO, PSTATUS and offset 0x1C are answered there without a bridge round trip, as are shadow writes.
+A COMMIT is refused in ``pclk`` while COEF_STALE or PSTATUS.COMMIT_PENDING is 1, and every other command check is made
+in ``clk`` by ``engine_registers``.
+
+PSTATUS.COMMIT_PENDING is the OR of ``commit_pending_pclk`` and a local flag. The local flag is set when an accepted
+COMMIT completes and cleared once ``commit_pending_pclk`` has been seen high and then low, so that a shadow write
+just after the COMMIT cannot slip in before the synchronized flag rises. COEF_STALE is set by the ``pclk`` reset and
+held at 1 while ``clk_in_reset`` is 1, so a notice from ``clk`` wins over a clearing write.

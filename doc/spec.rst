@@ -81,8 +81,10 @@ over those samples. Passes run back to back, since each accumulator loads rather
 pass. A lane's result is held in a result register and written to the equation memory during the next pass.
 
 A module fit has 54 entries and needs ceil(54/L) passes. The combiner fit has 44 entries and needs ceil(44/L) passes.
-Entry e of a fit is computed by lane e mod L in pass floor(e/L). Lanes without an entry in the last pass of a fit
-are idle and their clocks are gated.
+Entry e of a fit is computed by lane e mod L in pass floor(e/L) of that fit. Lanes without an entry in the last pass
+of a fit are idle and their clocks are gated. The passes of an update are numbered from 0 in the order in which they
+run. At 4 lanes with the full mask, passes 0 to 111 are the module fits (14 for each module) and passes 112 to 122
+the combiner fit. The equation words of the fits outside the mask keep their previous values.
 
 Module operands pass through the basis generator and combiner operands do not. Before the first combiner pass
 that follows a module pass, the sequencer waits for the difference of the two latencies, so that the last module
@@ -91,8 +93,10 @@ samples and the first combiner samples never reach the lanes in the same cycle.
 3.3 Update length
 -----------------
 
-A full update at L lanes takes (8 x ceil(54/L) + ceil(44/L)) x 256 cycles of passes, plus one pipeline fill, the
-combiner gap and the final drain of results, which together must not exceed 64 cycles. At 4 lanes this is
+An update at L lanes whose mask selects M module fits and C combiner fits (C is 0 or 1) takes
+(M x ceil(54/L) + C x ceil(44/L)) x 256 cycles of passes. To these come one pipeline fill, the combiner gap (only
+when a module fit runs before the combiner fit) and the final drain of results, which together must not exceed 64
+cycles. An empty mask takes 0 cycles. A full update at 4 lanes (M = 8, C = 1) therefore takes
 (8 x 14 + 11) x 256 = 31,488 cycles plus at most 64, so at most 31,552. The count starts in the cycle the sequencer
 leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES register holds it.
 
@@ -143,8 +147,8 @@ t5         (round(xi m4, 15), round(xq m4, 15))  -2048 .. 2047     12-bit IQ
 =========  ====================================  ================  ====================
 
 Every product is at most 12 x 16 bits, and t3 and t5 fit in 12 bits without saturation, because m2 and m4 never
-exceed 2^15. For sample n and tap m (0, 1, 2), the term t_k(n - m) is zero for n < m in
-every pass, whatever ran before the pass. The nine basis terms are numbered b_j with j = 3m + (k - 1)/2:
+exceed 2^15. For sample n and delay d (0, 1, 2), the term t_k(n - d) is zero for n < d in every pass, whatever
+ran before the pass. The nine basis terms are numbered b_j with j = 3d + (k - 1)/2:
 
 ====  =========  ====  =========  ====  =========
 j     term       j     term       j     term
@@ -222,7 +226,9 @@ before it fans out to a group.
 On entry, the BIST first blocks APB writes to port A through the bridge and waits until the ``pclk`` side has
 acknowledged. The functional and BIST memory enables are then held low for two cycles before a group's BIST_EN
 rises, because BIST_EN switches the macro's internal clock. Exit mirrors entry. No memory enable is high within one
-cycle of a BIST_EN change. The BIST leaves every memory undefined, which STATUS.CONTENTS_LOST reports.
+cycle of a BIST_EN change. The one exception is a reset of ``clk`` during the BIST, which lowers BIST_EN and the
+memory enables on the same edge. The test is then abandoned and the memories are undefined in any case. The BIST
+leaves every memory undefined, which STATUS.CONTENTS_LOST reports, and it does not change the bank pointer.
 
 7. Test
 =======
