@@ -11,8 +11,8 @@ dpd_adapt: microarchitecture
 ========
 
 Every unit is one module in one file under ``rtl/``. The top ``dpd_adapt`` instantiates the units below, the two
-reset synchronizers and nothing else. Instance names are ``u_`` followed by the module name, and ``u_mac_lane[l]``
-for the lanes (a generate loop named ``lane``).
+reset synchronizers and nothing else. Instance names are ``u_`` followed by the module name, ``lane[l].u_mac_lane``
+for the lanes, and ``u_reset_synchronizer_clk`` and ``u_reset_synchronizer_pclk`` for the two reset synchronizers.
 
 =====================  ========  ===============================================================================
 Unit                   Clock     Function
@@ -35,6 +35,22 @@ march_bist             clk       March C- over the 13 macros in three groups
 The wrappers are ``sram_1p_256x64``, ``sram_1p_256x32``, ``sram_2p_256x32`` (the kit macros with A_DLY and B_DLY
 tied to 1 and the byte masks tied high), ``clock_gate`` (``sg13g2_slgcp_1``), ``bit_synchronizer`` (two flops
 ``stage1`` and ``stage2``) and ``reset_synchronizer``.
+
+The wrapper instances carry the macro names of the specification, and each holds its macro as ``macro``. The
+macros are therefore found in the netlist as listed below.
+
+=====================  ====================================================================
+Macro                  Instance path
+=====================  ====================================================================
+cap_module0..7         ``u_capture_store.cap_module0.macro`` to ``cap_module7.macro``
+cap_combined           ``u_capture_store.cap_combined.macro``
+equation_module0..1    ``u_equation_store.equation_module0.macro``, ``equation_module1.macro``
+equation_combiner      ``u_equation_store.equation_combiner.macro``
+coefficients           ``u_coefficient_store.coefficients.macro``
+=====================  ====================================================================
+
+The output ``bist_active`` of ``march_bist`` is left open at the top. Only the case analysis of the ``bist`` mode
+reads it.
 
 2. Conventions
 ==============
@@ -159,7 +175,9 @@ can rise in the same cycle as ``operand_first``. A lane's clock gate must theref
 the lane's own pipeline valid flags, and from the reset.
 
 Each ``mac_lane`` returns ``result_valid``, a pulse 4 cycles after the cycle in which ``operand_last`` is high at its
-inputs, with ``result_i`` and ``result_q``, which hold until the next pass's result. A disabled lane gives no
+inputs, with ``result_i`` and ``result_q``, which hold until the next pass's result. The accumulators load the sum
+plus 2 on the first sample of a pass, and the result register takes the accumulator shifted right by two, which
+equals round(acc, 2). Cycles without a sample add zero, so the accumulators hold. A disabled lane gives no
 ``result_valid``. Each lane contains its own clock gate (``u_clock_gate``).
 
 ``basis_generator`` has a latency of 7 cycles. With the selection register in front of it, the module path is 8
