@@ -46,8 +46,9 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - high
      - The link latches its bank when the stream starts. A commit stays pending until word 79 has transferred,
        and while it is pending a second commit and every shadow write are refused with ``pslverr``.
-     - ``test=collide``: a commit, then ``coef_ready`` held low for 5 us with a shadow write and a second commit
-       inside that time. Both are refused and exactly the first set is delivered.
+     - ``test=link``: a commit, then ``coef_ready`` held low for 5 us with a shadow write and a second commit
+       inside that time. Both are refused and exactly the first set is delivered. ``test=collide`` repeats the
+       meeting with reads of both banks.
    * - DR-3
      - Passes run back to back, so the tap registers still hold x(255) of the previous pass, or of another
        module, when a pass starts. Entries of one fit then sum over different sequences, the matrix is not a
@@ -55,8 +56,9 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - high
      - The delayed taps are zero for n < 1 and n < 2 in every pass. A first-sample flag that travels with the
        data clears the tap registers.
-     - ``test=fitmask``: a module that ends at full scale followed by one that starts at zero, with equal
-       results under every fit mask. The four-state reset simulation shows no unknown output.
+     - ``test=fitmask`` and ``test=fullscale`` with the ``taps`` case, in which each module's drive is zero at
+       the start and at full scale at the end: entries equal the model under several fit masks. The four-state
+       reset simulation shows no unknown output.
    * - DR-4
      - Module operands pass through the basis generator and combiner operands do not. With passes back to back,
        the last samples of module 7 and the first of the combiner fit would reach the lanes in the same cycles.
