@@ -11,8 +11,7 @@ set constraints_dir [file dirname [file normalize [info script]]]
 # The march controller owns every macro port while the test runs and all
 # functional commands are refused, so its active flag is held at 1 and only
 # the paths that the test uses are timed.
-set bist_active_pin [get_pins -of_objects [get_nets {u_march_bist.bist_active}] -filter "direction == output"]
-set_case_analysis 1 $bist_active_pin
+set_case_analysis 1 [get_pins {u_march_bist.bist_active$*/Q}]
 
 # Clocks, test controls, ports and crossings as in function
 source [file join $constraints_dir func.sdc]
