@@ -18,7 +18,7 @@ export FLOW_DIR THREADS
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 
-.PHONY: all synth floorplan place flow-ci check-floorplan check-floorplan-bad picture clean
+.PHONY: all synth floorplan place route-global flow-ci check-floorplan check-floorplan-bad picture clean
 
 all: place
 
@@ -62,9 +62,14 @@ $(FLOW_DIR)/05_scan_stitch.odb: flow/05_scan_stitch.tcl $(STAGE_COMMON) $(FLOW_D
 $(FLOW_DIR)/06_detail_place.odb: flow/06_detail_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/05_scan_stitch.odb
 	$(call run_stage,06_detail_place)
 
+$(FLOW_DIR)/07_global_route.odb: flow/07_global_route.tcl $(STAGE_COMMON) $(FLOW_DIR)/06_detail_place.odb
+	$(call run_stage,07_global_route)
+
 floorplan: $(FLOW_DIR)/02_grid.odb
 
 place: $(FLOW_DIR)/06_detail_place.odb
+
+route-global: $(FLOW_DIR)/07_global_route.odb
 
 $(FLOW_DIR):
 	mkdir -p $@

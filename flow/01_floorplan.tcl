@@ -263,13 +263,17 @@ foreach {upper lower} {R1 R2 R3 R4 R5 R6} {
 # The spine stays free of cells across R1 and R2
 set spine_x0 [expr {$west_x0 + $column_width}]
 set spine_x1 [dict get $column_x east]
-odb::dbBlockage_create $block [dbu $spine_x0] [dbu [lindex [row_span R2] 0]] \
-    [dbu $spine_x1] [dbu [lindex [row_span R1] 1]]
+set spine_box [list $spine_x0 [lindex [row_span R2] 0] $spine_x1 [lindex [row_span R1] 1]]
+odb::dbBlockage_create $block {*}[lmap value $spine_box {dbu $value}]
 
-# Soft blockages at the channel mouths: the spine below R2, the gap beside
-# cap_combined and the open east column across R1, so that the placer leaves
-# room for the wires that pass them.
+# Soft blockages at the channel mouths: both ends of the spine, the spine
+# below R2, the gap beside cap_combined and the open east column across R1,
+# so that the placer leaves room for the wires that pass them.
 set mouths {}
+lappend mouths [list $spine_x0 [expr {[lindex $spine_box 3] + $macro_halo}] \
+    $spine_x1 [expr {[lindex $spine_box 3] + $macro_halo + $mouth_depth}]]
+lappend mouths [list $spine_x0 [expr {[lindex $spine_box 1] - $macro_halo - $mouth_depth}] \
+    $spine_x1 [expr {[lindex $spine_box 1] - $macro_halo}]]
 foreach {upper lower} {R3 R4 R5 R6} {
     lappend mouths [list $spine_x0 [lindex [row_span $lower] 0] $spine_x1 [lindex [row_span $upper] 1]]
 }
@@ -383,6 +387,7 @@ close $report
 # Heights that the grid stage needs
 set record [open $flow_dir/01_floorplan.vars w]
 puts $record "set tap_heights [list [list [dict get $channel_middle N0] [dict get $channel_middle CB]]]"
+puts $record "set spine_box [list $spine_box]"
 close $record
 
 save_stage 01_floorplan 1

@@ -73,12 +73,13 @@ set north_pin_layer     Metal4
 set west_pin_layer      Metal3
 set west_pin_pitch      2.1
 
-# West edge, north to south, by the channel at whose height each group sits
+# West edge, north to south, by the channel at whose height each group sits.
+# The test pins sit with the clock in CB, the middle of the logic, because
+# their nets reach every part of the die.
 set west_pin_groups {
-    N0  {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-         scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2]
-         scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-    CB  {clk rst_n}
+    CB  {clk rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+         scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1]
+         scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
     CH2 {pclk presetn psel penable pwrite
          paddr[*] pwdata[*] prdata[*] pready pslverr}
 }
@@ -86,7 +87,8 @@ set west_pin_groups {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-set signal_layers       Metal1-Metal5
+set signal_layers       Metal2-Metal5
+set route_adjustments   {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set grid_layers         {Metal1 Metal5 TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -53,10 +53,9 @@ def north_order():
 
 
 def west_order():
-    names = ["test_mode", "scan_en"]
+    names = ["clk", "rst_n", "test_mode", "scan_en"]
     names += ["scan_in[%d]" % bit for bit in range(8)]
     names += ["scan_out[%d]" % bit for bit in range(8)]
-    names += ["clk", "rst_n"]
     names += ["pclk", "presetn", "psel", "penable", "pwrite"]
     names += ["paddr[%d]" % bit for bit in range(16)]
     names += ["pwdata[%d]" % bit for bit in range(32)]
