@@ -104,7 +104,7 @@ picture: doc/figures/placed.png
 
 doc/figures/placed.png: $(FLOW_DIR)/06_detail_place.odb flow/picture.tcl
 	mkdir -p doc/figures
-	PICTURE_DEF=$(FLOW_DIR)/06_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.0 \
+	PICTURE_DEF=$(FLOW_DIR)/06_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.6 \
 	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 # ----------------------------------------------------------------------------
