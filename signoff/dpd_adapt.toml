@@ -48,21 +48,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Crossings
 # ----------------------------------------------------------------------------
 # Each reset pin is sampled by the two flops of its own reset synchronizer,
-# and every register of the domain resets synchronously from the result.
+# and every register of the domain resets synchronously from the result. BIST
+# keeps test_mode low, so the synchronizers work as in function. Shift needs
+# no entry: with scan_en held, the stitched netlist only shifts its chains.
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["rst_n", "presetn"]
 reason = "each reset pin reaches only the first flop of its reset synchronizer"
-
-# In shift, test_mode bypasses the reset synchronizers so that the tester's
-# reset pins control every register. The pins are then timed as inputs of
-# their clocks, and the bypass is tested by the scan shift simulation.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "presetn"]
-reason = "test_mode bypasses the reset synchronizers, so the reset pins reach every register in shift"
 
 # Handshake levels: the request line from pclk and its acknowledgement from clk
 [[crossing]]
@@ -112,12 +105,28 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the lockup latch are put in after the floorplan, and both test controls are low in function"
 
+# The lockup latch at the boundary of the pclk section of the last chain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "the scan lockup latch holds the last clk flop's data for half a cycle so the pclk section shifts safely"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=virus"
 mode     = "func"
+
+# Supply taps of the grid stage, at the centres of their TopMetal2 pins: two
+# on the west and two on the east edge at the heights of N0 and CB, one on the
+# south edge. They move with the floorplan.
+sources.VDD = [["TopMetal2",    5.00, 1503.96], ["TopMetal2",    5.00, 1050.36],
+               ["TopMetal2", 2347.96, 1503.96], ["TopMetal2", 2347.96, 1050.36],
+               ["TopMetal2", 1200.26,    5.00]]
+sources.VSS = [["TopMetal2",    5.00, 1518.96], ["TopMetal2",    5.00, 1065.36],
+               ["TopMetal2", 2347.96, 1518.96], ["TopMetal2", 2347.96, 1065.36],
+               ["TopMetal2", 1215.26,    5.00]]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked limits
