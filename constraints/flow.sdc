@@ -30,4 +30,4 @@ source [file join $constraints_dir mission.sdc]
 # the scan paths get hold repair and both nets get buffer trees.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_outside -max $clk_scan_budget $test_controls
-set_input_delay {*}$clk_outside -min 0.0          $test_controls
+set_input_delay {*}$clk_outside -min 0.0              $test_controls
