@@ -25,3 +25,6 @@ EQUIV_CMD     = $(EQUIV) --config
 # Pictures, by the open placer's viewer
 VIEW         := openroad
 VIEW_CMD      = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -no_splash -exit -threads $(THREADS)
+
+# Equivalence of a layout netlist against the RTL: NETLIST WORK_DIR RTL_FILES
+EQUIV_HOOK   := tools/equiv.sh
