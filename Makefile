@@ -18,7 +18,7 @@ export FLOW_DIR THREADS
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 
-.PHONY: all synth floorplan place route-global flow-ci check-floorplan check-floorplan-bad picture clean
+.PHONY: all synth floorplan place route-global equiv flow-ci check-floorplan check-floorplan-bad picture clean
 
 all: place
 
@@ -93,9 +93,16 @@ check-floorplan-bad: $(FLOW_DIR)/06_detail_place.odb
 	@echo "check-floorplan-bad: the moved pin fails the check as it must"
 
 # ----------------------------------------------------------------------------
+# Equivalence of the stitched netlist against the RTL
+# ----------------------------------------------------------------------------
+equiv: $(FLOW_DIR)/05_scan_stitch.odb
+	$(EQUIV_HOOK) $(FLOW_DIR)/05_scan_stitch.v $(FLOW_DIR)/equiv $(RTL_SOURCES) > $(FLOW_DIR)/equiv.log 2>&1 \
+	|| (tail -20 $(FLOW_DIR)/equiv.log; exit 1)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-flow-ci: $(FLOW_DIR)/05_scan_stitch.odb check-floorplan check-floorplan-bad
+flow-ci: $(FLOW_DIR)/05_scan_stitch.odb equiv check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Pictures
