@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dpd_adapt #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Clocks and resets
   input  logic         clk,
