@@ -3,11 +3,16 @@
 # Picture of a placed design from its DEF
 # ============================================================================
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
 }
 read_def $::env(PICTURE_DEF)
 
