@@ -21,9 +21,12 @@ rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
 mkdir -p "$work/in"
 
 # Reference without the scan outputs, which only the layout drives
-liberty=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+liberty=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-    liberty+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+    file=$platform/lib/${macro}_slow_1p08V_125C.lib
+    [ -f "$file" ] || file=$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    liberty+=("$file")
 done
 libs=()
 for file in "${liberty[@]}"; do

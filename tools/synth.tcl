@@ -15,14 +15,24 @@ file mkdir $out_dir
 set_thread_count $threads
 
 # Libraries, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# The platform's views come first, as sign-off reads them, and the kit's
+# stand in for macros that the platform lacks.
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+proc view {kind name} {
+    if {[file exists $::platform/$kind/$name]} {
+        return $::platform/$kind/$name
+    }
+    return $::kit/sg13g2_sram/$kind/$name
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
+}
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef [view lef $macro.lef]
 }
 
 # Cells kept out of mapping
