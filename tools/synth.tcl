@@ -37,13 +37,13 @@ foreach macro $macros {
 
 # Cells kept out of mapping
 # Scan flops come in by the swap after the floorplan, and the only latch is the
-# lockup latch that stitching adds. The clock gates are instantiated in their
-# wrapper. Delay cells are left to hold repair. The probe and three-state cells
+# lockup latch that stitching adds. Clock gates are instantiated in their
+# wrapper only, and no gating is inferred. Delay cells are left to hold repair. The probe and three-state cells
 # have no use in a flat synchronous block.
 set_dont_use {
     sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2
     sg13g2_dlh* sg13g2_dll*
-    sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_lgcp_1
     sg13g2_dlygate*
     sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
@@ -66,6 +66,14 @@ set_flatten_separator .
 # Source
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# A line of the constraints that cannot run is only a warning here, so a
+# build without both clocks must stop rather than map for area.
+foreach clock {clk pclk} {
+    if {[llength [get_clocks -quiet $clock]] != 1} {
+        error "the constraints create no clock $clock"
+    }
+}
 
 # Build
 synthesize -stages $out_dir/stages
