@@ -10,6 +10,7 @@ BUILD       := build
 FLOW_DIR    := $(BUILD)/flow
 NETLIST     := $(FLOW_DIR)/synth.v
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC   := constraints/flow.sdc
 FLOW_SDC    ?= constraints/flow.sdc
 SDC_FILES   := $(wildcard constraints/*.sdc)
 PYTHON      ?= python3
@@ -28,7 +29,7 @@ all: place
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(FLOW_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_NETLIST=$@ \
 	$(SYNTH_CMD) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cells_by_unit.py $@ > $(FLOW_DIR)/synth/cells_by_unit.rpt
