@@ -65,7 +65,7 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - medium
      - The sequencer waits for the difference of the two latencies before the first combiner pass. The wait is
        part of the update length (specification, section 3.3).
-     - ``test=workload``: passes 111 and 112 of a full update at four lanes (numbered as in the specification,
+     - ``test=workload``: passes 143 and 144 of a full update at three lanes (numbered as in the specification,
        section 3.2), the last module pass and the first combiner pass, checked entry by entry against the model.
    * - DR-5
      - A basis generator at full precision needs 16 x 64-bit multipliers and an 80-bit adder for the fifth-order
@@ -75,7 +75,8 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - The operand is rounded to 12 bits, and the squared and fourth-power magnitudes are rounded again before
        each further product, so no multiplier is wider than 12 x 16 bits. The model is bit-exact to these
        roundings.
-     - First synthesis, cells by unit.
+     - First synthesis, cells by unit (specification, section 12). The basis generator came to 6,689 cells and
+       the block to 37,620 at four lanes and 33,122 at three, and the sizing rule chose three lanes.
    * - DR-6
      - A reset of one domain alone broke the bridge. With ``rst_n`` low, APB could still start a read into the
        held ``clk`` logic, which hung or returned stale data. A toggle synchronizer replayed a commit after

@@ -21,8 +21,7 @@ The block is flat, in IHP SG13G2, with 13 SRAM macros of the kit and about 32,00
 gives the function, number formats, timing and physical plan. The ports, registers and access rules are given in
 the interface specification.
 
-The size parameter is the lane count ``LANES`` (3 to 5). It is planned at 4 and set from the first synthesis
-(section 12).
+The size parameter is the lane count ``LANES`` (3 to 5). It is 3, set from the first synthesis (section 12).
 
 2. Clocks, resets and modes
 ===========================
@@ -83,7 +82,7 @@ pass. A lane's result is held in a result register and written to the equation m
 A module fit has 54 entries and needs ceil(54/L) passes. The combiner fit has 44 entries and needs ceil(44/L) passes.
 Entry e of a fit is computed by lane e mod L in pass floor(e/L) of that fit. Lanes without an entry in the last pass
 of a fit are idle and their clocks are gated. The passes of an update are numbered from 0 in the order in which they
-run. At 4 lanes with the full mask, passes 0 to 111 are the module fits (14 for each module) and passes 112 to 122
+run. At 3 lanes with the full mask, passes 0 to 143 are the module fits (18 for each module) and passes 144 to 158
 the combiner fit. The equation words of the fits outside the mask keep their previous values.
 
 Module operands pass through the basis generator and combiner operands do not. Before the first combiner pass
@@ -96,9 +95,12 @@ samples and the first combiner samples never reach the lanes in the same cycle.
 An update at L lanes whose mask selects M module fits and C combiner fits (C is 0 or 1) takes
 (M x ceil(54/L) + C x ceil(44/L)) x 256 cycles of passes. To these come one pipeline fill, the combiner gap (only
 when a module fit runs before the combiner fit) and the final drain of results, which together must not exceed 64
-cycles. An empty mask takes 0 cycles. A full update at 4 lanes (M = 8, C = 1) therefore takes
-(8 x 14 + 11) x 256 = 31,488 cycles plus at most 64, so at most 31,552. The count starts in the cycle the sequencer
+cycles. An empty mask takes 0 cycles. A full update at 3 lanes (M = 8, C = 1) therefore takes
+(8 x 18 + 15) x 256 = 40,704 cycles plus at most 64, so at most 40,768. The count starts in the cycle the sequencer
 leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES register holds it.
+
+The requirements plan 4 lanes, at which a full update takes 31,488 cycles plus at most 64. The sign-off goal for
+the update length holds that four-lane bound of 31,552 cycles, and is listed as open at three lanes.
 
 3.4 Coefficient sets
 --------------------
@@ -405,4 +407,27 @@ its findings.
 ========
 
 The lane count is set from the first synthesis of the full design to the value in 3 to 5 whose cell count comes
-nearest 32,000. The counts by unit are recorded in the run records.
+nearest 32,000. That synthesis (slow corner, registers kept, RTL at commit d20085e) gave 37,620 cells at 4 lanes
+and 33,122 at 3 lanes, so ``LANES`` is 3. Its cells at 4 lanes are listed below by unit.
+
+====================  ===========
+Unit                  Cells
+====================  ===========
+basis_generator       6,689
+operand_crossbar      3,949
+capture_port          3,599
+mac_lane, each        about 3,590
+march_bist            1,995
+coefficient_link      1,645
+capture_store         1,483
+pass_sequencer        888
+equation_store        864
+engine_registers      746
+domain_bridge         421
+coefficient_store     255
+apb_registers         160
+top                   561
+Total, 4 lanes        37,620
+====================  ===========
+
+The full-precision basis generator that the design review (DR-5) replaced would have taken about 21,000 cells.
