@@ -40,20 +40,21 @@ occupies ``cap_data[64m]`` to ``cap_data[64m+63]`` (interface specification, sec
 to the link after its first plan (the design review, SR-4). It marks word 0 of a set, lies between ``coef_valid``
 and ``coef_last``, and has the link's output budget.
 
-The west edge carries the other pins, grouped from north to south at the heights of the logic channels:
+The west edge carries the other pins, grouped from north to south at the heights of two logic channels. The test
+pins sit with the clock in the lane channel, the middle of the logic, because their nets reach every part of the
+block.
 
 ========================  ======================================================================================
 Channel                   Pins, north to south
 ========================  ======================================================================================
-N0 (pin channel)          ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
-                          ``scan_out[7]``
-CB (lane channel)         ``clk``, ``rst_n``
+CB (lane channel)         ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
+                          ``scan_out[0]`` to ``scan_out[7]``
 CH2 (bridge channel)      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to
                           ``paddr[15]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``,
                           ``pready``, ``pslverr``
 ========================  ======================================================================================
 
-North pins are on Metal4 and west pins on Metal3. The south edge carries only supply taps. Signals inside the
+North pins are on Metal4 and west pins on Metal3, the west pins at a pitch of 2.1 um. The south edge carries only supply taps. Signals inside the
 block use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2, so no chip wire may cross the block.
 
 3. Port budgets
