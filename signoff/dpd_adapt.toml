@@ -129,10 +129,11 @@ sources.VSS = [["TopMetal2",    5.00, 1518.96], ["TopMetal2",    5.00, 1065.36],
                ["TopMetal2", 1215.26,    5.00]]
 
 # ----------------------------------------------------------------------------
-# Port budgets beyond the locked limits
+# Budgets of ports that the limits file lacks
 # ----------------------------------------------------------------------------
 # coef_first marks word 0 of a coefficient set and leaves from a pin register
-# beside coef_valid, so it takes the coefficient link's output budget.
+# beside coef_valid, so it takes the link output delay of the specification,
+# section 8.
 [[timing.port]]
 name      = ["coef_first"]
 modes     = ["func", "bist"]
