@@ -250,12 +250,7 @@ if {$open_pins > 0} {
 }
 
 read_constraints
-if {![check_setup -unconstrained_endpoints -verbose]} {
-    error "unconstrained endpoints, see the list above"
-}
-if {![check_setup -no_clock -verbose]} {
-    error "registers without a clock, see the list above"
-}
+check_constrained
 
 set report [open $flow_dir/reports/scan_chains.rpt w]
 puts $report [format "%-8s %8s" chain flops]

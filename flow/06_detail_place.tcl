@@ -27,6 +27,31 @@ set port_fanout [llength [$scan_enable getITerms]]
 if {$port_fanout > 8} {
     error "scan_en drives $port_fanout pins from the port, no buffer tree"
 }
+set tree_nets [list $scan_enable]
+set tree_buffers 0
+set tree_sinks 0
+set tree_fanout 0
+while {[llength $tree_nets] > 0} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    set tree_fanout [expr {max($tree_fanout, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+            incr tree_buffers
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend tree_nets [$output getNet]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr tree_sinks
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -65,6 +90,9 @@ puts $summary [format "%-24s %12.3f" "hold wns ns" [worst_slack -min]]
 puts $summary [format "%-24s %12d" "cells" $cells]
 puts $summary [format "%-24s %12.1f" "cell area um2" $cell_area]
 puts $summary [format "%-24s %12d" "scan_en port fanout" $port_fanout]
+puts $summary [format "%-24s %12d" "scan_en tree buffers" $tree_buffers]
+puts $summary [format "%-24s %12d" "scan_en tree fanout" $tree_fanout]
+puts $summary [format "%-24s %12d" "scan_en scan pins" $tree_sinks]
 close $summary
 
 save_stage 06_detail_place 1

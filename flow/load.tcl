@@ -30,6 +30,34 @@ proc read_constraints {} {
     source $::rc_script
 }
 
+# The timer lists an endpoint that only a path delay bounds (a reset pin into
+# its synchronizer) as unconstrained, so each listed endpoint is looked up
+# again, and only one with no timed path at all stops the stage.
+proc check_constrained {} {
+    utl::teeStringBegin
+    set clean [check_setup -unconstrained_endpoints -verbose]
+    set log [utl::teeStringEnd]
+    set untimed {}
+    foreach line [split $log \n] {
+        if {$clean || ![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] == 0} {
+            set pins [get_ports -quiet $name]
+        }
+        if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+            lappend untimed $name
+        }
+    }
+    if {[llength $untimed] > 0} {
+        error "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
+    }
+    if {![check_setup -no_clock -verbose]} {
+        error "registers without a clock, see the list above"
+    }
+}
+
 proc save_stage {stage {with_def 0}} {
     write_db $::flow_dir/$stage.odb
     if {$with_def} {
