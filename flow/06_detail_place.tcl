@@ -69,7 +69,10 @@ set reports $flow_dir/reports
 report_worst_slack -max -digits 3                          > $reports/place_wns.rpt
 report_tns -digits 3                                       >> $reports/place_wns.rpt
 report_worst_slack -min -digits 3                          >> $reports/place_wns.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay max -path_group clk -group_path_count 20 -format end -digits 3 >> $reports/place_setup.rpt
+report_checks -path_delay max -path_group clk -fields {slew cap fanout} -digits 3 >> $reports/place_setup.rpt
+report_checks -path_delay max -path_group pclk -fields {slew cap fanout} -digits 3 >> $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area                                         > $reports/place_area.rpt
