@@ -19,6 +19,7 @@ estimate_parasitics -global_routing
 set reports $flow_dir/reports
 report_worst_slack -max -digits 3 > $reports/route_wns.rpt
 report_tns -digits 3             >> $reports/route_wns.rpt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/route_setup.rpt
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $reports/route_setup.rpt
+report_checks -path_delay max -path_group clk -fields {slew cap fanout} -digits 3 >> $reports/route_setup.rpt
 
 save_stage 07_global_route

@@ -18,17 +18,17 @@ set macro_masters {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
 }
-# The platform's views come first, as sign-off reads them, and the kit's
-# stand in for macros that the platform lacks.
-proc kit_view {kind name} {
-    set platform_file $::platform/$kind/$name
+# The platform's LEF views come first, as sign-off reads them, and the kit's
+# stand in for macros that the platform lacks. The macros' Liberty is the
+# kit's: the platform's copy for the 256x64 macro gives A_DOUT a maximum
+# load of 6.4e-14 pF, a slip of units for the kit's 0.064 pF, and repair
+# would then buffer every read data pin.
+proc macro_lef {master} {
+    set platform_file $::platform/lef/$master.lef
     if {[file exists $platform_file]} {
         return $platform_file
     }
-    if {$kind eq "lef"} {
-        return $::kit/sg13g2_sram/lef/$name
-    }
-    return $::kit/sg13g2_sram/lib/$name
+    return $::kit/sg13g2_sram/lef/$master.lef
 }
 
 set tech_lef      $platform/lef/sg13g2_tech.lef
@@ -36,8 +36,8 @@ set cell_lef      $platform/lef/sg13g2_stdcell.lef
 set slow_libs     [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set macro_lefs    {}
 foreach master $macro_masters {
-    lappend macro_lefs [kit_view lef $master.lef]
-    lappend slow_libs  [kit_view lib ${master}_slow_1p08V_125C.lib]
+    lappend macro_lefs [macro_lef $master]
+    lappend slow_libs  $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set rc_script     $platform/setRC.tcl
 
