@@ -24,9 +24,7 @@ mkdir -p "$work/in"
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 liberty=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-    file=$platform/lib/${macro}_slow_1p08V_125C.lib
-    [ -f "$file" ] || file=$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    liberty+=("$file")
+    liberty+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 libs=()
 for file in "${liberty[@]}"; do

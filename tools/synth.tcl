@@ -15,24 +15,24 @@ file mkdir $out_dir
 set_thread_count $threads
 
 # Libraries, macros last
-# The platform's views come first, as sign-off reads them, and the kit's
-# stand in for macros that the platform lacks.
+# The platform's LEF views come first, as sign-off reads them. The macros'
+# Liberty is the kit's, whose read data pins carry the right load limit.
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
-proc view {kind name} {
-    if {[file exists $::platform/$kind/$name]} {
-        return $::platform/$kind/$name
+proc macro_lef {name} {
+    if {[file exists $::platform/lef/$name.lef]} {
+        return $::platform/lef/$name.lef
     }
-    return $::kit/sg13g2_sram/$kind/$name
+    return $::kit/sg13g2_sram/lef/$name.lef
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef [view lef $macro.lef]
+    read_lef [macro_lef $macro]
 }
 
 # Cells kept out of mapping
