@@ -75,7 +75,35 @@ column (x 1,670 um, y 950 um), 8% over what detailed routing can fill, and
 0.6% of the die is above its capacity. Every overflowing edge still has free
 tracks under the unadjusted capacity.
 
-3. Not checked
+3. Pins and taps
+================
+
+The north edge holds every wide interface in the neighbor's order, west to
+east: ``cap_data[0]`` to ``cap_data[255]`` spread over the west macro column,
+``cap_data[256]`` to ``cap_data[511]`` over the east column, and then
+``cap_data[512]`` to ``cap_data[543]``, ``cap_valid``, ``cap_trigger``,
+``coef_data[0]`` to ``coef_data[31]``, ``coef_valid``, ``coef_first``,
+``coef_last`` and ``coef_ready`` over the east logic column. The west edge
+holds two groups, each centred on its channel with a pitch of 2.1 um, in the
+order below from north to south.
+
+=======  ==================================================================================
+Channel  Ports, north to south
+=======  ==================================================================================
+CB       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``
+CH2      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0..15]``,
+         ``pwdata[0..31]``, ``prdata[0..31]``, ``pready``, ``pslverr``
+=======  ==================================================================================
+
+The clock and test pins sit beside CB, the middle of the logic, and the APB
+pins beside CH2, where the APB registers and the bridge are placed. Each
+supply has five 10 um TopMetal2 taps, VDD and VSS side by side 5 um apart:
+two on the west edge and two on the east edge, in the gaps between
+TopMetal2 straps nearest the middle of N0 and of CB, and one at the middle
+of the south edge, where the VDD tap steps under the ring's outer VSS wire
+on a TopMetal1 jumper.
+
+4. Not checked
 ==============
 
 No detailed route has been run, so the remaining 10 tracks of overflow are
