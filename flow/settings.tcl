@@ -18,6 +18,7 @@ set macro_masters {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
 }
+
 # The platform's LEF views come first, as sign-off reads them, and the kit's
 # stand in for macros that the platform lacks. The macros' Liberty is the
 # kit's: the platform's copy for the 256x64 macro gives A_DOUT a maximum
@@ -100,14 +101,16 @@ set west_pin_groups {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+# Metal1 is left to the cells' own wiring
 set signal_layers       Metal2-Metal5
 set route_adjustments   {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
-set grid_layers         {Metal1 Metal5 TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width          0.44
+# TopMetal2 wires as long as the core need 5 um between them, so the ring
+# and the side-by-side straps and taps keep that spacing.
 set ring_width          4.0
 set ring_spacing        5.0
 set ring_offset         2.0
