@@ -174,7 +174,7 @@ proc snap_down {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
-# Rows from the north edge down; each pair stands back to back
+# Rows from the north edge down, in back-to-back pairs
 set row_top {}
 set y [expr {$core_top - [dict get $channel_height N0]}]
 foreach {upper lower channel} {R1 R2 CB R3 R4 CH2 R5 R6 S0} {

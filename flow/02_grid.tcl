@@ -76,12 +76,11 @@ set outer_bottom [expr {[$core yMin] - [dbu [expr {$ring_offset + 2 * $ring_widt
 set outer_top    [expr {$outer_bottom + [dbu $ring_width]}]
 set inner_top    [expr {[$core yMin] - [dbu $ring_offset]}]
 set core_left    [microns [$core xMin]]
-set slot [expr {round((([$die xMax] / 2.0) / [[ord::get_db_block] getDbUnitsPerMicron] - $core_left - $top1_offset - $top1_pitch / 2) / $top1_pitch)}]
+set slot [expr {round(([microns [$die xMax]] / 2 - $core_left - $top1_offset - $top1_pitch / 2) / $top1_pitch)}]
 set south_x [dbu [expr {$core_left + $top1_offset + ($slot + 0.5) * $top1_pitch + $top1_width - $tap_pair / 2}]]
 
 set vdd_x $south_x
 set vss_x [expr {$south_x + [dbu [expr {$tap_width + $tap_spacing}]]}]
-set south_taps [dict create VDD [list $vdd_x [expr {$outer_bottom - [dbu $tap_spacing]}]] VSS [list $vss_x $outer_top]]
 
 set vdd_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $vdd_wire $top2 $vdd_x [$die yMin] [expr {$vdd_x + $width}] [expr {$outer_bottom - [dbu $tap_spacing]}] STRIPE
