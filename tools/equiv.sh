@@ -12,7 +12,6 @@ shift 2
 top=dpd_adapt
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${THREADS:-8}
-repo=$(pwd)
 
 # The checker refuses links and inputs in its own folder
 mkdir -p "$work"
@@ -45,8 +44,10 @@ text = re.sub(r"^\s*output \[7:0\] scan_out;", " wire [7:0] scan_out;", text, co
 open(target, "w").write(text)
 PY
 
-if [ -d "$repo/build/flow/synth/stages" ]; then
-    cp -r "$repo/build/flow/synth/stages" "$work/in/stages"
+# Stages of the synthesis beside the netlist guide the search
+stages=$(dirname "$netlist")/synth/stages
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
 fi
 
 cat > "$work/job.yaml" <<JOB
