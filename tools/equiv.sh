@@ -46,8 +46,10 @@ PY
 
 # Stages of the synthesis beside the netlist guide the search
 stages=$(dirname "$netlist")/synth/stages
+hints="hints: []"
 if [ -d "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
 fi
 
 cat > "$work/job.yaml" <<JOB
@@ -63,7 +65,7 @@ coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints
 threads: $threads
 budget_wall_s: 1800
 report_json: 'report.json'
