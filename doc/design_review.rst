@@ -219,3 +219,22 @@ specification.
      - Each domain holds its reset notice until the other acknowledges it. After a reset the ``clk`` side takes
        a request only once it has seen the request line low.
      - ``test=reset_clk``
+
+3. Flow runs so far
+===================
+
+The flow has reached global route. The results so far of the flow runs named above are listed below, from the
+run records. The testbench runs are not listed here.
+
+=====  ==============================================================================  ====================
+ID     Result so far                                                                   Run record
+=====  ==============================================================================  ====================
+DR-5   37,620 cells at four lanes and 33,122 at three, basis generator 6,689 cells     R1
+DR-11  8,701 tracks of overflow in the first global route, 10 after three changes,     R2 to R5, R8
+       not yet zero
+DR-12  not run. Hold before the clock tree is -0.696 ns at the SRAM data inputs,       R8
+       not repaired
+DR-14  not run                                                                         none
+DR-15  placed with ideal clocks, SRAM read paths at +0.677 ns at the slow corner.      R8
+       The coefficient read path is not reported alone
+=====  ==============================================================================  ====================

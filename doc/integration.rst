@@ -76,7 +76,8 @@ Ports                                      Clock   Budget outside the block (``f
 ``paddr``, ``psel``, ``penable``,          pclk    input delay 8 ns
 ``pwrite``, ``pwdata``
 ``prdata``, ``pready``, ``pslverr``        pclk    output delay 8 ns
-``scan_in``, ``scan_out``                  clk     40% of the period
+``scan_in``, ``scan_out[6:0]``             clk     40% of the period
+``scan_out[7]``                            pclk    40% of the period
 =========================================  ======  ===============================================
 
 In the ``shift`` mode every port takes 40% of the 40 ns period. Every input is characterized with an
@@ -149,8 +150,9 @@ both clock pins driven from one source. ``test_mode`` bypasses the reset synchro
 directly on every register, and holds the clock gates open. ``scan_en`` selects the scan input of every register.
 Both must be low in function.
 
-The ``pclk`` registers form one section of one chain, behind a lockup latch at the boundary, so the chain shifts
-correctly across the two clock trees. No chain ends on the first stage of a synchronizer.
+The ``pclk`` registers end chain 7, behind a lockup latch that holds the last ``clk`` register's data for half a
+cycle, so the chain shifts correctly across the two clock trees. ``scan_out[7]`` therefore leaves from a ``pclk``
+register. No chain ends on the first stage of a synchronizer.
 
 Scan capture is not a timed mode. Paths between ``clk`` and ``pclk`` are timed only as asynchronous crossings, and
 they fail hold in a capture cycle. The pattern generator must therefore mask every register that receives a path

@@ -40,7 +40,7 @@ pslverr            out    1       pclk       APB transfer refused
 test_mode          in     1       static     Test mode (reset synchronizers bypassed, clock gates open)
 scan_en            in     1       static     Scan shift enable
 scan_in            in     8       clk        Scan chain inputs, chain i at bit i
-scan_out           out    8       clk        Scan chain outputs, chain i at bit i
+scan_out           out    8       clk        Scan chain outputs, chain i at bit i (bit 7 on ``pclk``)
 =================  =====  ======  =========  ====================================================
 
 In functional use ``test_mode`` and ``scan_en`` must be low.

@@ -237,7 +237,7 @@ leaves every memory undefined, which STATUS.CONTENTS_LOST reports, and it does n
 
 Every register is on one of eight scan chains, balanced to within one register, swapped to scan registers after the
 floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-The ``pclk`` registers form one section of one chain, behind a lockup latch. No chain ends on the first stage of a
+The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No chain ends on the first stage of a
 synchronizer. The clock gates of the lanes, the capture write stages and the capture read registers are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test enable. Scan capture is not
 a timed mode, so the pattern generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a
@@ -272,7 +272,8 @@ pclk setup / hold uncertainty               0.6 / 0.05 ns
 Capture input delay                         3.3 ns
 Link output delay, coef_ready input delay   3.7 ns
 APB input and output delay                  8 ns
-Scan port delay                             40% of the period, in every mode
+Scan port delay                             40% of the period of the port's clock (``pclk`` for
+                                            ``scan_out[7]``, ``clk`` for the others), in every mode
 Every port in ``shift``                     40% of the 40 ns period
 Port driver and load                        ``sg13g2_buf_4``, 20 fF
 On-chip variation                           5% on cell and net delays
@@ -309,15 +310,26 @@ RM_IHPSG13_2P_256x32_c2_bm_bist    1      702.83 x 136.97       0.096
 Total                              13                           1.171
 =================================  =====  ====================  ==============
 
-With the planned 0.6 mm2 of cells the core is (0.6 + 1.171) / 0.52 = 3.41 mm2, which at 3:2 is about 2,260 um by
-1,506 um. The floorplan script derives the outline again from the cell area of the synthesized netlist, and the
-outline is frozen with the RTL.
+The floorplan script derives the outline from the synthesized netlist, counting each register at the size of its
+scan twin. The three-lane netlist of the run records R7 and R8 holds 616,005 um2 of cells, so the core is
+(0.616 + 1.171) / 0.52 = 3.44 mm2, which at 3:2 and snapped to the rows and sites gives the figures below. The
+plan had assumed 0.6 mm2 of cells and a core of about 2,260 um by 1,506 um. The outline is frozen with the RTL.
+
+==========================================  =============================
+Figure (run records R7 and R8)              Value
+==========================================  =============================
+Scan-netlist cell area                      616,005 um2
+Macro area                                  1,170,741 um2
+Core                                        2,270.40 x 1,515.78 um
+Die                                         2,310.72 x 1,568.70 um
+Utilization after snapping                  51.9%
+==========================================  =============================
 
 9.2 Macro rows and channels
 ---------------------------
 
 The macros stand in two columns 784.48 um wide with a 160 um spine between them, which leaves a logic column of
-about 530 um on the east. Rows are placed back to back in pairs, so that each row's pin edge faces a logic channel.
+about 540 um on the east. Rows are placed back to back in pairs, so that each row's pin edge faces a logic channel.
 MX puts a macro's pins on its north edge and R0 on its south edge. The rows are listed below from north to south.
 
 =====  ===================  ==================  ==============  ======  ==================
@@ -336,22 +348,25 @@ south uses the spine or the east column. The spine is kept free of cells across 
 stands in the east slot of R2, so that the whole east column is open across R1. Macros carry a placement halo and
 the channels a soft blockage at their mouths, so that the placer does not crowd them.
 
-Channel heights follow the signal nets that leave the facing macro rows, at the number of tracks that the channel
-offers beside the cells' own wiring. The channels are listed below with their planned heights.
+Back-to-back rows keep 20 um between them for straps, so the six rows take 5 x 118.78 + 136.97 + 3 x 20 = 790.9 um
+of the core height. The remaining 724.9 um is shared among the four channels in proportion to the signal nets that
+leave their facing macro rows (tie cells aside), so every channel carries the same number of nets per um of
+height. The channels are listed below with the figures of the run records R7 and R8.
 
-=======  ==============================================================  ============  ===============
-Channel  Contents                                                        Faces rows    Height (um)
-=======  ==============================================================  ============  ===============
-N0       pin registers, capture write stages, R1 read registers          R1            about 125
-CB       basis generator, crossbar, lanes, sequencer                     R2, R3        about 240
-CH2      equation writer, bridge, BIST, APB registers                    R4, R5        at least 220
-S0       R6 read registers, link read pipeline                           R6            at least 110
-=======  ==============================================================  ============  ===============
+=======  ==============================================================  ==========  =====  ===========
+Channel  Contents                                                        Faces rows  Nets   Height (um)
+=======  ==============================================================  ==========  =====  ===========
+N0       pin registers, capture write stages, R1 read registers          R1          432    128.8
+CB       basis generator, crossbar, lanes, sequencer                     R2, R3      892    266.0
+CH2      equation writer, bridge, BIST, APB registers                    R4, R5      699    208.4
+S0       R6 read registers, link read pipeline                           R6          408    121.7
+=======  ==============================================================  ==========  =====  ===========
 
-Back-to-back rows keep 20 um between them for straps. The six rows take 5 x 118.78 + 136.97 + 3 x 20 = 791 um of
-height and the channels 695 um, which leaves about 20 um of the 1,506 um core height to share among the channels.
-The floorplan script derives the channel heights again from the synthesized netlist and records them in its run
-record. The plan is drawn below.
+Each channel carries 3.35 nets per um of height, against about 3.2 usable tracks per um of Metal3 and Metal5 beside
+the cells' own wiring, so the channels are about 5% short of that count at 52% utilization. CH2 comes out below the
+220 um that the design review (DR-11) asked for, because the nets of each row are about twice the count that the
+review assumed and the height is now shared by nets. The global route is the measure of whether the channels
+suffice, and run R8 leaves 10 tracks of overflow on 10 gcell edges. The plan is drawn below.
 
 ::
 
