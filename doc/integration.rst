@@ -131,7 +131,8 @@ the interface specification, section 4.
 
 Each rail has five TopMetal2 taps from the chip grid: two on the west edge and two on the east edge at the heights
 of the lane channel (CB) and the pin channel (N0), and one in the middle of the south edge. VDD and VSS taps stand
-side by side, and the north edge has none, because the chip routes the buses there. Each tap is 10 um wide. The
+side by side, 5 um apart, and the north edge has none, because the chip routes the buses there. Each tap is 10 um
+wide. The
 chip must connect every tap, because the block's grid is designed to be fed at all five taps of each rail.
 
 The block's own limit is a static drop of 2% (24 mV) per rail at 1.25 times the power of its power-virus load,

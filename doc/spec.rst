@@ -385,6 +385,11 @@ suffice, and run R8 leaves 10 tracks of overflow on 10 gcell edges. The plan is 
     +------------------------------------------------------------------------+
     west: APB, clocks, resets, test                      taps: south, east, west
 
+The placement of the three-lane design, drawn by ``make picture``, is shown below with the same orientation.
+
+.. image:: figures/placed.png
+   :width: 600
+
 10. Power grid
 ==============
 
