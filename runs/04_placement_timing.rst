@@ -79,7 +79,10 @@ chain is in ``build/flow/scan_chains.txt`` for the shift simulation.
 The stitched netlist was proved equal to the RTL with ``scan_en`` held low
 (``make equiv``, 16 s), the floorplan check passed all 47 items
 (``make check-floorplan``), and ``make flow-ci`` ran from a clean build in
-41 s at 8 threads.
+41 s at 8 threads. The early sign-off run on R8's placed DEF
+(``signoff run signoff/dpd_adapt.toml --early build/flow/06_detail_place.def``)
+passed lock, sdc, constrained and exceptions, with 40,107 timed endpoints,
+and ended SIGNOFF PARTIAL.
 
 5. Not checked
 ==============
