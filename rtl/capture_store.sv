@@ -104,6 +104,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module0 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[0]),
     .wen          (capture_write),
     .ren          (read_request[0]),
@@ -120,6 +121,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module1 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[1]),
     .wen          (capture_write),
     .ren          (read_request[1]),
@@ -136,6 +138,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module2 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[2]),
     .wen          (capture_write),
     .ren          (read_request[2]),
@@ -152,6 +155,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module3 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[3]),
     .wen          (capture_write),
     .ren          (read_request[3]),
@@ -168,6 +172,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module4 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[4]),
     .wen          (capture_write),
     .ren          (read_request[4]),
@@ -184,6 +189,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module5 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[5]),
     .wen          (capture_write),
     .ren          (read_request[5]),
@@ -200,6 +206,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module6 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[6]),
     .wen          (capture_write),
     .ren          (read_request[6]),
@@ -216,6 +223,7 @@ module capture_store (
 
   sram_1p_256x64 cap_module7 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[7]),
     .wen          (capture_write),
     .ren          (read_request[7]),
@@ -256,6 +264,7 @@ module capture_store (
 
   sram_1p_256x32 cap_combined (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          (capture_write || read_request[COMBINED]),
     .wen          (capture_write),
     .ren          (read_request[COMBINED]),

@@ -84,9 +84,9 @@ module equation_store #(
   end
 
   // Tag queue bounds
-  tag_queue_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  tag_queue_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(tag_push && !tag_pop && tag_count == 2'd2));
-  tag_queue_no_underflow : assert property (@(posedge clk) disable iff (!reset_n)
+  tag_queue_no_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(tag_pop && tag_count == 2'd0));
 
   // --------------------------------------------------------------------------
@@ -166,6 +166,7 @@ module equation_store #(
 
   sram_1p_256x64 equation_module0 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          ((memory_write && write_macro[0]) || host_hit[0]),
     .wen          (memory_write && write_macro[0]),
     .ren          (host_hit[0]),
@@ -182,6 +183,7 @@ module equation_store #(
 
   sram_1p_256x64 equation_module1 (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          ((memory_write && write_macro[1]) || host_hit[1]),
     .wen          (memory_write && write_macro[1]),
     .ren          (host_hit[1]),
@@ -198,6 +200,7 @@ module equation_store #(
 
   sram_1p_256x64 equation_combiner (
     .clk          (clk),
+    .reset_n      (reset_n),
     .men          ((memory_write && write_macro[2]) || host_hit[2]),
     .wen          (memory_write && write_macro[2]),
     .ren          (host_hit[2]),

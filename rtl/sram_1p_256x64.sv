@@ -5,6 +5,7 @@
 
 module sram_1p_256x64 (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -40,10 +41,14 @@ module sram_1p_256x64 (
   );
 
   // BIST_EN switches the macro's internal clock, so both enables must be low
-  // in the cycle before, the cycle of and the cycle after every change.
-  quiet_before_bist_switch : assert property (@(posedge clk)
-    (bist_en != $past(bist_en)) |-> !men && !bist_men && !$past(men) && !$past(bist_men));
-  quiet_after_bist_switch : assert property (@(posedge clk)
-    (bist_en != $past(bist_en)) |=> !men && !bist_men);
+  // in the cycle before, the cycle of and the cycle after every change. A
+  // reset abandons a test and drops both at once, so changes caused by a
+  // reset are not checked. The reset is read only here.
+  quiet_before_bist_switch : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ($past(reset_n) && $past(reset_n, 2) && (bist_en != $past(bist_en)))
+      |-> !men && !bist_men && !$past(men) && !$past(bist_men));
+  quiet_after_bist_switch : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ($past(reset_n) && $past(reset_n, 2) && $past(reset_n, 3) && ($past(bist_en) != $past(bist_en, 2)))
+      |-> !men && !bist_men);
 
 endmodule
