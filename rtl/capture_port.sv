@@ -49,12 +49,16 @@ module capture_port (
   end
 
   // Trigger and sample acceptance
+  // The pin data registers load only while armed or capturing, so a trigger
+  // counts only when the data beside it was loaded too. A trigger in the cycle
+  // in which ARM takes effect is therefore ignored.
   logic       accepting;
+  logic       pin_loaded;
   logic [7:0] sample_count;
   logic       start;
   logic       accept;
 
-  assign start  = armed && trigger_pin;
+  assign start  = armed && pin_loaded && trigger_pin;
   assign accept = (accepting || start) && valid_pin;
 
   // The capture bus toggles in every cycle while a capture is rarely armed, so
@@ -69,6 +73,13 @@ module capture_port (
   assign data_pin_enable    = armed || accepting || !reset_n;
   assign data_stage2_enable = accept || !reset_n;
   assign data_stage3_enable = store_stage2 || !reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      pin_loaded <= 1'b0;
+    else
+      pin_loaded <= armed || accepting;
+  end
 
   // One gate per stream group, placed under that group's pins
   logic [STREAM_GROUPS-1:0] pin_clock;
