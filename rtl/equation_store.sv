@@ -119,9 +119,12 @@ module equation_store #(
       {write_fit, write_base, write_lanes}  <= tag_head;
       write_lane                            <= 3'd0;
     end else if (writing) begin
-      if (write_last)
-        writing <= 1'b0;
-      write_lane <= write_lane + 3'd1;
+      if (write_last) begin
+        writing    <= 1'b0;
+        write_lane <= 3'd0;
+      end else begin
+        write_lane <= write_lane + 3'd1;
+      end
     end
   end
 
