@@ -9,6 +9,8 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Files from the flow
 # ----------------------------------------------------------------------------
+# The synthesized netlist of make synth, and the routed layout that the last
+# flow stage writes beside its database
 [files]
 synth = "build/flow/synth.v"
 def   = "build/flow/final.def"
