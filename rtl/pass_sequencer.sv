@@ -121,10 +121,7 @@ module pass_sequencer #(
       sample_address  <= 8'd0;
       sample_first    <= 1'b0;
       sample_last     <= 1'b0;
-      tag_push        <= 1'b0;
     end else begin
-      tag_push <= 1'b0;
-
       case (state)
         IDLE: begin
           if (update && (fit_mask != 9'd0)) begin
@@ -136,7 +133,6 @@ module pass_sequencer #(
             sample_address <= 8'd0;
             sample_first   <= 1'b1;
             sample_last    <= 1'b0;
-            tag_push       <= 1'b1;
           end
         end
 
@@ -150,7 +146,6 @@ module pass_sequencer #(
             sample_address <= 8'd0;
             sample_first   <= 1'b1;
             sample_last    <= 1'b0;
-            tag_push       <= 1'b1;
           end else if (remaining == 9'd0) begin
             state       <= DRAIN;
             sample_read <= 1'b0;
@@ -167,7 +162,6 @@ module pass_sequencer #(
             sample_address <= 8'd0;
             sample_first   <= 1'b1;
             sample_last    <= 1'b0;
-            tag_push       <= 1'b1;
           end
         end
 
@@ -180,7 +174,6 @@ module pass_sequencer #(
             sample_read    <= 1'b1;
             sample_address <= 8'd0;
             sample_first   <= 1'b1;
-            tag_push       <= 1'b1;
           end else begin
             gap_count <= gap_count - 4'd1;
           end
@@ -236,6 +229,7 @@ module pass_sequencer #(
     end
   end
 
+  assign tag_push        = sample_first;
   assign tag_fit         = fit;
   assign tag_base_entry  = base_entry;
   assign tag_lane_enable = lane_enable;
