@@ -18,6 +18,9 @@ PNR_CMD       = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM          := poppy
 SIM_CMD       = $(SIM) sim
 
+# Four-state run of a testbench with kit models: TOP SOURCE_LIST INCLUDE_DIR [+ARGS]
+SIM_RUN      := tools/sim_run.sh
+
 # Equivalence
 EQUIV        := eqcheck
 EQUIV_CMD     = $(EQUIV) --config
