@@ -39,6 +39,7 @@ module equation_store #(
 );
 
   localparam int MACROS       = 3;
+  localparam int LANE_BITS    = $clog2(LANES);
   localparam int COMBINER_FIT = 8;
 
   // --------------------------------------------------------------------------
@@ -94,18 +95,20 @@ module equation_store #(
   // --------------------------------------------------------------------------
   // The lanes hold their results through the next pass, so the writer walks
   // the enabled lanes one entry per cycle.
-  logic             writing;
-  logic [3:0]       write_fit;
-  logic [5:0]       write_base;
-  logic [LANES-1:0] write_lanes;
-  logic [2:0]       write_lane;
-  logic [7:0]       lane_mask;
-  logic             write_last;
+  logic                 writing;
+  logic [3:0]           write_fit;
+  logic [5:0]           write_base;
+  logic [LANES-1:0]     write_lanes;
+  logic [LANE_BITS-1:0] write_lane;
+  logic [7:0]           lane_mask;
+  logic [2:0]           next_lane;
+  logic                 write_last;
 
   // Enabled lanes always start at lane 0, so the first disabled one ends it
   assign lane_mask  = 8'(write_lanes);
   assign tag_pop    = !writing && (|result_valid);
-  assign write_last = !lane_mask[write_lane + 3'd1];
+  assign next_lane  = 3'(write_lane) + 3'd1;
+  assign write_last = !lane_mask[next_lane];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -113,17 +116,17 @@ module equation_store #(
       write_fit   <= 4'd0;
       write_base  <= 6'd0;
       write_lanes <= '0;
-      write_lane  <= 3'd0;
+      write_lane  <= '0;
     end else if (tag_pop) begin
       writing                               <= 1'b1;
       {write_fit, write_base, write_lanes}  <= tag_head;
-      write_lane                            <= 3'd0;
+      write_lane                            <= '0;
     end else if (writing) begin
       if (write_last) begin
         writing    <= 1'b0;
-        write_lane <= 3'd0;
+        write_lane <= '0;
       end else begin
-        write_lane <= write_lane + 3'd1;
+        write_lane <= write_lane + 1'b1;
       end
     end
   end
@@ -144,7 +147,7 @@ module equation_store #(
       write_address <= 8'd0;
       write_data    <= 64'd0;
     end else begin
-      memory_write  <= writing && lane_mask[write_lane];
+      memory_write  <= writing && lane_mask[3'(write_lane)];
       write_address <= (write_fit == 4'(COMBINER_FIT)) ? {2'd0, write_entry} : {write_fit[1:0], write_entry};
       write_data    <= {result_q[32*write_lane +: 32], result_i[32*write_lane +: 32]};
       write_macro   <= (write_fit == 4'(COMBINER_FIT)) ? 3'b100 : (write_fit[2] ? 3'b010 : 3'b001);

@@ -48,6 +48,7 @@ module pass_sequencer #(
   localparam int MODULE_PATH_LATENCY   = 1 + 7;
   localparam int COMBINER_PATH_LATENCY = 1;
   localparam int COMBINER_GAP          = MODULE_PATH_LATENCY - COMBINER_PATH_LATENCY;
+  localparam int GAP_BITS              = $clog2(COMBINER_GAP);
 
   // --------------------------------------------------------------------------
   // Entry table
@@ -90,7 +91,7 @@ module pass_sequencer #(
   logic [8:0] remaining;
   logic [3:0] fit;
   logic [5:0] base_entry;
-  logic [3:0] gap_count;
+  logic [GAP_BITS-1:0] gap_count;
 
   function automatic logic [3:0] lowest_fit(input logic [8:0] mask);
     lowest_fit = 4'd0;
@@ -116,7 +117,7 @@ module pass_sequencer #(
       remaining       <= 9'd0;
       fit             <= 4'd0;
       base_entry      <= 6'd0;
-      gap_count       <= 4'd0;
+      gap_count       <= '0;
       sample_read     <= 1'b0;
       sample_address  <= 8'd0;
       sample_first    <= 1'b0;
@@ -152,7 +153,7 @@ module pass_sequencer #(
             sample_last <= 1'b0;
           end else if (to_combiner && (COMBINER_GAP > 0)) begin
             state       <= GAP;
-            gap_count   <= 4'(COMBINER_GAP - 1);
+            gap_count   <= GAP_BITS'(COMBINER_GAP - 1);
             sample_read <= 1'b0;
             sample_last <= 1'b0;
           end else begin
@@ -166,7 +167,7 @@ module pass_sequencer #(
         end
 
         GAP: begin
-          if (gap_count == 4'd0) begin
+          if (gap_count == '0) begin
             state          <= READ;
             fit            <= next_fit;
             remaining      <= remaining & ~(9'd1 << next_fit);
@@ -175,7 +176,7 @@ module pass_sequencer #(
             sample_address <= 8'd0;
             sample_first   <= 1'b1;
           end else begin
-            gap_count <= gap_count - 4'd1;
+            gap_count <= gap_count - 1'b1;
           end
         end
 
