@@ -21,5 +21,7 @@ done < "$source_list"
 
 # Timing of the cell models is off, and the SRAM models are the functional
 # ones, because the timed ones read their inputs through specify delays.
-exec poppy sim -nospecify -DFUNCTIONAL --threads "$threads" --build-threads "$threads" --top "$top" -I "$include_dir" \
-    "${sources[@]}" "$@"
+# RTL and netlists carry no time unit of their own.
+exec poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+    --threads "$threads" --build-threads "$threads" \
+    --top "$top" -I "$include_dir" "${sources[@]}" "$@"
