@@ -101,6 +101,65 @@ equiv: $(FLOW_DIR)/05_scan_stitch.odb
 	|| (tail -20 $(FLOW_DIR)/equiv.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+# The stitched netlist is checked by default. The final netlist is checked by
+# setting SCAN_NETLIST to it and SCAN_STAGE to the stage that writes it.
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+CHECK_DIR     := $(BUILD)/checks
+KIT_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS    := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(foreach macro,1P_256x64 1P_256x32 2P_256x32,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+                 $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_STAGE    ?= $(FLOW_DIR)/05_scan_stitch.odb
+SCAN_NETLIST  ?= $(FLOW_DIR)/05_scan_stitch.v
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_SCAN     = $(PYTHON) scripts/check_scan.py --sim $(SIM_RUN) --models $(SIM_MODELS)
+CHECK_RESET_X  = $(PYTHON) scripts/check_reset_x.py --sim $(SIM_RUN) --models $(SIM_MODELS)
+SCAN_BAD      := $(CHECK_DIR)/scan_bad
+RESET_X_BAD   := $(CHECK_DIR)/reset_x_bad
+
+check-scan: $(SCAN_STAGE)
+	$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/scan
+
+# Crossed scan inputs of chains 2 and 5, and chain 3 listed one flop short,
+# must fail those chains and no other
+check-scan-bad: $(SCAN_STAGE)
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	$(PYTHON) tests/cases/scan_faults.py swap $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD)/swapped.v
+	! $(CHECK_SCAN) --netlist $(SCAN_BAD)/swapped.v --chains $(SCAN_CHAINS) --work $(SCAN_BAD)/swap \
+		> $(SCAN_BAD)/swap.log 2>&1
+	test "$$(grep -Ec '^[25] .* FAIL' $(SCAN_BAD)/swap.log)" = 2
+	test "$$(grep -Ec ' PASS$$' $(SCAN_BAD)/swap.log)" = 6
+	$(PYTHON) tests/cases/scan_faults.py short $(SCAN_CHAINS) $(SCAN_BAD)/short_chains.txt
+	! $(CHECK_SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_BAD)/short_chains.txt --work $(SCAN_BAD)/short \
+		> $(SCAN_BAD)/short.log 2>&1
+	test "$$(grep -Ec '^3 .* FAIL' $(SCAN_BAD)/short.log)" = 1
+	test "$$(grep -Ec ' PASS$$' $(SCAN_BAD)/short.log)" = 7
+	@echo "check-scan-bad: the crossed chains and the short list fail the check as they must"
+
+check-reset-x: $(RTL_SOURCES) $(NETLIST) $(SCAN_STAGE)
+	status=0; \
+	$(CHECK_RESET_X) --label rtl --sources $(RTL_SOURCES) --work $(CHECK_DIR)/reset_x/rtl || status=1; \
+	$(CHECK_RESET_X) --label synth --sources $(NETLIST) --work $(CHECK_DIR)/reset_x/synth || status=1; \
+	$(CHECK_RESET_X) --label $(basename $(notdir $(SCAN_NETLIST))) --sources $(SCAN_NETLIST) \
+		--work $(CHECK_DIR)/reset_x/scan || status=1; \
+	exit $$status
+
+# The APB done flag without its reset must leave pready unknown
+check-reset-x-bad: $(RTL_SOURCES)
+	rm -rf $(RESET_X_BAD) && mkdir -p $(RESET_X_BAD)/rtl
+	cp $(RTL_SOURCES) $(RESET_X_BAD)/rtl/
+	patch -s -d $(RESET_X_BAD) -p0 < tests/cases/reset_x_pready_reset.patch
+	! $(CHECK_RESET_X) --label rtl_bad --sources $(addprefix $(RESET_X_BAD)/,$(RTL_SOURCES)) \
+		--work $(RESET_X_BAD)/run --orders together > $(RESET_X_BAD)/run.log 2>&1
+	grep -q 'FAIL (.* pready = ' $(RESET_X_BAD)/run.log
+	@echo "check-reset-x-bad: pready without its reset fails the check as it must"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 flow-ci: $(FLOW_DIR)/05_scan_stitch.odb equiv check-floorplan check-floorplan-bad
