@@ -72,8 +72,8 @@ The wrapper ports are listed below. Names with ``a_`` are port A, ``b_`` port B,
 ==================  ==========================================================================================
 Wrapper             Ports
 ==================  ==========================================================================================
-sram_1p_256x64      clk, men, wen, ren, address[7:0], wdata[63:0], rdata[63:0], bist_en, bist_men, bist_wen,
-                    bist_ren, bist_address[7:0], bist_wdata[63:0]
+sram_1p_256x64      clk, reset_n, men, wen, ren, address[7:0], wdata[63:0], rdata[63:0], bist_en, bist_men,
+                    bist_wen, bist_ren, bist_address[7:0], bist_wdata[63:0]
 sram_1p_256x32      as above with 32-bit data
 sram_2p_256x32      a_clk, a_men, a_wen, a_address[7:0], a_wdata[31:0], b_clk, b_men, b_ren, b_address[7:0],
                     b_rdata[31:0], bist_clk, bist_en, bist_a_men, bist_a_wen, bist_a_address[7:0],
@@ -86,7 +86,10 @@ reset_synchronizer  clk, rst_n_in, test_mode, rst_n_out (two flops sampling rst_
 
 The single-port wrappers tie A_BIST_CLK to ``clk``. ``rdata`` is the macro's DOUT, to be registered by the unit
 with no logic in between. Each single-port wrapper asserts that ``men`` and ``bist_men`` are both low in the cycle
-before, the cycle of and the cycle after any change of ``bist_en``.
+before, the cycle of and the cycle after any change of ``bist_en``. The assertion skips a change caused by a ``clk``
+reset, which lowers ``bist_en`` and the enables on the same edge, and ``reset_n`` is read for that only. It counts a
+change as caused by the reset unless ``reset_n`` was high in the two cycles before it. ``coefficient_store`` checks
+its macro in the same way.
 
 4. Signals between units
 ========================
