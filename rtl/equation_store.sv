@@ -61,32 +61,22 @@ module equation_store #(
       tag_slot[0] <= '0;
       tag_slot[1] <= '0;
       tag_count   <= 2'd0;
-    end else begin
-      case ({tag_push, tag_pop})
-        2'b10: begin
-          tag_slot[tag_count[0]] <= {tag_fit, tag_base_entry, tag_lane_enable};
-          tag_count              <= tag_count + 2'd1;
-        end
-        2'b01: begin
-          tag_slot[0] <= tag_slot[1];
-          tag_count   <= tag_count - 2'd1;
-        end
-        2'b11: begin
-          if (tag_count == 2'd1)
-            tag_slot[0] <= {tag_fit, tag_base_entry, tag_lane_enable};
-          else begin
-            tag_slot[0] <= tag_slot[1];
-            tag_slot[1] <= {tag_fit, tag_base_entry, tag_lane_enable};
-          end
-        end
-        default: ;
-      endcase
+    end else if (tag_push) begin
+      tag_slot[tag_count[0]] <= {tag_fit, tag_base_entry, tag_lane_enable};
+      tag_count              <= tag_count + 2'd1;
+    end else if (tag_pop) begin
+      tag_slot[0] <= tag_slot[1];
+      tag_count   <= tag_count - 2'd1;
     end
   end
 
   // Tag queue bounds
+  // A pass's results arrive at least seven cycles after the next pass's first
+  // read, so a push and a pop never meet.
+  tag_push_apart_from_pop : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(tag_push && tag_pop));
   tag_queue_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !(tag_push && !tag_pop && tag_count == 2'd2));
+    !(tag_push && tag_count == 2'd2));
   tag_queue_no_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(tag_pop && tag_count == 2'd0));
 
@@ -139,6 +129,10 @@ module equation_store #(
   logic [5:0]        write_entry;
 
   assign write_entry = write_base + 6'(write_lane);
+
+  // Results come one pass apart, long after the writer has finished
+  results_apart_from_writes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(writing && (|result_valid)));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

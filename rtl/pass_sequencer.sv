@@ -184,8 +184,6 @@ module pass_sequencer #(
           if (results_idle)
             state <= IDLE;
         end
-
-        default: state <= IDLE;
       endcase
     end
   end
