@@ -125,8 +125,8 @@ RESET_X_BAD   := $(CHECK_DIR)/reset_x_bad
 check-scan: $(SCAN_STAGE)
 	$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/scan
 
-# Crossed scan inputs of chains 2 and 5, and chain 3 listed one flop short,
-# must fail those chains and no other
+# Crossed scan inputs of chains 2 and 5, chain 3 listed one flop short and
+# two flops of chain 0 listed in the wrong order must fail those chains alone
 check-scan-bad: $(SCAN_STAGE)
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
 	$(PYTHON) tests/cases/scan_faults.py swap $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD)/swapped.v
@@ -139,7 +139,12 @@ check-scan-bad: $(SCAN_STAGE)
 		> $(SCAN_BAD)/short.log 2>&1
 	test "$$(grep -Ec '^3 .* FAIL' $(SCAN_BAD)/short.log)" = 1
 	test "$$(grep -Ec ' PASS$$' $(SCAN_BAD)/short.log)" = 7
-	@echo "check-scan-bad: the crossed chains and the short list fail the check as they must"
+	$(PYTHON) tests/cases/scan_faults.py order $(SCAN_CHAINS) $(SCAN_BAD)/order_chains.txt
+	! $(CHECK_SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_BAD)/order_chains.txt --work $(SCAN_BAD)/order \
+		> $(SCAN_BAD)/order.log 2>&1
+	test "$$(grep -Ec '^0 .* FAIL' $(SCAN_BAD)/order.log)" = 1
+	test "$$(grep -Ec ' PASS$$' $(SCAN_BAD)/order.log)" = 7
+	@echo "check-scan-bad: the crossed chains, the short list and the wrong order fail the check as they must"
 
 check-reset-x: $(RTL_SOURCES) $(NETLIST) $(SCAN_STAGE)
 	status=0; \

@@ -6,6 +6,7 @@
 # swap:  the scan inputs of chain 2 position 100 and chain 5 position 300 are
 #        exchanged in a copy of the netlist
 # short: the last flop of chain 3 is dropped from a copy of the chain list
+# order: positions 10 and 11 of chain 0 are exchanged in a copy of the list
 
 import re
 import sys
@@ -13,6 +14,7 @@ from pathlib import Path
 
 SWAPPED = ((2, 100), (5, 300))
 SHORTENED = 3
+REORDERED = (0, 10)
 
 
 def chain_members(chains_text):
@@ -63,10 +65,25 @@ def short(chains, target):
     Path(target).write_text("\n".join(lines) + "\n")
 
 
+def order(chains, target):
+    lines = Path(chains).read_text().splitlines()
+    chain, position = REORDERED
+    header = next(index for index, line in enumerate(lines) if line.startswith(f"chain {chain} "))
+    first, second = header + 1 + position, header + 2 + position
+    first_fields, second_fields = lines[first].split(), lines[second].split()
+    if first_fields[0] != str(position) or second_fields[0] != str(position + 1):
+        sys.exit(f"scan_faults: chain {chain} has no flops at positions {position} and {position + 1}")
+    lines[first] = f"{position:>6}  {second_fields[1]}  {second_fields[2]}"
+    lines[second] = f"{position + 1:>6}  {first_fields[1]}  {first_fields[2]}"
+    Path(target).write_text("\n".join(lines) + "\n")
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 5 and sys.argv[1] == "swap":
         swap(*sys.argv[2:5])
     elif len(sys.argv) == 4 and sys.argv[1] == "short":
         short(*sys.argv[2:4])
+    elif len(sys.argv) == 4 and sys.argv[1] == "order":
+        order(*sys.argv[2:4])
     else:
-        sys.exit("usage: scan_faults.py swap NETLIST CHAINS TARGET | short CHAINS TARGET")
+        sys.exit("usage: scan_faults.py swap NETLIST CHAINS TARGET | short CHAINS TARGET | order CHAINS TARGET")
