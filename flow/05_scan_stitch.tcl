@@ -106,24 +106,28 @@ set clk_section_length [llength [lindex $chains $last]]
 lset chains $last [concat [lindex $chains $last] $pclk_flops]
 
 # No chain ends on the first stage of a synchronizer, because its capture
-# would then be seen at a scan output. The last other flop takes its place.
-proc first_stage {inst} {
-    return [regexp $::synchronizer_first_stage [$inst getName]]
+# would then be seen at a scan output, nor on an SRAM read register, which has
+# no reset and would leave the scan output unknown in function. The last other
+# flop takes its place.
+set sram_read_register {(^|[./])(read_register|combined_read_data)($|[$_.\[])}
+proc unfit_chain_end {inst} {
+    set name [$inst getName]
+    return [expr {[regexp $::synchronizer_first_stage $name] || [regexp $::sram_read_register $name]}]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lindex $chains $chain]
     set end [expr {[llength $members] - 1}]
-    if {![first_stage [lindex $members $end]]} {
+    if {![unfit_chain_end [lindex $members $end]]} {
         continue
     }
     set floor [expr {$chain == $last ? $clk_section_length : 0}]
     for {set index [expr {$end - 1}]} {$index >= $floor} {incr index -1} {
-        if {![first_stage [lindex $members $index]]} {
+        if {![unfit_chain_end [lindex $members $index]]} {
             break
         }
     }
     if {$index < $floor} {
-        error "chain $chain has only synchronizer first stages to end on"
+        error "chain $chain has no register with a reset to end on"
     }
     set tail [lindex $members $index]
     set members [lreplace $members $index $index]
