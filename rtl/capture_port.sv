@@ -63,6 +63,8 @@ module capture_port (
 
   // The capture bus toggles in every cycle while a capture is rarely armed, so
   // the data registers of all three stages are clocked only while they load.
+  // They carry no reset: they reach the SRAM inputs only under the write
+  // strobe, which does reset, and they change only on clock edges.
   logic data_pin_enable;
   logic data_stage2_enable;
   logic data_stage3_enable;
@@ -70,9 +72,9 @@ module capture_port (
   logic       store_stage2;
   logic [7:0] address_stage2;
 
-  assign data_pin_enable    = armed || accepting || !reset_n;
-  assign data_stage2_enable = accept || !reset_n;
-  assign data_stage3_enable = store_stage2 || !reset_n;
+  assign data_pin_enable    = armed || accepting;
+  assign data_stage2_enable = accept;
+  assign data_stage3_enable = store_stage2;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -115,26 +117,14 @@ module capture_port (
     logic [WIDTH-1:0] stage2_data;
     logic [WIDTH-1:0] stage3_data;
 
-    always_ff @(posedge pin_clock[g]) begin
-      if (!reset_n)
-        pin_data <= '0;
-      else
-        pin_data <= cap_data[LOW +: WIDTH];
-    end
+    always_ff @(posedge pin_clock[g])
+      pin_data <= cap_data[LOW +: WIDTH];
 
-    always_ff @(posedge stage2_clock[g]) begin
-      if (!reset_n)
-        stage2_data <= '0;
-      else
-        stage2_data <= pin_data;
-    end
+    always_ff @(posedge stage2_clock[g])
+      stage2_data <= pin_data;
 
-    always_ff @(posedge stage3_clock[g]) begin
-      if (!reset_n)
-        stage3_data <= '0;
-      else
-        stage3_data <= stage2_data;
-    end
+    always_ff @(posedge stage3_clock[g])
+      stage3_data <= stage2_data;
 
     assign data_stage3[LOW +: WIDTH] = stage3_data;
   end
