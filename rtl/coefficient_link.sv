@@ -81,7 +81,6 @@ module coefficient_link (
       issuing      <= 1'b0;
       issue_word   <= 7'd0;
       link_read    <= 1'b0;
-      link_address <= 8'd0;
     end else begin
       if (starting) begin
         bank       <= active_bank;
@@ -94,9 +93,12 @@ module coefficient_link (
       end
 
       link_read <= issue;
-      if (issue)
-        link_address <= {bank, issue_word};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      link_address <= {bank, issue_word};
   end
 
   always_ff @(posedge clk) begin
@@ -113,14 +115,15 @@ module coefficient_link (
   logic [31:0] carry_data;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       carry_valid <= 1'b0;
-      carry_data  <= 32'd0;
-    end else begin
+    else
       carry_valid <= link_rvalid;
-      if (link_rvalid)
-        carry_data <= link_rdata;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rvalid)
+      carry_data <= link_rdata;
   end
 
   // --------------------------------------------------------------------------
@@ -137,17 +140,20 @@ module coefficient_link (
   assign empty = (write_pointer == read_pointer);
   assign head  = entry[read_pointer[2:0]];
 
+  // Entries carry no reset: they are read only between the pointers, which
+  // do reset.
+  always_ff @(posedge clk) begin
+    if (carry_valid)
+      entry[write_pointer[2:0]] <= {write_word == 7'd0, write_word == 7'(LAST_WORD), carry_data};
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int i = 0; i < DEPTH; i++)
-        entry[i] <= 34'd0;
       write_pointer <= 4'd0;
       write_word    <= 7'd0;
     end else begin
-      if (carry_valid) begin
-        entry[write_pointer[2:0]] <= {write_word == 7'd0, write_word == 7'(LAST_WORD), carry_data};
-        write_pointer             <= write_pointer + 4'd1;
-      end
+      if (carry_valid)
+        write_pointer <= write_pointer + 4'd1;
 
       if (starting)
         write_word <= 7'd0;

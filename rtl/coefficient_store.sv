@@ -68,16 +68,18 @@ module coefficient_store (
   );
 
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
-      a_write   <= 1'b0;
-      a_address <= 8'd0;
-      a_wdata   <= 32'd0;
-    end else begin
+    if (!preset_n)
+      a_write <= 1'b0;
+    else
       a_write <= shadow_write;
-      if (shadow_write) begin
-        a_address <= {!active_bank_pclk, shadow_word};
-        a_wdata   <= shadow_wdata;
-      end
+  end
+
+  // Address and data carry no reset, because the macro takes them only under
+  // a_write, which does reset.
+  always_ff @(posedge pclk) begin
+    if (shadow_write) begin
+      a_address <= {!active_bank_pclk, shadow_word};
+      a_wdata   <= shadow_wdata;
     end
   end
 
@@ -93,16 +95,17 @@ module coefficient_store (
   assign host_bank = host_select ? !active_bank : active_bank;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      b_read    <= 1'b0;
-      b_address <= 8'd0;
-    end else begin
+    if (!reset_n)
+      b_read <= 1'b0;
+    else
       b_read <= link_read || host_read;
-      if (link_read)
-        b_address <= link_address;
-      else if (host_read)
-        b_address <= {host_bank, host_address};
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_read)
+      b_address <= link_address;
+    else if (host_read)
+      b_address <= {host_bank, host_address};
   end
 
   // --------------------------------------------------------------------------

@@ -44,7 +44,6 @@ module domain_bridge (
   // ==========================================================================
   // pclk to clk
   logic        request_line;
-  logic        request_line_previous;
   logic        field_write;
   logic [15:2] field_address;
   logic [13:0] field_command;
@@ -182,25 +181,14 @@ module domain_bridge (
       request_line <= 1'b1;
   end
 
-  // The fields are cleared by a reset only after the request line has been
-  // low for two cycles, because clk can still see the line high through its
-  // synchronizer for up to three of its own cycles and must then capture
-  // whole fields.
+  // The fields carry no reset and change only when a request is raised, so
+  // clk, which can still see the line high through its synchronizer for up
+  // to three of its own cycles after a reset, always captures whole fields.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
-      request_line_previous <= request_line;
-      if (!request_line && !request_line_previous) begin
-        field_write   <= 1'b0;
-        field_address <= 14'd0;
-        field_command <= 14'd0;
-      end
-    end else begin
-      request_line_previous <= request_line;
-      if (raise) begin
-        field_write   <= request_write;
-        field_address <= request_address;
-        field_command <= request_command;
-      end
+    if (raise) begin
+      field_write   <= request_write;
+      field_address <= request_address;
+      field_command <= request_command;
     end
   end
 
@@ -269,20 +257,13 @@ module domain_bridge (
       busy          <= 1'b0;
       abandoned     <= 1'b0;
       host_request  <= 1'b0;
-      host_write    <= 1'b0;
-      host_address  <= 14'd0;
-      host_command  <= 14'd0;
     end else begin
       host_request <= accept;
 
-      if (accept) begin
+      if (accept)
         line_low_seen <= 1'b0;
-        host_write    <= field_write;
-        host_address  <= field_address;
-        host_command  <= field_command;
-      end else if (!request_sync) begin
+      else if (!request_sync)
         line_low_seen <= 1'b1;
-      end
 
       if (accept)
         busy <= 1'b1;
@@ -296,8 +277,18 @@ module domain_bridge (
     end
   end
 
-  // The answer is held while pclk may still see the acknowledgement, so a
-  // reset clears it only once the request line is low.
+  // Fields taken with the request
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      host_write   <= field_write;
+      host_address <= field_address;
+      host_command <= field_command;
+    end
+  end
+
+  // The answer carries no reset and changes only with a new answer, so pclk,
+  // which can still see the acknowledgement high after a reset, always takes
+  // a whole one.
   logic answer;
 
   assign answer = busy && host_response && !abandoned && !pclk_notice_sync && request_sync;
@@ -305,20 +296,18 @@ module domain_bridge (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ack_line <= 1'b0;
-      if (!request_sync) begin
-        ack_error <= 1'b0;
-        ack_rdata <= 32'd0;
-      end
     end else begin
       if (answer)
         ack_line <= 1'b1;
       else if (!request_sync || pclk_notice_sync)
         ack_line <= 1'b0;
+    end
+  end
 
-      if (answer) begin
-        ack_error <= host_error;
-        ack_rdata <= host_rdata;
-      end
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      ack_error <= host_error;
+      ack_rdata <= host_rdata;
     end
   end
 

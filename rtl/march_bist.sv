@@ -234,20 +234,14 @@ module march_bist (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      capture_bist_men         <= 1'b0;
-      capture_bist_wen         <= 1'b0;
-      capture_bist_ren         <= 1'b0;
-      capture_bist_address     <= 8'd0;
-      capture_bist_wdata       <= 64'd0;
-      equation_bist_men        <= 1'b0;
-      equation_bist_wen        <= 1'b0;
-      equation_bist_ren        <= 1'b0;
-      equation_bist_address    <= 8'd0;
-      equation_bist_wdata      <= 64'd0;
-      coefficient_bist_write   <= 1'b0;
-      coefficient_bist_read    <= 1'b0;
-      coefficient_bist_address <= 8'd0;
-      coefficient_bist_wdata   <= 32'd0;
+      capture_bist_men       <= 1'b0;
+      capture_bist_wen       <= 1'b0;
+      capture_bist_ren       <= 1'b0;
+      equation_bist_men      <= 1'b0;
+      equation_bist_wen      <= 1'b0;
+      equation_bist_ren      <= 1'b0;
+      coefficient_bist_write <= 1'b0;
+      coefficient_bist_read  <= 1'b0;
     end else begin
       capture_bist_men       <= operate && capture_group;
       capture_bist_wen       <= operate && capture_group && !step_read;
@@ -257,18 +251,22 @@ module march_bist (
       equation_bist_ren      <= operate && equation_group && step_read;
       coefficient_bist_write <= operate && equation_group && !step_read;
       coefficient_bist_read  <= operate && equation_group && step_read;
+    end
+  end
 
-      if (operate && capture_group) begin
-        capture_bist_address <= address;
-        capture_bist_wdata   <= step_data;
-      end
+  // Address and data carry no reset, because the macros take them only under
+  // the enables above, which do reset.
+  always_ff @(posedge clk) begin
+    if (operate && capture_group) begin
+      capture_bist_address <= address;
+      capture_bist_wdata   <= step_data;
+    end
 
-      if (operate && equation_group) begin
-        equation_bist_address    <= address;
-        equation_bist_wdata      <= step_data;
-        coefficient_bist_address <= address;
-        coefficient_bist_wdata   <= step_data[31:0];
-      end
+    if (operate && equation_group) begin
+      equation_bist_address    <= address;
+      equation_bist_wdata      <= step_data;
+      coefficient_bist_address <= address;
+      coefficient_bist_wdata   <= step_data[31:0];
     end
   end
 
@@ -282,14 +280,17 @@ module march_bist (
   // --------------------------------------------------------------------------
   // The read register of a macro holds the word two cycles after the BIST
   // port registers issued the read, and the fail flags take it one later.
-  // The expected word follows as the values of its odd and even bits.
-  logic        read_issued;
-  logic        read_sampled;
-  logic        compare;
-  logic [1:0]  code_issued;
-  logic [1:0]  code_sampled;
-  logic [1:0]  code;
-  logic [63:0] expected;
+  // The expected word follows as the values of its odd and even bits, with a
+  // copy for each macro, so that no register fans out to all 704 compared
+  // bits.
+  localparam int MACROS = 13;
+
+  logic       read_issued;
+  logic       read_sampled;
+  logic       compare;
+  logic [1:0] code_issued;
+  logic [1:0] code_sampled;
+  logic [1:0] code [MACROS];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -298,7 +299,8 @@ module march_bist (
       compare      <= 1'b0;
       code_issued  <= 2'd0;
       code_sampled <= 2'd0;
-      code         <= 2'd0;
+      for (int m = 0; m < MACROS; m++)
+        code[m] <= 2'd0;
     end else begin
       read_issued  <= operate && step_read;
       read_sampled <= read_issued;
@@ -307,26 +309,26 @@ module march_bist (
         code_issued <= step_data[1:0];
       if (read_issued)
         code_sampled <= code_issued;
-      if (read_sampled)
-        code <= code_sampled;
+      if (read_sampled) begin
+        for (int m = 0; m < MACROS; m++)
+          code[m] <= code_sampled;
+      end
     end
   end
 
-  assign expected = {32{code}};
-
-  logic [12:0] mismatch;
+  logic [MACROS-1:0] mismatch;
 
   for (genvar m = 0; m < 8; m++) begin : capture_compare
-    assign mismatch[m] = (capture_bist_rdata[64*m +: 64] != expected);
+    assign mismatch[m] = (capture_bist_rdata[64*m +: 64] != {32{code[m]}});
   end
 
-  assign mismatch[8] = (capture_bist_rdata[543:512] != expected[31:0]);
+  assign mismatch[8] = (capture_bist_rdata[543:512] != {16{code[8]}});
 
   for (genvar m = 0; m < 3; m++) begin : equation_compare
-    assign mismatch[9+m] = (equation_bist_rdata[64*m +: 64] != expected);
+    assign mismatch[9+m] = (equation_bist_rdata[64*m +: 64] != {32{code[9+m]}});
   end
 
-  assign mismatch[12] = (coefficient_bist_rdata != expected[31:0]);
+  assign mismatch[12] = (coefficient_bist_rdata != {16{code[12]}});
 
   always_ff @(posedge clk) begin
     if (!reset_n)
