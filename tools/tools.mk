@@ -31,3 +31,6 @@ VIEW_CMD      = QT_QPA_PLATFORM=offscreen $(VIEW) -no_init -no_splash -exit -thr
 
 # Equivalence of a layout netlist against the RTL: NETLIST WORK_DIR RTL_FILES
 EQUIV_HOOK   := tools/equiv.sh
+
+# Gate-level testbench run with its activity dump: VCD LOG SOURCES PLUSARGS
+ACTIVITY_HOOK := tools/activity.sh
