@@ -180,6 +180,77 @@ doc/figures/placed.png: $(FLOW_DIR)/06_detail_place.odb flow/picture.tcl
 	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Clock tree and static IR drop checks
+# ----------------------------------------------------------------------------
+CHECK_DIR           := $(BUILD)/checks
+CLOCK_DB            ?= $(FLOW_DIR)/08_clock_tree.odb
+CLOCK_SPEF          ?=
+CLOCK_MAX_SKEW      ?= 0.6
+CLOCK_MAX_INSERTION ?= 3.0
+CLOCK_TABLES        := $(CHECK_DIR)/clock/latency_slow.txt $(CHECK_DIR)/clock/latency_fast.txt
+IR_DB               ?= $(FLOW_DIR)/06_detail_place.odb
+IR_SPEF             ?=
+IR_SCALE            ?= 1.25
+IR_LIMIT_MV         ?= 24
+IR_HOT_MV           ?= 18
+IR_FIGURES          ?= doc/figures
+IR_WORK             := $(CHECK_DIR)/ir
+BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
+	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION)
+
+.PHONY: check-clock-tree check-clock-tree-bad check-ir check-ir-bad
+
+$(CHECK_DIR)/clock/latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/corner_libraries.tcl
+	mkdir -p $(@D)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_TABLE=$@ \
+	$(PNR_CMD) scripts/clock_latency.tcl > $(@D)/latency_$*.log 2>&1 || (tail -20 $(@D)/latency_$*.log; rm -f $@; exit 1)
+
+check-clock-tree: $(CLOCK_TABLES)
+	$(CHECK_CLOCK_TREE) > $(CHECK_DIR)/clock/clock_tree.rpt || (cat $(CHECK_DIR)/clock/clock_tree.rpt; exit 1)
+	cat $(CHECK_DIR)/clock/clock_tree.rpt
+
+# Limits of 0.05 ns must fail at both corners
+check-clock-tree-bad: $(CLOCK_TABLES)
+	! $(CHECK_CLOCK_TREE) --max-skew 0.05 --max-insertion 0.05 > $(CHECK_DIR)/clock/clock_tree_bad.rpt 2>&1
+	grep -q "FAIL slow: skew" $(CHECK_DIR)/clock/clock_tree_bad.rpt
+	grep -q "FAIL fast: insertion delay" $(CHECK_DIR)/clock/clock_tree_bad.rpt
+	@echo "check-clock-tree-bad: the tightened limits fail the check as they must"
+
+$(IR_WORK)/netlist.v: $(IR_DB) scripts/ir_netlist.tcl scripts/corner_libraries.tcl
+	mkdir -p $(@D)
+	IR_DB=$(IR_DB) IR_NETLIST=$@ $(PNR_CMD) scripts/ir_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	|| (tail -20 $(@D)/netlist.log; exit 1)
+
+# Power virus on the layout's own netlist
+$(IR_WORK)/virus.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tests/cases/virus/capture.hex
+	$(ACTIVITY_HOOK) $@ $(IR_WORK)/virus.log $(BENCH_SOURCES) $< +test=virus \
+	|| (tail -20 $(IR_WORK)/virus.log; rm -f $@; exit 1)
+
+define run_ir
+	IR_DB=$(1) IR_VCD=$(IR_WORK)/virus.vcd IR_SIM_LOG=$(IR_WORK)/virus.log IR_DIR=$(2) IR_SCALE=$(IR_SCALE) \
+	IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(2)/ir_map.log 2>&1 || (tail -20 $(2)/ir_map.log; exit 1)
+endef
+
+IR_REPORT = $(PYTHON) scripts/ir_report.py --limit-mv $(IR_LIMIT_MV) --hot-mv $(IR_HOT_MV)
+
+check-ir: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
+	$(call run_ir,$(IR_DB),$(IR_WORK))
+	$(IR_REPORT) $(IR_WORK) --figures $(IR_FIGURES) > $(IR_WORK)/ir.rpt || (cat $(IR_WORK)/ir.rpt; exit 1)
+	cat $(IR_WORK)/ir.rpt
+
+# The same layout fed at one tap a rail must fail
+check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
+	mkdir -p $(CHECK_DIR)/ir_bad
+	IR_DB=$(IR_DB) IR_BAD_DB=$(CHECK_DIR)/ir_bad/one_tap.odb $(PNR_CMD) tests/cases/one_tap.tcl \
+	> $(CHECK_DIR)/ir_bad/one_tap.log 2>&1 || (tail -20 $(CHECK_DIR)/ir_bad/one_tap.log; exit 1)
+	$(call run_ir,$(CHECK_DIR)/ir_bad/one_tap.odb,$(CHECK_DIR)/ir_bad)
+	! $(IR_REPORT) $(CHECK_DIR)/ir_bad --figures $(CHECK_DIR)/ir_bad > $(CHECK_DIR)/ir_bad/ir.rpt 2>&1
+	grep -q "FAIL VDD: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
+	grep -q "FAIL VSS: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
+	@echo "check-ir-bad: one tap a rail fails the check as it must"
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 clean:
