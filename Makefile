@@ -210,12 +210,22 @@ check-clock-tree: $(CLOCK_TABLES)
 	$(CHECK_CLOCK_TREE) > $(CHECK_DIR)/clock/clock_tree.rpt || (cat $(CHECK_DIR)/clock/clock_tree.rpt; exit 1)
 	cat $(CHECK_DIR)/clock/clock_tree.rpt
 
-# Limits of 0.05 ns must fail at both corners
+# Limits of 0.05 ns must fail at both corners, and so must the tree with one
+# register taken off it and fed from the port
 check-clock-tree-bad: $(CLOCK_TABLES)
 	! $(CHECK_CLOCK_TREE) --max-skew 0.05 --max-insertion 0.05 > $(CHECK_DIR)/clock/clock_tree_bad.rpt 2>&1
 	grep -q "FAIL slow: skew" $(CHECK_DIR)/clock/clock_tree_bad.rpt
 	grep -q "FAIL fast: insertion delay" $(CHECK_DIR)/clock/clock_tree_bad.rpt
-	@echo "check-clock-tree-bad: the tightened limits fail the check as they must"
+	mkdir -p $(CHECK_DIR)/clock_bad
+	CLOCK_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CHECK_DIR)/clock_bad/off_tree.odb $(PNR_CMD) tests/cases/clock_sink_off_tree.tcl \
+	> $(CHECK_DIR)/clock_bad/off_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/clock_bad/off_tree.log; exit 1)
+	CLOCK_DB=$(CHECK_DIR)/clock_bad/off_tree.odb CLOCK_CORNER=slow CLOCK_TABLE=$(CHECK_DIR)/clock_bad/latency_slow.txt \
+	$(PNR_CMD) scripts/clock_latency.tcl > $(CHECK_DIR)/clock_bad/latency_slow.log 2>&1 \
+	|| (tail -20 $(CHECK_DIR)/clock_bad/latency_slow.log; exit 1)
+	! $(PYTHON) scripts/check_clock_tree.py $(CHECK_DIR)/clock_bad/latency_slow.txt --corners slow \
+	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) > $(CHECK_DIR)/clock_bad/clock_tree.rpt 2>&1
+	grep -q "FAIL slow: skew" $(CHECK_DIR)/clock_bad/clock_tree.rpt
+	@echo "check-clock-tree-bad: the tightened limits and the register off the tree fail the check as they must"
 
 $(IR_WORK)/netlist.v: $(IR_DB) scripts/ir_netlist.tcl scripts/corner_libraries.tcl
 	mkdir -p $(@D)
