@@ -156,7 +156,10 @@ module apb_master (
         if (request_expect != EXPECT_ABORT)
           fail({kind, presetn ? " did not complete" : " abandoned by presetn"});
       end else begin
-        if ($isunknown(response_error) || (!request_write && !response_error && $isunknown(response_rdata)))
+        // Memory windows may hold undefined data, which is judged only where
+        // the test expects a value
+        if ($isunknown(response_error) ||
+            (!request_write && !response_error && request_address < 16'h0020 && $isunknown(response_rdata)))
           fail({kind, ": unknown response"});
         if (!relaxed_waits && zero_wait(request_write, request_address) && response_waits != 0)
           fail($sformatf("%s: %0d wait states, none expected", kind, response_waits));

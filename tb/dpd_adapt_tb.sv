@@ -197,9 +197,10 @@ module dpd_adapt_tb;
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+      $fatal(1, "BENCH FAIL");
     end
-    $display("BENCH FAIL: %0d errors", total);
-    $fatal(1, "BENCH FAIL");
   endtask
 
   initial begin
@@ -1023,12 +1024,12 @@ module dpd_adapt_tb;
     start = $realtime;
     expect_read(STATUS, 32'h300, 32'h100, "BIST_BUSY after BIST");
 
-    // Every command but DISARM is refused while it runs
+    // Every command is refused while it runs
     command(ARM, 1'b0, "BIST runs");
     command(UPDATE | (32'h1FF << 16), 1'b0, "BIST runs");
     command(COMMIT, 1'b0, "BIST runs");
     command(BIST, 1'b0, "BIST runs");
-    command(DISARM, 1'b1, "DISARM while BIST runs");
+    command(DISARM, 1'b0, "BIST runs");
     command(ARM | COMMIT, 1'b0, "two commands");
     read_refused(CAPTURES, "BIST runs");
     read_refused(COMBINED + 16'h3FC, "BIST runs");
@@ -1065,7 +1066,8 @@ module dpd_adapt_tb;
       fail($sformatf("only %0d shadow writes were tried during BIST", writes));
 
     // Result
-    expect_read(STATUS, 32'h7FF, 32'h600, "STATUS after BIST");
+    expect_read(STATUS, 32'h77F, 32'h600, "STATUS after BIST");
+    expect_read(STATUS, 32'h80, 32'(active_bank) << ACTIVE_BANK, "ACTIVE_BANK after BIST");
     expect_read(BIST_FAIL, '1, 32'h0, "BIST_FAIL after BIST");
     command(UPDATE | (32'h100 << 16), 1'b0, "no capture after BIST");
 
@@ -1284,7 +1286,9 @@ module dpd_adapt_tb;
     logic [31:0] data;
     logic        error;
     int          words_after;
+    int          words_before;
     int          sets_before;
+    realtime     rise_time;
     startup();
     load("workload");
 
@@ -1375,7 +1379,8 @@ module dpd_adapt_tb;
       wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
       clear_stale();
       write_set(20 + offset);
-      sets_before = sink.sets;
+      sets_before  = sink.sets;
+      words_before = sink.words;
       fork
         begin
           master.transfer(1'b1, COMMAND, COMMIT, EXPECT_ANY, '0, '0, "COMMIT across rst_n", data, error);
@@ -1384,11 +1389,16 @@ module dpd_adapt_tb;
           repeat (offset + 1) @(posedge pclk);
           #1;
           pulse_rst_n(offset == 0 ? cycles_ns(20) : 30.0);
+          rise_time = $realtime;
         end
       join
+      if ($realtime == rise_time)
+        first_access(STATUS, '1, 32'h0, 1'b1, "STATUS after rst_n in a COMMIT");
       repeat (4) @(posedge clk);
       forget_abandoned_sets();
       words_after = sink.words;
+      $display("rst_n %0d pclk edges into a COMMIT: %s, %0d words sent before the reset", offset + 1,
+               error ? "refused" : "accepted", words_after - words_before);
       #2000;
       if (sink.words != words_after)
         fail($sformatf("COMMIT replayed after rst_n (pulse %0d)", offset));
@@ -1506,6 +1516,7 @@ module dpd_adapt_tb;
         expected_sets.push_back(bank_set[active_bank]);
       end
       wait_sets(2000);
+      $display("presetn %0d pclk edges into a COMMIT: %0d sets sent", offset, sink.sets - sets_before);
       if (sink.sets > sets_before + 1)
         fail($sformatf("COMMIT across presetn sent %0d sets", sink.sets - sets_before));
       expect_read(SETS_SENT, '1, sent_before + 32'(sink.sets - sets_before), "SETS_SENT after a short presetn");
