@@ -96,8 +96,8 @@ effect until the next accepted COMMIT.
 The slave follows APB3 with 32-bit data. Addresses are byte addresses and must be word aligned (``paddr[1:0]`` = 0),
 or the transfer is refused. A refused transfer completes with ``pslverr`` high and changes nothing. Registers of the
 ``pclk`` domain and writes of the shadow coefficients complete without wait states. Every other address is served
-by the ``clk`` domain through the domain bridge and completes with wait states, about 6 to 10 ``pclk`` cycles
-depending on the phase of the two clocks. Reads of write-only fields return 0.
+by the ``clk`` domain through the domain bridge and completes with 4 to 9 wait states, depending on the phase of
+the two clocks and on when the synchronizers resolve. Reads of write-only fields return 0.
 
 4.1 Address map
 ---------------
@@ -292,9 +292,9 @@ depends on the order in which the two arrive, the order is free and both outcome
 
 Each domain is reset by its own pin. A reset takes effect two to three cycles of the domain's clock after the pin is
 asserted, and ends two to three cycles after it is released, because the pin is synchronized at both edges. The
-registers of the domain then reset synchronously (the SRAM read registers aside, see the specification, section 2),
-so the registers that drive the SRAM pins meet their setup and hold times in the reset cycle too, and a reset loses
-at most the memory access in progress. The clock of a domain
+registers of the domain then reset synchronously (data registers that are read only under a strobe aside, see the
+specification, section 2), so the registers that drive the SRAM pins change only on clock edges and meet their
+setup and hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a domain
 must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed, and a
 pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
 

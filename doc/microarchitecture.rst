@@ -55,10 +55,19 @@ reads it.
 2. Conventions
 ==============
 
-- Every register of a unit resets synchronously on ``reset_n`` low (``preset_n`` in ``pclk``), which the top takes from
-  the reset synchronizer of that domain. The synchronizer flops and the registers that take an SRAM's ``rdata``
-  have no reset. A reset term on a read register would be logic in the read path, so every consumer of a read
-  register is qualified by a flag that does reset.
+- Every control register of a unit resets synchronously on ``reset_n`` low (``preset_n`` in ``pclk``), which the top
+  takes from the reset synchronizer of that domain, and so does every register that drives a block output.
+- The synchronizer flops have no reset. The registers that take an SRAM's ``rdata`` have none either, because a
+  reset term would be logic in the read path, and every consumer of a read register is qualified by a flag that
+  does reset.
+- A data register that is read only under a strobe or valid flag that resets has no reset. These are the capture
+  data registers of ``capture_port`` (pin, stage 2 and stage 3, under ``capture_write``), the request fields of
+  ``domain_bridge`` (under the request line), ``host_write``, ``host_address`` and ``host_command`` (under
+  ``host_request``), its answer fields (under the acknowledgement line), the FIFO entries of ``coefficient_link``
+  (under its pointers), its carried word (under its valid flag) and ``link_address`` (under ``link_read``), the
+  port registers of ``coefficient_store`` (``a_address`` and ``a_wdata`` under ``a_write``, ``b_address`` under the
+  read strobe), and the BIST address and data registers of ``march_bist`` (under the BIST enables).
+  ``engine_registers`` resets all its registers.
 - A clock gate's enable includes the reset, so that gated registers see the reset.
 - Pulses are one cycle of their clock. Levels crossing between domains go through ``bit_synchronizer``.
 - Complex 12-bit operands are packed as ``{Q, I}`` in 24 bits, and complex 16-bit samples as ``{Q, I}`` in 32 bits.
@@ -238,7 +247,10 @@ cycle, the read register and a selection register.
 ``coefficient_link``, which latches the new active bank and reads its 80 words through port B (``link_read``,
 ``link_address[7:0]`` = {bank, word}, ``link_rdata``, ``link_rvalid``). The link reports ``commit_pending``,
 ``streaming`` and ``set_done`` (word 79 transferred). The read register after port B has no reset, like those of the
-other stores.
+other stores. The link issues reads against credits into a FIFO of 8 words at the pins, which covers the credit
+round trip: issue, the port B registers of the store, the macro, the read register, a transport register, the FIFO
+write, the output register and the return of the credit. The first word of a set leaves 9 cycles after the commit,
+and the others follow one per cycle while ``coef_ready`` is high.
 
 ``apb_registers`` writes the shadow bank through ``shadow_write``, ``shadow_word`` (7 bits) and ``shadow_wdata`` on
 ``pclk``. ``coefficient_store`` registers the write for port A and takes the shadow bank from a copy of

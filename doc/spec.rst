@@ -42,9 +42,13 @@ synchronizers, with the data held stable while the request is high.
 Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
 flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
 takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
-as in any other. The registers that take an SRAM read output have no reset, because a reset term would be logic
-between the macro and the register, and every use of their contents is qualified by state that does reset. Each
-domain's reset state is passed to the other domain and held there until acknowledged. What a reset of one domain
+as in any other. Two kinds of data register carry no reset. The registers that take an SRAM read output have none,
+because a reset term would be logic between the macro and the register. Data registers that are read only under a
+strobe or valid flag that does reset have none either, which saves a gate in front of each. These are the capture data registers of the three capture
+stages, the request and answer fields of the domain bridge, the entries of the link FIFO, the address and data
+registers of the coefficient memory's ports and the BIST address and data registers. They change only on clock
+edges and reach a memory or an output only under their strobe, so a reset still loses at most the access in
+progress. Each domain's reset state is passed to the other domain and held there until acknowledged. What a reset of one domain
 alone does is given in the interface specification, section 6.
 
 The block is timed in three modes.
@@ -223,7 +227,9 @@ solid background (all zeros and all ones) and once with a checkerboard (0x5555..
 address). The macros run in three groups, to keep the write current under that of the power virus (section 10).
 The groups are the west capture column (``cap_module0..3``), the east capture column with the combined memory
 (``cap_module4..7``, ``cap_combined``), and the equation and coefficient memories. The BIST data is registered once
-before it fans out to a group.
+before it fans out to a group. The test takes 3 groups x 2 backgrounds x 10 operations x 256 words = 15,360 cycles
+of operations, plus about ten cycles per group for the quiet, settle and drain steps and the port A handshake at
+entry, so about 15,400 ``clk`` cycles (114 us).
 
 On entry, the BIST first blocks APB writes to port A through the bridge and waits until the ``pclk`` side has
 acknowledged. The functional and BIST memory enables are then held low for two cycles before a group's BIST_EN
