@@ -207,7 +207,8 @@ FONT = {
     " ": "00 00 00 00 00 00 00", ".": "00 00 00 00 00 0C 0C", ",": "00 00 00 00 0C 04 08",
     ":": "00 0C 0C 00 0C 0C 00", "-": "00 00 00 1F 00 00 00", "+": "00 04 04 1F 04 04 00",
     "(": "02 04 08 08 08 04 02", ")": "08 04 02 02 02 04 08", "%": "18 19 02 04 08 13 03",
-    "/": "00 01 02 04 08 10 00", "=": "00 00 1F 00 1F 00 00",
+    "/": "00 01 02 04 08 10 00", "=": "00 00 1F 00 1F 00 00", "m": "00 00 1A 15 15 11 11",
+    "x": "00 00 11 0A 04 0A 11",
 }
 
 COLOURS = np.array([
@@ -227,8 +228,8 @@ def colour(values):
 
 
 def text(image, x, y, string, size=2, ink=(0, 0, 0)):
-    for character in string.upper():
-        rows = FONT.get(character, FONT[" "]).split()
+    for character in string:
+        rows = FONT.get(character, FONT.get(character.upper(), FONT[" "])).split()
         for r, bits in enumerate(rows):
             value = int(bits, 16)
             for c in range(5):
@@ -270,6 +271,7 @@ def write_png(path, image):
     with open(path, "wb") as png:
         png.write(b"\x89PNG\r\n\x1a\n")
         png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        png.write(chunk(b"tEXt", b"Software\0scripts/ir_report.py"))
         png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         png.write(chunk(b"IEND", b""))
 
@@ -323,7 +325,7 @@ def draw_map(path, rail, xs, ys, drops, die, macros, taps, points, limit, title)
         value = limit * tick / 4
         y = margin + height - 1 - int(tick / 4 * (height - 1))
         text(image, bar_left + 24, max(y - 7, 0), f"{value:g}", 2)
-    text(image, bar_left - 4, margin + height + 12, "MV", 2)
+    text(image, bar_left - 4, margin + height + 12, "mV", 2)
     write_png(path, image)
 
 
@@ -384,7 +386,7 @@ def main():
             distance, macro = places.macro(xs[i], ys[i])
             unit = unit_of(names[i]) or places.unit(xs[i], ys[i])
             lines.append(f"    {number:>2} {drops[i]:>8.2f} {xs[i]:>8.1f} {ys[i]:>8.1f}  {unit:<28} "
-                         f"{macro + f' ({distance:.0f})':<28} {names[i]}")
+                         f"{macro + f' ({distance:.0f})':<28} {names[i].replace(chr(92), '')}")
             points.append((xs[i], ys[i]))
         spots = hot_spots(xs, ys, drops, die, args.hot_mv, instances, scale)
         spots_by_rail[rail] = spots
@@ -394,7 +396,7 @@ def main():
             failures.append(f"{rail}: no taps")
         if args.figures:
             args.figures.mkdir(parents=True, exist_ok=True)
-            title = f"{rail} DROP AT {scale:g} X VIRUS POWER, WORST {worst:.1f} MV, {taps:.0f} TAPS"
+            title = f"{rail} DROP AT {scale:g} x VIRUS POWER, WORST {worst:.1f} mV, {taps:.0f} TAPS"
             draw_map(args.figures / f"ir_{rail.lower()}.png", rail, xs, ys, drops, die, macros,
                      summary["tap"], points, args.limit_mv, title)
 
