@@ -33,7 +33,6 @@ module domain_bridge (
   input  logic [31:0] host_rdata,
 
   // Status in clk
-  output logic        pclk_in_reset,
   input  logic        commit_pending,
   input  logic        port_a_block,
   output logic        port_a_blocked
@@ -124,7 +123,6 @@ module domain_bridge (
   );
 
   assign clk_in_reset  = clk_notice_sync;
-  assign pclk_in_reset = pclk_notice_sync;
 
   // ==========================================================================
   // pclk side

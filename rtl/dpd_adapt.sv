@@ -145,7 +145,6 @@ module dpd_adapt #(
     .host_response       (host_response),
     .host_error          (host_error),
     .host_rdata          (host_rdata),
-    .pclk_in_reset       (),
     .commit_pending      (commit_pending),
     .port_a_block        (port_a_block),
     .port_a_blocked      (port_a_blocked)
