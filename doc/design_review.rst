@@ -223,7 +223,7 @@ specification.
 3. Flow runs so far
 ===================
 
-The flow has reached global route. The results so far of the flow runs named above are listed below, from the
+The flow has reached the clock tree. The results so far of the flow runs named above are listed below, from the
 run records. The testbench runs are not listed here.
 
 =====  ==============================================================================  ====================
@@ -232,9 +232,11 @@ ID     Result so far                                                            
 DR-5   37,620 cells at four lanes and 33,122 at three, basis generator 6,689 cells     R1
 DR-11  8,701 tracks of overflow in the first global route, 10 after three changes,     R2 to R5, R8
        not yet zero
-DR-12  not run. Hold before the clock tree is -0.696 ns at the SRAM data inputs,       R8
-       not repaired
+DR-12  not run yet. The first tree places the macro clock pins 0.34 ns early at the     R8, IR1
+       slow corner. Hold before the tree was -0.696 ns at the SRAM data inputs
 DR-14  not run                                                                         none
 DR-15  placed with ideal clocks, SRAM read paths at +0.677 ns at the slow corner.      R8
        The coefficient read path is not reported alone
+DR-17  the virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle   IR1
+       window, with pauses of at most 31 cycles
 =====  ==============================================================================  ====================

@@ -97,7 +97,10 @@ clk      7.41 ns    asynchronous to ``pclk`` in function      capture, update, l
 pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coefficient write port
 =======  =========  ========================================  =========================================
 
-The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. In ``shift`` both
+The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The first clock
+tree (run record IR1, placement estimates of the wires) has an insertion delay of 2.211 ns at the slow corner and
+1.064 ns at the fast corner, with a skew of 0.432 ns and 0.281 ns, most of it the planned lead of the macro clock
+pins. In ``shift`` both
 clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed against each other.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
@@ -130,17 +133,35 @@ the interface specification, section 4.
 ========
 
 Each rail has five TopMetal2 taps from the chip grid: two on the west edge and two on the east edge at the heights
-of the lane channel (CB) and the pin channel (N0), and one in the middle of the south edge. VDD and VSS taps stand
-side by side, 5 um apart, and the north edge has none, because the chip routes the buses there. Each tap is 10 um
-wide. The
-chip must connect every tap, because the block's grid is designed to be fed at all five taps of each rail.
+of the pin channel (N0) and the lane channel (CB), and one in the middle of the south edge. VDD and VSS taps stand
+side by side, and the north edge has none, because the chip routes the buses there. The chip must connect every
+tap, because the block's grid is designed to be fed at all five taps of each rail. The centres of the taps, each
+10 um wide, are listed below in um from the die origin, as the grid stage placed them in the run record IR1 (three-lane
+floorplan, die 2,310.72 x 1,568.70 um).
+
+======  =================  =================  =================  =================  =================
+Rail    West, N0           West, CB           East, N0           East, CB           South
+======  =================  =================  =================  =================  =================
+VDD     5.00, 1503.96      5.00, 974.76       2305.72, 1503.96   2305.72, 974.76    1124.66, 5.00
+VSS     5.00, 1518.96      5.00, 989.76       2305.72, 1518.96   2305.72, 989.76    1139.66, 5.00
+======  =================  =================  =================  =================  =================
 
 The block's own limit is a static drop of 2% (24 mV) per rail at 1.25 times the power of its power-virus load,
 measured from the taps to the cells. The drops of the chip grid and of the block add, so the chip's budget for the
-path from its supply to the block's cells must leave at least the block's drop for the block. In other words, the
-chip grid may drop at most its total budget less 24 mV at the taps, with this block drawing its virus current.
-The figures of the block's drop and of its virus current per rail are recorded in the run record of the IR-drop
-analysis.
+path from its supply to the block's cells must leave the block its 24 mV. The chip grid may therefore drop at most
+its total budget less 24 mV at the taps, with this block drawing its virus current.
+
+The first analysis (run record IR1, after the clock tree, placement estimates of the wires, typical Liberty) gives
+the figures below. They will change once the block is routed and extracted.
+
+========================================  ==================
+Figure                                    Value
+========================================  ==================
+Virus power                               97.6 mW
+Virus power times 1.25                    122.0 mW
+Worst drop at 1.25 times, VDD             12.63 mV
+Worst drop at 1.25 times, VSS             12.01 mV
+========================================  ==================
 
 7. Scan and test
 ================
@@ -166,19 +187,28 @@ section 6). The BIST does not use the scan pins.
 8. Hand-off views
 =================
 
-The views below are handed to the chip team. They are built from the final routed database of the block.
+The views below are handed to the chip team. ``make views`` builds them from the final routed database into
+``build/views``, and ``make gds`` builds the layout alone. Each timing model and parasitics file is written in a
+session of its own corner, and each constraint file is written for one mode as the timer reads it.
 
-============  ===========================================================================================
-View          Contents
-============  ===========================================================================================
-GDS           layout of the block with the macros merged
-LEF           abstract with the pins, the supply taps and the obstructions on Metal1 to TopMetal2
-Liberty       timing model of the ``func`` mode, one for the slow corner (1.08 V, 125 C) and one for the
-              fast corner
-Netlist       final Verilog netlist with the scan chains
-SPEF          parasitics extracted from the final layout
-SDC           constraints of the ``func`` mode with the port budgets of section 3
-============  ===========================================================================================
+==================================  ================================================================================
+File in ``build/views``             Contents
+==================================  ================================================================================
+``dpd_adapt.gds``                   layout of the block with the cells' and macros' own layouts merged
+``dpd_adapt.lef``                   abstract with the pins, the supply taps and the obstructions
+``dpd_adapt.v``                     final Verilog netlist with the scan chains
+``dpd_adapt_slow.lib``,             Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
+``dpd_adapt_typ.lib``,              typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells) corners
+``dpd_adapt_fast.lib``
+``dpd_adapt_slow.spef``,            parasitics extracted from the final layout, one file a corner
+``dpd_adapt_typ.spef``,
+``dpd_adapt_fast.spef``
+``dpd_adapt_func.sdc``,             constraints of each mode, with the port budgets of section 3
+``dpd_adapt_bist.sdc``,
+``dpd_adapt_shift.sdc``
+==================================  ================================================================================
+
+The pin order is that of section 2 and is held in the LEF.
 
 9. Firmware sequence
 ====================
