@@ -707,6 +707,8 @@ module dpd_adapt_tb;
     command(UPDATE | (32'(mask) << 16), 1'b1, $sformatf("update with mask 0x%03h", mask));
     if (mask != 0)
       expect_read(STATUS, 32'h18, 32'h08, "UPDATE_BUSY set and UPDATE_DONE clear after UPDATE");
+    else
+      expect_read(STATUS, 32'h18, 32'h10, "UPDATE_DONE at once after an empty mask");
     #(cycles_ns(count * 256) * 0.9);
     wait_bit(STATUS, UPDATE_DONE, 1'b1, cycles_ns(count * 256 / 5 + 4000), "UPDATE_DONE");
     expect_read(STATUS, 32'h08, 32'h0, "UPDATE_BUSY with UPDATE_DONE");
@@ -1080,6 +1082,7 @@ module dpd_adapt_tb;
 
     // A clk reset abandons the BIST and clears its result
     command(BIST, 1'b1, "idle");
+    expect_read(STATUS, 32'h300, 32'h100, "BIST_DONE cleared by the next BIST");
     #(cycles_ns(3000));
     #3.1;
     pulse_rst_n(cycles_ns(20));
@@ -1219,6 +1222,14 @@ module dpd_adapt_tb;
     expect_read(STATUS, 32'hE0, 32'h00, "STATUS after the second set");
     expect_read(SETS_SENT, '1, 32'd2, "SETS_SENT after two sets");
 
+    // The first shadow write after a COMMIT is refused, even with the link free
+    commit_set();
+    write_refused(SHADOW_SET + 16'd8, 32'hDEAD_BEEF, "first shadow write after COMMIT");
+    expect_read(PSTATUS, 32'h4, 32'h4, "COMMIT_PENDING just after COMMIT");
+    wait_sets(2000);
+    wait_bit(PSTATUS, PSTATUS_PENDING, 1'b0, 2000, "COMMIT_PENDING low");
+    expect_read(SHADOW_SET + 16'd8, '1, set_word(bank_set[active_bank ^ 1], 2), "shadow word 2 after a refused write");
+
     // coef_ready low for 1, 2, 3 and 10 cycles at every word position
     foreach (stall_lengths[k]) begin
       for (int offset = 0; offset < 8; offset++) begin
@@ -1227,6 +1238,7 @@ module dpd_adapt_tb;
         sink.stall_stride = 8;
         sink.stall_offset = offset;
         commit_set();
+        write_refused(SHADOW_SET + 16'(4 * offset), 32'hDEAD_BEEF, "first shadow write after COMMIT");
         wait_sets(5000);
         wait_bit(PSTATUS, PSTATUS_PENDING, 1'b0, 2000, "COMMIT_PENDING low");
       end
@@ -1488,7 +1500,8 @@ module dpd_adapt_tb;
     expect_read(SETS_SENT, '1, sent_before + 1, "SETS_SENT after a stream across presetn");
 
     // Short pulses just after a pclk edge with a COMMIT in flight: it runs at
-    // most once, and whole
+    // most once, and whole. A pulse of 1.5 cycles may be missed, and one of
+    // three cycles always sets COEF_STALE.
     for (int offset = 1; offset < 9; offset++) begin
       clear_stale();
       write_set(50 + offset);
@@ -1502,12 +1515,15 @@ module dpd_adapt_tb;
         begin
           repeat (offset) @(posedge pclk);
           #1;
-          pulse_presetn(30);
+          pulse_presetn(offset % 2 == 1 ? 30.0 : 60.0);
         end
       join
       if (presetn !== 1'b1)
         wait (presetn);
-      first_access(PSTATUS, 32'h2, 32'h2, 1'b0, "COEF_STALE after a short presetn");
+      if (offset % 2 == 1)
+        first_access(PSTATUS, '0, '0, 1'b0, "PSTATUS after a 1.5-cycle presetn");
+      else
+        first_access(PSTATUS, 32'h2, 32'h2, 1'b0, "COEF_STALE after a 3-cycle presetn");
       #3000;
       wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low after presetn");
       read_ok(STATUS, data);
@@ -1520,7 +1536,7 @@ module dpd_adapt_tb;
       if (sink.sets > sets_before + 1)
         fail($sformatf("COMMIT across presetn sent %0d sets", sink.sets - sets_before));
       expect_read(SETS_SENT, '1, sent_before + 32'(sink.sets - sets_before), "SETS_SENT after a short presetn");
-      expect_read(PSTATUS, 32'h6, 32'h2, "PSTATUS after a short presetn");
+      expect_read(PSTATUS, 32'h4, 32'h0, "COMMIT_PENDING after a short presetn");
     end
   endtask
 
@@ -1643,6 +1659,8 @@ module dpd_adapt_tb;
     check_fit(8);
     run_update(9'h000);
     $display("mask 0x000: %0d cycles", last_cycles);
+    if (last_cycles != 0)
+      fail($sformatf("empty mask: UPDATE_CYCLES %0d", last_cycles));
     first_case = entry_data;
 
     // Another capture: selected fits change and the others stay

@@ -109,6 +109,8 @@ module link_sink (
     if (enable) begin
       if ($isunknown(coef_valid))
         fail("coef_valid is unknown");
+      if (coef_valid === 1'b1 && $isunknown({coef_data, coef_first, coef_last}))
+        fail("unknown coef_data, coef_first or coef_last with coef_valid");
       if (in_reset && coef_valid === 1'b1)
         fail("coef_valid high while the clk domain is in reset");
       if (in_reset && index != 0)
@@ -120,8 +122,6 @@ module link_sink (
         fail($sformatf("word changed while waiting for coef_ready (0x%08h to 0x%08h)", held_data, coef_data));
 
       if (transfer === 1'b1) begin
-        if ($isunknown({coef_data, coef_first, coef_last}))
-          fail($sformatf("unknown bits in word %0d", index));
         if (coef_first === 1'b1 && index != 0) begin
           fail($sformatf("coef_first on word %0d", index));
           index = 0;
