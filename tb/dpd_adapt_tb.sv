@@ -1129,6 +1129,9 @@ module dpd_adapt_tb;
     expect_read(SETS_SENT, '1, 32'h0, "SETS_SENT after a refused write");
     expect_read(BIST_FAIL, '1, 32'h0, "BIST_FAIL after a refused write");
     read_ok(UPDATE_CYCLES, data);
+    expect_read(16'h001C, '1, 32'h0, "reserved register");
+    write_ok(16'h001C, 32'hFFFF_FFFF);
+    expect_read(16'h001C, '1, 32'h0, "reserved register after a write");
 
     // Command encodings
     command(32'h0, 1'b0, "no command bit");
