@@ -57,3 +57,15 @@ set_input_delay  {*}$pclk_outside -max $shift_budget $pclk_inputs
 set_input_delay  {*}$pclk_outside -min 0.0           $pclk_inputs
 set_output_delay {*}$pclk_outside -max $shift_budget $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0           $pclk_outputs
+
+# ----------------------------------------------------------------------------
+# Functional crossings
+# ----------------------------------------------------------------------------
+# The scan flops' hold check on D has no condition on their scan enable, so
+# the functional paths between clk and pclk would be held to a hold check that
+# no shift cycle makes. Their hold at D is not checked. Setup stays bounded,
+# and the chain itself enters at SCD.
+set clk_data  [get_pins -filter "lib_pin_name == D" -of_objects [all_registers -clock clk  -edge_triggered]]
+set pclk_data [get_pins -filter "lib_pin_name == D" -of_objects [all_registers -clock pclk -edge_triggered]]
+set_false_path -hold -from [get_clocks clk]  -to $pclk_data
+set_false_path -hold -from [get_clocks pclk] -to $clk_data
