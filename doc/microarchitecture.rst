@@ -293,13 +293,13 @@ registers and synchronizers without further logic, and ``apb_registers`` registe
 ``host_request``, ``host_write``, ``host_address[15:2]`` and ``host_command[13:0]`` to ``engine_registers`` and takes
 ``host_response``, ``host_error`` and ``host_rdata``.
 
-The bridge also carries these levels between the domains:
+The reset state of ``pclk`` crosses into ``clk`` inside the bridge, which needs it alone. The bridge also carries
+these levels between the domains:
 
 ====================  ===========  ================================================================================
 Signal                Into         Meaning
 ====================  ===========  ================================================================================
 clk_in_reset          pclk         the ``clk`` domain is in reset, held until acknowledged (PSTATUS.CLK_RESET)
-pclk_in_reset         clk          the ``pclk`` domain is in reset, used inside the bridge
 commit_pending_pclk   pclk         ``commit_pending`` of the link, synchronized
 port_a_block_pclk     pclk         ``port_a_block`` of the BIST, synchronized
 port_a_blocked        clk          acknowledgement of the block, made by two ``pclk`` registers after
