@@ -54,8 +54,9 @@ CH2 (bridge channel)      ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite
                           ``pready``, ``pslverr``
 ========================  ======================================================================================
 
-North pins are on Metal4 and west pins on Metal3, the west pins at a pitch of 2.1 um. The south edge carries only supply taps. Signals inside the
-block use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2, so no chip wire may cross the block.
+North pins are on Metal4 and west pins on Metal3, the west pins at a pitch of 2.1 um. The south edge carries only
+supply taps. Signals inside the block use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2, so no
+chip wire may cross the block.
 
 3. Port budgets
 ===============
@@ -100,8 +101,8 @@ pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coeffic
 The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The first clock
 tree (run record IR1, placement estimates of the wires) has an insertion delay of 2.211 ns at the slow corner and
 1.064 ns at the fast corner, with a skew of 0.432 ns and 0.281 ns, most of it the planned lead of the macro clock
-pins. In ``shift`` both
-clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed against each other.
+pins. In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then
+timed against each other.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
 and released at any time, independently and in any order. Each pin is synchronized at both edges, so a reset takes
@@ -136,8 +137,8 @@ Each rail has five TopMetal2 taps from the chip grid: two on the west edge and t
 of the pin channel (N0) and the lane channel (CB), and one in the middle of the south edge. VDD and VSS taps stand
 side by side, and the north edge has none, because the chip routes the buses there. The chip must connect every
 tap, because the block's grid is designed to be fed at all five taps of each rail. The centres of the taps, each
-10 um wide, are listed below in um from the die origin, as the grid stage placed them in the run record IR1 (three-lane
-floorplan, die 2,310.72 x 1,568.70 um).
+10 um wide, are listed below in um from the die origin, as the grid stage placed them in the run record IR1
+(three-lane floorplan, die 2,310.72 x 1,568.70 um).
 
 ======  =================  =================  =================  =================  =================
 Rail    West, N0           West, CB           East, N0           East, CB           South

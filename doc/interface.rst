@@ -69,8 +69,8 @@ otherwise the first later sample is. Cycles with ``cap_valid`` low are skipped a
 
 A sample is registered at the pins on a rising edge of ``clk`` and written into its SRAM on the third rising edge
 after that one, so that four edges separate the pins from the memory. The delay is the same for all 17 streams, so
-the drive and output streams keep in the memories the alignment that they had at the pins. CAPTURING stays 1 until the 256th
-sample has been written, and CAPTURE_VALID is set in the cycle in which CAPTURING falls.
+the drive and output streams keep in the memories the alignment that they had at the pins. CAPTURING stays 1 until
+the 256th sample has been written, and CAPTURE_VALID is set in the cycle in which CAPTURING falls.
 
 3. Coefficient link
 ===================
@@ -293,10 +293,10 @@ depends on the order in which the two arrive, the order is free and both outcome
 Each domain is reset by its own pin. A reset takes effect two to three cycles of the domain's clock after the pin is
 asserted, and ends two to three cycles after it is released, because the pin is synchronized at both edges. The
 registers of the domain then reset synchronously (data registers that are read only under a strobe aside, see the
-specification, section 2), so the registers that drive the SRAM pins change only on clock edges and meet their
-setup and hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a domain
-must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed, and a
-pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
+specification, section 2), so the registers that drive the SRAM pins change only on clock edges and meet their setup
+and hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a
+domain must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed,
+and a pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
 
 The table lists what a reset of one domain alone does.
 

@@ -40,16 +40,16 @@ The clocks are asynchronous. All traffic between them uses four-phase level hand
 synchronizers, with the data held stable while the request is high.
 
 Each domain has its own reset pin (``rst_n`` for ``clk``, ``presetn`` for ``pclk``). The pin is synchronized by two
-flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore
-takes effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle
-as in any other. Two kinds of data register carry no reset. The registers that take an SRAM read output have none,
+flops at both edges, and every register of the domain resets synchronously from the result. A reset therefore takes
+effect two to three cycles after the pin falls, and the SRAM pins change only on clock edges in the reset cycle as
+in any other. Two kinds of data register carry no reset. The registers that take an SRAM read output have none,
 because a reset term would be logic between the macro and the register. Data registers that are read only under a
-strobe or valid flag that does reset have none either, which saves a gate in front of each. These are the capture data registers of the three capture
-stages, the request and answer fields of the domain bridge, the entries of the link FIFO, the address and data
-registers of the coefficient memory's ports and the BIST address and data registers. They change only on clock
-edges and reach a memory or an output only under their strobe, so a reset still loses at most the access in
-progress. Each domain's reset state is passed to the other domain and held there until acknowledged. What a reset of one domain
-alone does is given in the interface specification, section 6.
+strobe or valid flag that does reset have none either, which saves a gate in front of each. These are the capture
+data registers of the three capture stages, the request and answer fields of the domain bridge, the entries of the
+link FIFO, the address and data registers of the coefficient memory's ports and the BIST address and data registers.
+They change only on clock edges and reach a memory or an output only under their strobe, so a reset still loses at
+most the access in progress. Each domain's reset state is passed to the other domain and held there until
+acknowledged. What a reset of one domain alone does is given in the interface specification, section 6.
 
 The block is timed in three modes.
 
@@ -243,11 +243,11 @@ leaves every memory undefined, which STATUS.CONTENTS_LOST reports, and it does n
 
 Every register is on one of eight scan chains, balanced to within one register, swapped to scan registers after the
 floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No chain ends on the first stage of a
-synchronizer. The clock gates of the lanes, the capture write stages and the capture read registers are
-``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test enable. Scan capture is not
-a timed mode, so the pattern generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a
-capture cycle.
+The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No
+chain ends on the first stage of a synchronizer. The clock gates of the lanes, the capture write stages and the
+capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test
+enable. Scan capture is not a timed mode, so the pattern generator must mask the registers that receive a path
+between ``clk`` and ``pclk`` in a capture cycle.
 
 8. Timing budgets
 =================
