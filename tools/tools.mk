@@ -13,6 +13,8 @@ SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 # Place and route, one OpenROAD Tcl stage a call
 PNR          := laypnr
 PNR_CMD       = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS    := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # Simulation
 SIM          := poppy

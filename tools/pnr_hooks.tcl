@@ -1,0 +1,27 @@
+# ============================================================================
+# pnr_hooks.tcl
+# Layout tool options and messages beyond OpenROAD's
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
+# and builds the negative latency that the clock tree stage puts on the macro
+# clock pins only with -latency_as_skew. The bound leaves room for that lead
+# within the 0.6 ns limit.
+set tool_options(clock_tree) {-max_skew 0.25 -latency_as_skew}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# laypnr's global route ends without an error when the overflow is only over
+# the adjusted capacity, and gives it in GRT-9010, so the count is read from
+# the log of the call.
+proc route_overflow {log} {
+    set found [regexp -all -inline {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks} $log]
+    if {[llength $found] == 0} {
+        return 0
+    }
+    return [lindex $found end]
+}
