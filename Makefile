@@ -19,16 +19,35 @@ export FLOW_DIR THREADS
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 
-.PHONY: all synth floorplan place route-global equiv flow-ci check-floorplan check-floorplan-bad picture clean
+.PHONY: all synth floorplan place route-global route gds views signoff equiv flow-ci check-floorplan \
+	check-floorplan-bad picture clean
 
 all: place
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A step reruns when the content of its inputs changes, not their dates,
+# because a build folder may come back under a fresh checkout. Each stamp
+# holds a hash of the step's inputs, the stamp before it among them, and is
+# rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@cat $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(FLOW_DIR)
+$(FLOW_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT))
+
+$(NETLIST): $(FLOW_DIR)/synth.stamp
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_NETLIST=$@ \
 	$(SYNTH_CMD) > $(FLOW_DIR)/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth.log; exit 1)
@@ -39,38 +58,102 @@ $(NETLIST): $(RTL_SOURCES) $(SDC_FILES) $(SYNTH_SCRIPT) | $(FLOW_DIR)
 # ----------------------------------------------------------------------------
 # Each stage starts from the database of the one before, so a change reruns
 # only the stages from there on.
-STAGE_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+STAGE_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 define run_stage
 	$(PNR_CMD) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
 
-$(FLOW_DIR)/01_floorplan.odb: flow/01_floorplan.tcl $(STAGE_COMMON) $(NETLIST)
-	$(call run_stage,01_floorplan)
+# Stage, stamp before it, database before it, database it writes
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(STAGE_COMMON) $(2))
 
-$(FLOW_DIR)/02_grid.odb: flow/02_grid.tcl $(STAGE_COMMON) $(FLOW_DIR)/01_floorplan.odb
-	$(call run_stage,02_grid)
+$(4): $(FLOW_DIR)/$(1).stamp $(3)
+	$$(call run_stage,$(1))
+endef
 
-$(FLOW_DIR)/03_scan_swap.odb: flow/03_scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/02_grid.odb
-	$(call run_stage,03_scan_swap)
+$(eval $(call layout_stage,01_floorplan,$(FLOW_DIR)/synth.stamp,$(NETLIST),$(FLOW_DIR)/01_floorplan.odb))
+$(eval $(call layout_stage,02_grid,$(FLOW_DIR)/01_floorplan.stamp,$(FLOW_DIR)/01_floorplan.odb,$(FLOW_DIR)/02_grid.odb))
+$(eval $(call layout_stage,03_scan_swap,$(FLOW_DIR)/02_grid.stamp,$(FLOW_DIR)/02_grid.odb,$(FLOW_DIR)/03_scan_swap.odb))
+$(eval $(call layout_stage,04_global_place,$(FLOW_DIR)/03_scan_swap.stamp,$(FLOW_DIR)/03_scan_swap.odb,$(FLOW_DIR)/04_global_place.odb))
+$(eval $(call layout_stage,05_scan_stitch,$(FLOW_DIR)/04_global_place.stamp,$(FLOW_DIR)/04_global_place.odb,$(FLOW_DIR)/05_scan_stitch.odb))
+$(eval $(call layout_stage,06_detail_place,$(FLOW_DIR)/05_scan_stitch.stamp,$(FLOW_DIR)/05_scan_stitch.odb,$(FLOW_DIR)/06_detail_place.odb))
+$(eval $(call layout_stage,07_global_route,$(FLOW_DIR)/06_detail_place.stamp,$(FLOW_DIR)/06_detail_place.odb,$(FLOW_DIR)/07_global_route.odb))
+$(eval $(call layout_stage,08_clock_tree,$(FLOW_DIR)/07_global_route.stamp,$(FLOW_DIR)/07_global_route.odb,$(FLOW_DIR)/08_clock_tree.odb))
+$(eval $(call layout_stage,09_route_global,$(FLOW_DIR)/08_clock_tree.stamp,$(FLOW_DIR)/08_clock_tree.odb,$(FLOW_DIR)/09_route_global.odb))
+$(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/09_route_global.stamp,$(FLOW_DIR)/09_route_global.odb,$(FLOW_DIR)/10_route_detail.odb))
+$(eval $(call layout_stage,11_eco,$(FLOW_DIR)/10_route_detail.stamp,$(FLOW_DIR)/10_route_detail.odb,$(FLOW_DIR)/11_eco.odb))
+$(eval $(call layout_stage,12_final,$(FLOW_DIR)/11_eco.stamp,$(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/final.odb))
 
-$(FLOW_DIR)/04_global_place.odb: flow/04_global_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/03_scan_swap.odb
-	$(call run_stage,04_global_place)
-
-$(FLOW_DIR)/05_scan_stitch.odb: flow/05_scan_stitch.tcl $(STAGE_COMMON) $(FLOW_DIR)/04_global_place.odb
-	$(call run_stage,05_scan_stitch)
-
-$(FLOW_DIR)/06_detail_place.odb: flow/06_detail_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/05_scan_stitch.odb
-	$(call run_stage,06_detail_place)
-
-$(FLOW_DIR)/07_global_route.odb: flow/07_global_route.tcl $(STAGE_COMMON) $(FLOW_DIR)/06_detail_place.odb
-	$(call run_stage,07_global_route)
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
 floorplan: $(FLOW_DIR)/02_grid.odb
 
 place: $(FLOW_DIR)/06_detail_place.odb
 
 route-global: $(FLOW_DIR)/07_global_route.odb
+
+route: $(FLOW_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF with the cells' and macros' own layouts, by KLayout
+KLAYOUT ?= klayout
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/gds.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,flow/merge_gds.py $(FLOW_DIR)/12_final.stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final.odb
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	> $(FLOW_DIR)/merge_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/merge_gds.log; rm -f $@; exit 1)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing model and parasitics come from a session of their own,
+# and each mode's constraints as the timer reads them.
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func bist shift
+VIEW_FILES   := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
+
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=model VIEW_CORNER=$* VIEW_MODE=func \
+	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/model_$*.log; exit 1)
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_slow.lib
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$* \
+	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run in its own out folder, then the project's own checks.
+# Every part runs, and the target fails if any part failed.
+SIGNOFF        ?= signoff
+SIGNOFF_CHECKS := check-scan check-reset-x check-clock-tree check-ir
+
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -172,12 +255,18 @@ flow-ci: $(FLOW_DIR)/05_scan_stitch.odb equiv check-floorplan check-floorplan-ba
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-picture: doc/figures/placed.png
+picture: doc/figures/placed.png doc/figures/routed.png
 
 doc/figures/placed.png: $(FLOW_DIR)/06_detail_place.odb flow/picture.tcl
 	mkdir -p doc/figures
 	PICTURE_DEF=$(FLOW_DIR)/06_detail_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.6 \
 	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# The routed picture shows the two upper signal layers over the cells
+doc/figures/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.6 PICTURE_LAYERS="Metal4 Metal5" \
+	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_routed.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Clock tree and static IR drop checks

@@ -47,7 +47,10 @@ foreach height $tap_heights {
         -pitch [expr {2 * $core_height}] -offset $offset -number_of_straps 1 -extend_to_boundary
 }
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails to TopMetal1 pass every signal layer. At the
+# default width each took five Metal2 and Metal4 tracks at every rail under
+# a strap, so they are kept to one cut and minimum metal on the way up.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -min_width_layers {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
@@ -98,7 +101,7 @@ pdngen -dont_add_pins
 # Supply pins
 # ----------------------------------------------------------------------------
 # A pin covers the last tap width of every TopMetal2 shape that meets the die
-# edge.
+# edge, and no more than the shape, or the router finds a pin without metal.
 set edge [dbu $tap_width]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -117,13 +120,13 @@ foreach net_name {VDD VSS} {
             }
             set pieces {}
             if {[$box xMin] == [$die xMin]} {
-                lappend pieces [list [$box xMin] [$box yMin] [expr {[$box xMin] + $edge}] [$box yMax]]
+                lappend pieces [list [$box xMin] [$box yMin] [expr {min([$box xMin] + $edge, [$box xMax])}] [$box yMax]]
             }
             if {[$box xMax] == [$die xMax]} {
-                lappend pieces [list [expr {[$box xMax] - $edge}] [$box yMin] [$box xMax] [$box yMax]]
+                lappend pieces [list [expr {max([$box xMax] - $edge, [$box xMin])}] [$box yMin] [$box xMax] [$box yMax]]
             }
             if {[$box yMin] == [$die yMin]} {
-                lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $edge}]]
+                lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [expr {min([$box yMin] + $edge, [$box yMax])}]]
             }
             foreach piece $pieces {
                 set pin [odb::dbBPin_create $bterm]

@@ -6,14 +6,43 @@
 source [file join [file dirname [info script]] settings.tcl]
 file mkdir $flow_dir $flow_dir/reports
 
-proc read_libraries {} {
-    foreach lib $::slow_libs {
-        read_liberty $lib
+# Options and messages of the installed tool are kept in the tool folder and
+# named by the environment, so the stages hold OpenROAD's commands alone.
+# OpenROAD's own global route stops on overflow, so by default none is left.
+array set tool_options {}
+proc route_overflow {log} {
+    return 0
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+proc tool_options {step} {
+    if {[info exists ::tool_options($step)]} {
+        return $::tool_options($step)
+    }
+    return {}
+}
+
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# hold is repaired at the fast corner too, so both are loaded.
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] == 1} {
+        foreach lib [set ::${corners}_libs] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
-proc read_stage {stage} {
-    read_libraries
+proc read_stage {stage {corners slow}} {
+    read_libraries $corners
     read_db $::flow_dir/$stage.odb
 }
 
@@ -106,4 +135,14 @@ proc microns {dbu} {
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Global route whose overflow stops the stage
+proc route_globally {report} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $report -verbose {*}$::global_route_options
+    set overflow [route_overflow [utl::teeStringEnd]]
+    if {$overflow > 0} {
+        error "global route overflows by $overflow tracks, see $report"
+    }
 }

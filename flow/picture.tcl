@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Picture of a placed design from its DEF
+# Picture of a placed or routed design from its DEF
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -16,9 +16,16 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, so the file stays small
-save_image -resolution $::env(PICTURE_RESOLUTION) \
+# Cells and macros, and the layers named, so the file stays small
+set options [list \
     -display_option {Layers/* false} \
     -display_option {Nets/* false} \
-    -display_option {Instances/* true} \
-    $::env(PICTURE_FILE)
+    -display_option {Instances/* true}]
+if {[info exists ::env(PICTURE_LAYERS)]} {
+    foreach layer $::env(PICTURE_LAYERS) {
+        lappend options -display_option [list Layers/$layer true]
+    }
+    lappend options -display_option {Nets/Signal true} -display_option {Nets/Clock true}
+    lappend options -display_option {Instances/Physical/Fill cell false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

@@ -35,10 +35,14 @@ proc macro_lef {master} {
 set tech_lef      $platform/lef/sg13g2_tech.lef
 set cell_lef      $platform/lef/sg13g2_stdcell.lef
 set slow_libs     [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs     [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs      [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set macro_lefs    {}
 foreach master $macro_masters {
     lappend macro_lefs [macro_lef $master]
     lappend slow_libs  $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs  $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    lappend typ_libs   $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 set rc_script     $platform/setRC.tcl
 
@@ -101,9 +105,15 @@ set west_pin_groups {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-# Metal1 is left to the cells' own wiring
-set signal_layers       Metal2-Metal5
-set route_adjustments   {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Metal1 is left to the cells' own wiring. The global route keeps the
+# platform's reserve of 5% on every layer. The last overflow lay in gcells
+# that straddle the macro edges at the channel mouths, where a reserve of a
+# quarter or more left less than the macros' own pins need, while the router
+# still had free tracks there. Routes are not weighted by slack, so that
+# nets near the worst slack can also step round such a gcell.
+set signal_layers        Metal2-Metal5
+set route_adjustments    {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+set global_route_options {-critical_nets_percentage 0}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -145,6 +155,45 @@ set synchronizer_first_stage {(^|[./])stage1($|[$_.\[])}
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-set place_density       0.62
+# At 0.62 the placer packed the channels beside the macro rows and left the
+# east logic column half empty, and the global route overflowed at the
+# spine's mouths and along the west die edge. At 0.50 the cells spread into
+# the logic column and the route has no overflow.
+set place_density       0.50
 set setup_margin        0.0
 set max_repair_buffers  0.2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Every net of the tree keeps to the kit's fanout limit of 8.
+set clock_max_fanout        8
+set clock_buffer_distance   160.0
+
+# The macro clock pins are hung on the register tree this far ahead of the
+# mean register arrival, which gives the SRAM inputs hold and the read paths
+# time (the design review, DR-12).
+set macro_clock_lead        0.30
+set macro_clock_tolerance   0.06
+set macro_clock_pattern     {^[AB]_(BIST_)?CLK$}
+set macro_clock_buffer      sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+# The SRAM inputs get a larger hold margin than the registers, because their
+# hold times grow steeply with slew.
+set setup_margin_tree       0.05
+set hold_margin             0.03
+set sram_hold_margin        0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set antenna_cell            sg13g2_antennanp
+set antenna_margin          10
+set detail_route_iterations 64
+
+# Fill cells alone, because the kit's decap cells break rule M1.b
+set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules                $platform/IHP_rcx_patterns.rules

@@ -1,0 +1,47 @@
+# ============================================================================
+# views.tcl
+# Hand-off views of the routed block, one corner or mode
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
+set kind     $::env(VIEW_KIND)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+read_libraries $corner
+read_db $flow_dir/final.odb
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Constraints of a mode
+# ----------------------------------------------------------------------------
+if {$kind eq "sdc"} {
+    read_sdc constraints/$mode.sdc
+    write_sdc $view_dir/${design}_$mode.sdc
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model and parasitics of a corner
+# ----------------------------------------------------------------------------
+# A model must not count the port drivers into its arcs, or the level above
+# counts them twice. The driver lines are skipped while the constraints are
+# read, and only in this session.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc constraints/$mode.sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $view_dir/${design}_$corner.spef
+read_spef  $view_dir/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog -remove_cells $fill_cells $view_dir/$design.v
+}
