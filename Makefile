@@ -350,6 +350,29 @@ check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	@echo "check-ir-bad: one tap a rail fails the check as it must"
 
 # ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The test command of every landing: the model's self-test, the bench and its
+# mutants under sign-off, the flow through stitching with its equivalence
+# proof and floorplan check, the early sign-off of the placed design, and the
+# scan and reset simulations, each with the bad input it must fail on.
+CI_OUT := $(BUILD)/signoff/ci
+
+.PHONY: ci model-check ci-function ci-early
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/generate_cases.py --check
+
+ci-function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)
+
+ci-early: $(FLOW_DIR)/06_detail_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/06_detail_place.def
+
+ci: model-check ci-function flow-ci ci-early check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 clean:
