@@ -265,7 +265,7 @@ doc/figures/placed.png: $(FLOW_DIR)/06_detail_place.odb flow/picture.tcl
 # The routed picture shows the two upper signal layers over the cells
 doc/figures/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	mkdir -p doc/figures
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.6 PICTURE_LAYERS="Metal4 Metal5" \
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=4.2 PICTURE_LAYERS="Metal4 Metal5" \
 	$(VIEW_CMD) flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_routed.log; exit 1)
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,6 @@ if {[info exists ::env(PICTURE_LAYERS)]} {
         lappend options -display_option [list Layers/$layer true]
     }
     lappend options -display_option {Nets/Signal true} -display_option {Nets/Clock true}
-    lappend options -display_option {Instances/Physical/Fill cell false}
+    lappend options -display_option [list {Instances/Physical/Fill cell} false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)
