@@ -99,7 +99,7 @@ module dpd_adapt_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk starts 3.3 ns late so that its edges sweep across those of clk
+  // pclk starts 3.3 ns late, so that no edge of it meets one of clk at time zero
   initial begin
     #3.3;
     forever #10.0 pclk = ~pclk;
@@ -1621,6 +1621,16 @@ module dpd_adapt_tb;
     drive_junk(40, 1'b1);
     expect_read(STATUS, 32'h7, 32'h0, "trigger after DISARM");
     command(UPDATE | (32'h001 << 16), 1'b0, "capture abandoned");
+
+    // Triggers during the DISARM transfer: the capture starts and is
+    // abandoned, or never starts
+    command(ARM, 1'b1, "arm when idle");
+    fork
+      drive_junk(24, 1'b1);
+    join_none
+    command(DISARM, 1'b1, "disarm with triggers at the pins");
+    expect_read(STATUS, 32'h7, 32'h0, "STATUS after DISARM with triggers");
+    #(cycles_ns(40));
 
     // A stream meets a second commit, a shadow write and reads of the banks
     wait_bit(PSTATUS, PSTATUS_PENDING, 1'b0, 2000, "COMMIT_PENDING low");
