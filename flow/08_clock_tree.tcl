@@ -35,10 +35,7 @@ set_clock_latency [expr {-$macro_clock_lead}] [get_pins $macro_clock_pins]
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-clock_tree_synthesis \
-    -sink_clustering_size     $clock_max_fanout \
-    -distance_between_buffers $clock_buffer_distance \
-    {*}[tool_options clock_tree]
+clock_tree_synthesis -sink_clustering_size $clock_max_fanout {*}[tool_options clock_tree]
 unset_clock_latency [get_pins $macro_clock_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -166,9 +166,10 @@ set max_repair_buffers  0.2
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Every net of the tree keeps to the kit's fanout limit of 8.
+# Every net of the tree keeps to the kit's fanout limit of 8. The tree
+# builder is given no buffer distance: at 160 um it strung the tree across
+# the die and the insertion delay reached 2.93 ns, against 1.68 ns without.
 set clock_max_fanout        8
-set clock_buffer_distance   160.0
 
 # The macro clock pins are hung on the register tree this far ahead of the
 # mean register arrival, which gives the SRAM inputs hold and the read paths
