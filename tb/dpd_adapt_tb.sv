@@ -1480,6 +1480,26 @@ module dpd_adapt_tb;
     check_fit(0);
     check_fit(1);
 
+    // Reads cut by presetn at sixteen points of their first two cycles: the
+    // answer of an abandoned read never reaches a later transfer
+    for (int k = 0; k < 16; k++) begin
+      #1;
+      fork
+        master.transfer(1'b0, EQUATIONS + 16'(8 * k), '0, EXPECT_ABORT, '1, entry_data[k][31:0],
+                        "equation read across presetn", data, error);
+        begin
+          @(posedge pclk);
+          #(1.0 + 2.5 * k);
+          pulse_presetn(60);
+        end
+      join
+      if (presetn !== 1'b1)
+        wait (presetn);
+      first_access(EQUATIONS + 16'(512 + 8 * k), '1, entry_data[54 + k][31:0], 1'b1, "equation read after presetn");
+      wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low after presetn");
+      expect_read(EQUATIONS + 16'(512 + 8 * k + 4), '1, entry_data[54 + k][63:32], "equation read after presetn");
+    end
+
     // During a stream: the set continues and COMMIT_PENDING still reads 1
     clear_stale();
     write_set(5);
