@@ -10,12 +10,15 @@ dpd_adapt: run record
 1. Runs
 =======
 
-Each run below was made with ``make`` on the commit named, at 8 threads. The
-timing figures are setup and hold slack at the slow corner with ideal clocks
-(the clock tree is not built yet), 5% derates and the constraints' clock
-uncertainty, from the placement report. Overflow is that of the global
-route, in tracks over the adjusted capacity. No run has reached detailed
-routing, so no DRC count exists yet.
+Each run below was made with ``make`` on the commit named, at 8 threads.
+Up to global route the timing figures are setup and hold slack at the slow
+corner with ideal clocks, 5% derates and the constraints' clock uncertainty,
+from the placement report. For a run that reached the final database they
+are the worst setup slack at the slow corner and the worst hold slack over
+the slow and fast corners, behind the clock tree and on extracted wires
+(``build/flow/reports/final_summary.rpt``). Overflow is that of the global
+route, in tracks over the adjusted capacity, and DRC is the count of the
+detailed router's own rule violations. Cell area counts no fill.
 
 The table lists every run that decided something, failed ones included.
 
@@ -30,6 +33,13 @@ R5    24d02b7   global route     +0.286   0.000    -0.703   24          --     7
 R6    8d190b6   global route     +0.326   0.000    -0.692   4           --     702,008     `03_ci_stops`_ (invalid)
 R7    cba6022   global route     +0.369   0.000    -0.681   23          --     686,014     `04_placement_timing`_
 R8    30e5729   global route     +0.651   0.000    -0.696   10          --     682,055     `04_placement_timing`_
+R9    6f4c974*  global route     +0.715   0.000    -0.703   706         --     661,262     `05_route_congestion`_
+R10   6f4c974*  global route     +0.701   0.000    -0.688   1 (3, 2, 4) --     658,678     `05_route_congestion`_
+R11   6f4c974*  final            +0.541   0.000    +0.022   0           2      705,197     `05_route_congestion`_
+R12   6c8cc38   global route     +0.558   0.000    -0.658   14 (51)     --     --          `05_route_congestion`_
+R13   6c8cc38   global route     +0.455   0.000    -0.677   0 (0)       --     670,080     `05_route_congestion`_
+R14   04ccea3   final            +0.136   0.000    +0.101   0           0      745,862     `06_clock_tree_and_route`_
+R16   076e3d3   final            +0.582   0.000    +0.071   0           0      715,988     `06_clock_tree_and_route`_
 ====  ========  ===============  =======  =======  =======  ==========  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
@@ -41,9 +51,16 @@ the tree and the early macro clocks change it.
 
 R1 to R5 ran on the four-lane RTL, and R6 to R8 on the three-lane RTL
 (commit 20cc854). R6 is invalid because its synthesis read no constraints
-(see `03_ci_stops`_).
+(see `03_ci_stops`_). R9 to R11 ran on netlists of the RTL between commits
+6f4c974 and 6c8cc38, with the flow settings that their record gives. In the
+overflow column a figure in brackets is that of the routing stage's global
+routes behind the clock tree. R11's two violations were a supply pin at the
+south tap that reached past its metal, mended for R14. R15, the clock tree
+of R16 built alone, is recorded with R16.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
 .. _03_ci_stops: 03_ci_stops.rst
 .. _04_placement_timing: 04_placement_timing.rst
+.. _05_route_congestion: 05_route_congestion.rst
+.. _06_clock_tree_and_route: 06_clock_tree_and_route.rst
