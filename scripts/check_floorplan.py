@@ -207,8 +207,10 @@ def read_special_layers(path):
     for statement in statements(path, "SPECIALNETS"):
         net = re.match(r"- (\S+)", statement).group(1)
         for layer, width, rest in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) (.*?)(?= NEW | ;|$)", statement):
-            # A via placement has width 0 and names a via after the point
-            if width == "0":
+            # A via placement has width 0 and names a via after the point, and
+            # the metal that fills a via stack's landings to the minimum area
+            # is no strap
+            if width == "0" or "SHAPE DRCFILL" in rest:
                 continue
             layers.setdefault(net, set()).add(layer)
     return layers
