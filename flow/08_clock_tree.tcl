@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 07_global_route {slow fast}
 read_constraints
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
@@ -22,21 +21,14 @@ set reports $flow_dir/reports
 # The macro clock pins are to arrive ahead of the registers (the design
 # review, DR-12). A negative latency on each pin asks the tree builder to
 # build that lead, and is taken off again once the tree stands.
-set macro_clock_pins {}
-foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [regexp $macro_clock_pattern [[$iterm getMTerm] getName]]} {
-            lappend macro_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-set_clock_latency [expr {-$macro_clock_lead}] [get_pins $macro_clock_pins]
+set macro_pins [macro_clock_pins]
+set_clock_latency [expr {-$macro_clock_lead}] [get_pins $macro_pins]
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 clock_tree_synthesis -sink_clustering_size $clock_max_fanout {*}[tool_options clock_tree]
-unset_clock_latency [get_pins $macro_clock_pins]
+unset_clock_latency [get_pins $macro_pins]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -135,8 +127,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Extra hold margin at the SRAM inputs, for this session's repair only
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins $macro_clock_pins]
+apply_sram_hold_margin
 
 proc clock_figures {file label} {
     set out [open $file a]

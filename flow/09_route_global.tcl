@@ -15,16 +15,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extra hold margin at the SRAM inputs, for this session's repair only
-set macro_clock_pins {}
-foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [regexp $macro_clock_pattern [[$iterm getMTerm] getName]]} {
-            lappend macro_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins $macro_clock_pins]
+apply_sram_hold_margin
 
 set summary [open $reports/route_global.rpt w]
 puts $summary [format "%-30s %10s %10s %10s %10s" step setup_wns setup_tns hold_wns overflow]

@@ -44,6 +44,9 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 3 >> $reports/final_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 3 > $reports/final_clock_$corner.rpt
+}
 
 set cells 0
 set fill 0

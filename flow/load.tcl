@@ -146,3 +146,21 @@ proc route_globally {report} {
         error "global route overflows by $overflow tracks, see $report"
     }
 }
+
+# Clock pins of every macro, as the timer names them
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [macro_instances] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [regexp $::macro_clock_pattern [[$iterm getMTerm] getName]]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+# Extra hold margin at the SRAM inputs, for the repairs of one session only
+proc apply_sram_hold_margin {} {
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] [get_pins [macro_clock_pins]]
+}

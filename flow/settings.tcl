@@ -175,9 +175,7 @@ set clock_max_fanout        8
 # mean register arrival, which gives the SRAM inputs hold and the read paths
 # time (the design review, DR-12).
 set macro_clock_lead        0.30
-set macro_clock_tolerance   0.06
 set macro_clock_pattern     {^[AB]_(BIST_)?CLK$}
-set macro_clock_buffer      sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
