@@ -223,20 +223,37 @@ specification.
 3. Flow runs so far
 ===================
 
-The flow has reached the clock tree. The results so far of the flow runs named above are listed below, from the
+The flow has reached a routed layout. The results so far of the flow runs named above are listed below, from the
 run records. The testbench runs are not listed here.
 
-=====  ==============================================================================  ====================
-ID     Result so far                                                                   Run record
-=====  ==============================================================================  ====================
-DR-5   37,620 cells at four lanes and 33,122 at three, basis generator 6,689 cells     R1
-DR-11  8,701 tracks of overflow in the first global route, 10 after three changes,     R2 to R5, R8
-       not yet zero
-DR-12  not run yet. The first tree places the macro clock pins 0.34 ns early at the     R8, IR1
-       slow corner. Hold before the tree was -0.696 ns at the SRAM data inputs
-DR-14  not run                                                                         none
-DR-15  placed with ideal clocks, SRAM read paths at +0.677 ns at the slow corner.      R8
-       The coefficient read path is not reported alone
-DR-17  the virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle   IR1
-       window, with pauses of at most 31 cycles
-=====  ==============================================================================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - ID
+     - Result so far
+     - Run record
+   * - DR-5
+     - 37,620 cells at four lanes and 33,122 at three, basis generator 6,689 cells.
+     - R1
+   * - DR-11
+     - 8,701 tracks of overflow in the first global route, and none from R13 on, after single-cut grid via stacks
+       and a placement density of 0.50. CH2 is 206.5 um, below the 220 um of the fix, because the channels now
+       share the height by nets.
+     - R2 to R5, R9 to R16
+   * - DR-12
+     - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
+       fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
+       hold cells delay SRAM inputs.
+     - R16
+   * - DR-14
+     - Not run.
+     - none
+   * - DR-15
+     - The clk setup slack of the routed block is +0.582 ns at the slow corner on extracted wires. The coefficient
+       read path is not reported alone.
+     - R8, R16
+   * - DR-17
+     - The virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle window, with pauses of at
+       most 31 cycles.
+     - IR1

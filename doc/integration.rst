@@ -98,10 +98,10 @@ clk      7.41 ns    asynchronous to ``pclk`` in function      capture, update, l
 pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coefficient write port
 =======  =========  ========================================  =========================================
 
-The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The first clock
-tree (run record IR1, placement estimates of the wires) has an insertion delay of 2.211 ns at the slow corner and
-1.064 ns at the fast corner, with a skew of 0.432 ns and 0.281 ns, most of it the planned lead of the macro clock
-pins. In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then
+The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The routed block of
+run R16, on extracted wires, has an insertion delay of 1.641 ns at the slow corner and 0.752 ns at the fast corner,
+with a skew of 0.450 ns and 0.229 ns, most of it the planned lead of the macro clock pins (0.299 ns and 0.124 ns).
+The ``pclk`` tree has a skew of 0.304 ns and 0.138 ns. In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then
 timed against each other.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
@@ -137,14 +137,15 @@ Each rail has five TopMetal2 taps from the chip grid: two on the west edge and t
 of the pin channel (N0) and the lane channel (CB), and one in the middle of the south edge. VDD and VSS taps stand
 side by side, and the north edge has none, because the chip routes the buses there. The chip must connect every
 tap, because the block's grid is designed to be fed at all five taps of each rail. The centres of the taps, each
-10 um wide, are listed below in um from the die origin, as the grid stage placed them in the run record IR1
-(three-lane floorplan, die 2,310.72 x 1,568.70 um).
+10 um wide, are listed below in um from the die origin, as the routed layout of the RTL of commit 6c8cc38 holds them
+(die 2,300.64 x 1,561.14 um). The south VDD tap is 6.46 um deep, because it ends with the metal that steps under the
+core ring, and the others are 10 um deep.
 
 ======  =================  =================  =================  =================  =================
 Rail    West, N0           West, CB           East, N0           East, CB           South
 ======  =================  =================  =================  =================  =================
-VDD     5.00, 1503.96      5.00, 974.76       2305.72, 1503.96   2305.72, 974.76    1124.66, 5.00
-VSS     5.00, 1518.96      5.00, 989.76       2305.72, 1518.96   2305.72, 989.76    1139.66, 5.00
+VDD     5.00, 1428.36      5.00, 974.76       2295.64, 1428.36   2295.64, 974.76    1124.66, 3.23
+VSS     5.00, 1443.36      5.00, 989.76       2295.64, 1443.36   2295.64, 989.76    1139.66, 5.00
 ======  =================  =================  =================  =================  =================
 
 The block's own limit is a static drop of 2% (24 mV) per rail at 1.25 times the power of its power-virus load,

@@ -317,17 +317,17 @@ Total                              13                           1.171
 =================================  =====  ====================  ==============
 
 The floorplan script derives the outline from the synthesized netlist, counting each register at the size of its
-scan twin. The three-lane netlist of the run records R7 and R8 holds 616,005 um2 of cells, so the core is
-(0.616 + 1.171) / 0.52 = 3.44 mm2, which at 3:2 and snapped to the rows and sites gives the figures below. The
-plan had assumed 0.6 mm2 of cells and a core of about 2,260 um by 1,506 um. The outline is frozen with the RTL.
+scan twin. The netlist of the RTL of commit 6c8cc38 (runs R12 to R16) holds 600,017 um2 of cells, so the core is
+(0.600 + 1.171) / 0.52 = 3.41 mm2, which at 3:2 and snapped to the rows and sites gives the figures below. The plan
+had assumed 0.6 mm2 of cells and a core of about 2,260 um by 1,506 um. The outline is frozen with the RTL.
 
 ==========================================  =============================
-Figure (run records R7 and R8)              Value
+Figure (runs R12 to R16)                    Value
 ==========================================  =============================
-Scan-netlist cell area                      616,005 um2
+Scan-netlist cell area                      600,017 um2
 Macro area                                  1,170,741 um2
-Core                                        2,270.40 x 1,515.78 um
-Die                                         2,310.72 x 1,568.70 um
+Core                                        2,260.32 x 1,508.22 um
+Die                                         2,300.64 x 1,561.14 um
 Utilization after snapping                  51.9%
 ==========================================  =============================
 
@@ -335,7 +335,7 @@ Utilization after snapping                  51.9%
 ---------------------------
 
 The macros stand in two columns 784.48 um wide with a 160 um spine between them, which leaves a logic column of
-about 540 um on the east. Rows are placed back to back in pairs, so that each row's pin edge faces a logic channel.
+about 530 um on the east. Rows are placed back to back in pairs, so that each row's pin edge faces a logic channel.
 MX puts a macro's pins on its north edge and R0 on its south edge. The rows are listed below from north to south.
 
 =====  ===================  ==================  ==============  ======  ==================
@@ -355,24 +355,25 @@ stands in the east slot of R2, so that the whole east column is open across R1. 
 the channels a soft blockage at their mouths, so that the placer does not crowd them.
 
 Back-to-back rows keep 20 um between them for straps, so the six rows take 5 x 118.78 + 136.97 + 3 x 20 = 790.9 um
-of the core height. The remaining 724.9 um is shared among the four channels in proportion to the signal nets that
+of the core height. The remaining 717.3 um is shared among the four channels in proportion to the signal nets that
 leave their facing macro rows (tie cells aside), so every channel carries the same number of nets per um of
-height. The channels are listed below with the figures of the run records R7 and R8.
+height. The channels are listed below with the figures of the floorplan of runs R12 to R16.
 
 =======  ==============================================================  ==========  =====  ===========
 Channel  Contents                                                        Faces rows  Nets   Height (um)
 =======  ==============================================================  ==========  =====  ===========
-N0       pin registers, capture write stages, R1 read registers          R1          432    128.8
-CB       basis generator, crossbar, lanes, sequencer                     R2, R3      892    266.0
-CH2      equation writer, bridge, BIST, APB registers                    R4, R5      699    208.4
-S0       R6 read registers, link read pipeline                           R6          408    121.7
+N0       pin registers, capture write stages, R1 read registers          R1          432    127.4
+CB       basis generator, crossbar, lanes, sequencer                     R2, R3      892    263.1
+CH2      equation writer, bridge, BIST, APB registers                    R4, R5      700    206.5
+S0       R6 read registers, link read pipeline                           R6          408    120.3
 =======  ==============================================================  ==========  =====  ===========
 
-Each channel carries 3.35 nets per um of height, against about 3.2 usable tracks per um of Metal3 and Metal5 beside
-the cells' own wiring, so the channels are about 5% short of that count at 52% utilization. CH2 comes out below the
+Each channel carries 3.39 nets per um of height, against about 3.2 usable tracks per um of Metal3 and Metal5 beside
+the cells' own wiring, so the channels are about 6% short of that count at 52% utilization. CH2 comes out below the
 220 um that the design review (DR-11) asked for, because the nets of each row are about twice the count that the
 review assumed and the height is now shared by nets. The global route is the measure of whether the channels
-suffice, and run R8 leaves 10 tracks of overflow on 10 gcell edges. The plan is drawn below.
+suffice. It has no overflow in runs R13 to R16, after the grid's via stacks from the Metal1 rails to TopMetal1 were
+reduced to a single cut of minimum metal and the placement density was lowered to 0.50. The plan is drawn below.
 
 ::
 
@@ -391,9 +392,13 @@ suffice, and run R8 leaves 10 tracks of overflow on 10 gcell edges. The plan is 
     +------------------------------------------------------------------------+
     west: APB, clocks, resets, test                      taps: south, east, west
 
-The placement of the three-lane design, drawn by ``make picture``, is shown below with the same orientation.
+The placement of the three-lane design and its routed layout, with the two upper signal layers drawn over the
+cells, are shown below with the same orientation. Both are drawn by ``make picture``.
 
 .. image:: figures/placed.png
+   :width: 600
+
+.. image:: figures/routed.png
    :width: 600
 
 10. Power grid
