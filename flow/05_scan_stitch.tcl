@@ -106,13 +106,9 @@ set clk_section_length [llength [lindex $chains $last]]
 lset chains $last [concat [lindex $chains $last] $pclk_flops]
 
 # No chain ends on the first stage of a synchronizer, because its capture
-# would then be seen at a scan output, nor on an SRAM read register, which has
-# no reset and would leave the scan output unknown in function. The last other
-# flop takes its place.
-set sram_read_register {(^|[./])(read_register|combined_read_data)($|[$_.\[])}
+# would then be seen at a scan output. The last other flop takes its place.
 proc unfit_chain_end {inst} {
-    set name [$inst getName]
-    return [expr {[regexp $::synchronizer_first_stage $name] || [regexp $::sram_read_register $name]}]
+    return [regexp $::synchronizer_first_stage [$inst getName]]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lindex $chains $chain]
@@ -127,7 +123,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
     if {$index < $floor} {
-        error "chain $chain has no register with a reset to end on"
+        error "chain $chain has only synchronizer first stages to end on"
     }
     set tail [lindex $members $index]
     set members [lreplace $members $index $index]
@@ -168,7 +164,18 @@ proc port_net {name} {
 }
 
 # The scan outputs are tied low in the netlist. The tie goes, and the chain's
-# last flop drives the port through a buffer.
+# last flop drives the port through a gate opened by test_mode.
+proc test_mode_net {} {
+    set net [port_net test_mode]
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$cell getMaster] getName]]} {
+            return [[$cell findITerm X] getNet]
+        }
+    }
+    return $net
+}
+
 proc drive_scan_output {name flop} {
     set net [port_net $name]
     foreach iterm [$net getITerms] {
@@ -188,11 +195,15 @@ proc drive_scan_output {name flop} {
             error "port $name is driven by [$cell getName]"
         }
     }
-    set buffer [odb::dbInst_create [ord::get_db_block] \
-        [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_[string map {[ _ ] {}} $name]"]
-    [$buffer findITerm A] connect [output_net $flop Q]
-    [$buffer findITerm X] connect $net
-    place_beside $buffer $flop
+    # The scan output is gated by test_mode, because some chains end on
+    # registers without a reset, whose value would otherwise be unknown at
+    # the port in function after reset.
+    set gate [odb::dbInst_create [ord::get_db_block] \
+        [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_[string map {[ _ ] {}} $name]"]
+    [$gate findITerm A] connect [output_net $flop Q]
+    [$gate findITerm B] connect [test_mode_net]
+    [$gate findITerm X] connect $net
+    place_beside $gate $flop
 }
 
 set record [open $flow_dir/scan_chains.txt w]

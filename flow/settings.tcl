@@ -148,7 +148,7 @@ set scan_flop_map {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set lockup_latch        sg13g2_dllrq_1
-set scan_out_buffer     sg13g2_buf_2
+set scan_out_gate       sg13g2_and2_2
 set scan_band_height    60.0
 set synchronizer_first_stage {(^|[./])stage1($|[$_.\[])}
 

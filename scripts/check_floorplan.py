@@ -24,6 +24,7 @@ MACRO_MASTERS = {
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_")
 FIRST_STAGE = re.compile(r"(^|[./])stage1($|[$_.\[])")
 
 # Macro plan: leaf name, master, orientation (DEF N is R0, FS is MX)
@@ -464,7 +465,8 @@ def check_chains(result, chains, components, nets):
                   "pclk section", "chains with pclk flops or latches (chain, clock changes, latches): %s" % sections)
 
     # Each cell's scan input is the net of the one before it, through the
-    # buffers that repair may have put between them
+    # buffers that repair may have put between them and the test_mode gate
+    # at the scan output
     pin_net, net_pins = nets
 
     def source(net):
@@ -472,6 +474,8 @@ def check_chains(result, chains, components, nets):
         for depth in range(32):
             drivers = [(inst, pin) for inst, pin in net_pins.get(net, [])
                        if inst in components and ((pin == "X" and BUFFER.match(components[inst]["master"]))
+                                                  or (pin == "X" and SCAN_OUT_GATE.match(components[inst]["master"])
+                                                      and inst.startswith("scan_out_gate"))
                                                   or (pin == "Y" and INVERTER.match(components[inst]["master"])))]
             if not drivers:
                 return (net, inverted)
