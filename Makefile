@@ -358,7 +358,10 @@ check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 # scan and reset simulations, each with the bad input it must fail on.
 CI_OUT := $(BUILD)/signoff/ci
 
-.PHONY: ci model-check ci-function ci-early
+.PHONY: ci cases model-check ci-function ci-early
+
+cases:
+	$(PYTHON) model/generate_cases.py
 
 model-check:
 	$(PYTHON) model/test_model.py
