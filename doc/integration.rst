@@ -176,7 +176,8 @@ Both must be low in function.
 
 The ``pclk`` registers end chain 7, behind a lockup latch that holds the last ``clk`` register's data for half a
 cycle, so the chain shifts correctly across the two clock trees. ``scan_out[7]`` therefore leaves from a ``pclk``
-register. No chain ends on the first stage of a synchronizer.
+register. No chain ends on the first stage of a synchronizer. Each scan output leaves through a gate opened by
+``test_mode``, so it is low in function, even where its chain ends on a register without a reset.
 
 Scan capture is not a timed mode. Paths between ``clk`` and ``pclk`` are timed only as asynchronous crossings, and
 they fail hold in a capture cycle. The pattern generator must therefore mask every register that receives a path

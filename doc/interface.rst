@@ -43,7 +43,8 @@ scan_in            in     8       clk        Scan chain inputs, chain i at bit i
 scan_out           out    8       clk        Scan chain outputs, chain i at bit i (bit 7 on ``pclk``)
 =================  =====  ======  =========  ====================================================
 
-In functional use ``test_mode`` and ``scan_en`` must be low.
+In functional use ``test_mode`` and ``scan_en`` must be low. Each ``scan_out`` bit is gated by ``test_mode`` and is
+low while ``test_mode`` is low.
 
 2. Capture interface
 ====================

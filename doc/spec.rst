@@ -244,7 +244,8 @@ leaves every memory undefined, which STATUS.CONTENTS_LOST reports, and it does n
 Every register is on one of eight scan chains, balanced to within one register, swapped to scan registers after the
 floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No
-chain ends on the first stage of a synchronizer. The clock gates of the lanes, the capture write stages and the
+chain ends on the first stage of a synchronizer. A chain may end on a register without a reset, so each scan output
+leaves through an AND gate opened by ``test_mode`` and is low in function. The clock gates of the lanes, the capture write stages and the
 capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test
 enable. Scan capture is not a timed mode, so the pattern generator must mask the registers that receive a path
 between ``clk`` and ``pclk`` in a capture cycle.
