@@ -1,6 +1,7 @@
 {
   "top": "dpd_adapt",
   "files": [
+    "rtl/arithmetic_pkg.sv",
     "rtl/apb_registers.sv",
     "rtl/basis_generator.sv",
     "rtl/bit_synchronizer.sv",
@@ -84,7 +85,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

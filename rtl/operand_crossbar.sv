@@ -28,23 +28,10 @@ module operand_crossbar #(
   output logic [LANES-1:0]    lane_enable
 );
 
+  import arithmetic_pkg::to_operand;
+
   localparam int MODULE_SOURCES   = 10;
   localparam int COMBINER_SOURCES = 9;
-
-  // --------------------------------------------------------------------------
-  // Conversion to operands
-  // --------------------------------------------------------------------------
-
-  // Round half up, then saturate. Only positive full scale can overflow.
-  function automatic logic [11:0] to_operand(input logic [15:0] sample);
-    logic signed [16:0] rounded;
-    rounded = $signed({sample[15], sample} + 17'd8) >>> 4;
-    if (rounded > 17'sd2047) begin
-      to_operand = 12'h7FF;
-    end else begin
-      to_operand = 12'(rounded);
-    end
-  endfunction
 
   // --------------------------------------------------------------------------
   // Combiner sources
