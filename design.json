@@ -71,7 +71,8 @@
       "+test=reset_clk",
       "+test=reset_pclk",
       "+test=collide",
-      "+test=fitmask"
+      "+test=fitmask",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

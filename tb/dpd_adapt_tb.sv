@@ -122,7 +122,11 @@ module dpd_adapt_tb;
   logic         pready;
   logic         pslverr;
   logic [7:0]   scan_out;
+  logic         test_mode   = 1'b0;
   logic         monitors_on = 1'b0;
+
+  // Edges from a reset pin to the reset taking effect, at most
+  int           reset_edges = 3;
 
   dpd_adapt dut (
     .clk         (clk),
@@ -145,7 +149,7 @@ module dpd_adapt_tb;
     .prdata      (prdata),
     .pready      (pready),
     .pslverr     (pslverr),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
@@ -216,7 +220,8 @@ module dpd_adapt_tb;
   // pready during a pclk reset
   // The reset takes effect two to three edges after presetn falls and ends two
   // to three edges after it rises, so pready must be low from the fourth edge
-  // after the fall to the second edge after the rise.
+  // after the fall to the second edge after the rise. In test_mode the pin acts
+  // at the first edge, so pready is low from the second edge after the fall.
   int presetn_low_edges  = 0;
   int presetn_high_edges = 1000;
 
@@ -232,8 +237,9 @@ module dpd_adapt_tb;
     if (monitors_on) begin
       if ($isunknown(pready))
         fail("pready is unknown");
-      if (pready === 1'b1 && ((!presetn && presetn_low_edges >= 4) ||
-                              (presetn && presetn_low_edges >= 2 && presetn_high_edges <= 2)))
+      if (pready === 1'b1 && ((!presetn && presetn_low_edges >= reset_edges + 1) ||
+                              (presetn && presetn_low_edges >= reset_edges - 1 &&
+                               presetn_high_edges <= reset_edges - 1)))
         fail("pready high while the pclk domain is in reset");
       if (psel && penable && pready === 1'b1 && $isunknown(pslverr))
         fail("pslverr is unknown");
@@ -529,6 +535,39 @@ module dpd_adapt_tb;
     cap_valid   <= 1'b0;
     cap_trigger <= 1'b0;
     cap_data    <= '0;
+  endtask
+
+  // Samples that count, with cap_valid and cap_trigger high in every cycle
+  int   pin_count  = 0;
+  logic count_stop = 1'b0;
+
+  function automatic logic [15:0] count_tag(input int w);
+    return {8'hC5, 8'(w)};
+  endfunction
+
+  function automatic logic [543:0] count_word(input int count);
+    logic [543:0] word;
+    for (int w = 0; w < 17; w++)
+      word[32 * w +: 32] = {count_tag(w), 16'(count)};
+    return word;
+  endfunction
+
+  task automatic drive_count();
+    capture_active = 1'b1;
+    count_stop     = 1'b0;
+    pin_count      = 0;
+    while (!count_stop) begin
+      @(posedge clk);
+      pin_count++;
+      cap_valid   <= 1'b1;
+      cap_trigger <= 1'b1;
+      cap_data    <= count_word(pin_count);
+    end
+    @(posedge clk);
+    cap_valid      <= 1'b0;
+    cap_trigger    <= 1'b0;
+    cap_data       <= '0;
+    capture_active = 1'b0;
   endtask
 
   // ==========================================================================
@@ -833,6 +872,40 @@ module dpd_adapt_tb;
     presetn = 1'b0;
     #(width_ns);
     presetn = 1'b1;
+  endtask
+
+  // Pulls rst_n low for width_ns from the present time, in a stream with
+  // coef_ready high, and returns the words taken at the clk edges after the
+  // fall. The link sends one word a cycle until the reset takes effect.
+  task automatic rst_n_in_stream(input realtime width_ns, output int taken);
+    int words_before;
+    words_before = sink.words;
+    fork
+      pulse_rst_n(width_ns);
+      begin
+        repeat (reset_edges + 3) @(posedge clk);
+        #0.5;
+        taken = sink.words - words_before;
+      end
+    join
+  endtask
+
+  // Reads PSTATUS with presetn falling 1 ns after the setup edge and held
+  // for width_ns. Returns whether the read completed.
+  task automatic presetn_in_setup(input realtime width_ns, input int expect_outcome, output logic completed);
+    logic [31:0] data;
+    logic        error;
+    @(posedge pclk);
+    #1;
+    fork
+      master.transfer(1'b0, PSTATUS, '0, expect_outcome, '0, '0, "PSTATUS read as presetn falls", data, error);
+      begin
+        @(posedge psel);
+        #1;
+        pulse_presetn(width_ns);
+      end
+    join
+    completed = master.response_completed;
   endtask
 
   // ==========================================================================
@@ -1170,6 +1243,20 @@ module dpd_adapt_tb;
     expect_read(COMBINED, '1, capture_data[0][543:512], "combined output of sample 0");
     expect_read(16'h83FC, '1, capture_data[255][543:512], "combined output of sample 255");
 
+    // Back-to-back transfers to different clk addresses: each takes its own
+    // address and command, also right after a command refused in clk, a
+    // command accepted and a transfer refused in pclk
+    expect_read(16'h5888, '1, capture_data[17][223:192], "module 3 drive of sample 17");
+    expect_read(16'h8320, '1, capture_data[200][543:512], "combined output of sample 200");
+    expect_read(STATUS, 32'h7F, 32'h04, "STATUS between capture reads");
+    command(ARM | DISARM, 1'b0, "two command bits");
+    expect_read(16'h7B1C, '1, capture_data[99][511:480], "module 7 output of sample 99");
+    command(DISARM, 1'b1, "disarm with a capture held");
+    expect_read(16'h681C, '1, capture_data[3][383:352], "module 5 output of sample 3");
+    write_refused(16'h0100, 32'h0, "unmapped");
+    expect_read(SETS_SENT, '1, 32'd1, "SETS_SENT after a refused write");
+    expect_read(STATUS, 32'h7F, 32'h04, "STATUS after DISARM with a capture held");
+
     // Equation windows, whose contents are undefined before an update
     read_ok(EQUATIONS, data);
     read_ok(16'hAFFC, data);
@@ -1291,6 +1378,18 @@ module dpd_adapt_tb;
       fail($sformatf("%0d words after the held commit, 80 expected", sink.words - words_before));
     expect_read(SETS_SENT, '1, sent_before + 1, "SETS_SENT after the held commit");
     expect_read(SHADOW_SET + 16'd20, '1, set_word(bank_set[active_bank ^ 1], 5), "shadow word 5 after a refused write");
+
+    // SETS_SENT past 64 and 128, with the two banks sent in turn
+    sink.ready_mode    = READY_RANDOM;
+    sink.ready_percent = 90;
+    while (expected_sets.size() < 130) begin
+      commit_set();
+      wait_sets(5000);
+      wait_bit(PSTATUS, PSTATUS_PENDING, 1'b0, 2000, "COMMIT_PENDING low");
+      if (expected_sets.size() == 63 || expected_sets.size() == 64 || expected_sets.size() == 65)
+        expect_read(SETS_SENT, '1, 32'(expected_sets.size()), "SETS_SENT near 64");
+    end
+    expect_read(SETS_SENT, '1, 32'd130, "SETS_SENT after 130 sets");
   endtask
 
   // ==========================================================================
@@ -1300,6 +1399,7 @@ module dpd_adapt_tb;
   task automatic test_reset_clk();
     logic [31:0] data;
     logic        error;
+    int          taken;
     int          words_after;
     int          words_before;
     int          sets_before;
@@ -1371,7 +1471,10 @@ module dpd_adapt_tb;
     commit_set();
     wait (sink.index == 40);
     #1.1;
-    pulse_rst_n(cycles_ns(20));
+    rst_n_in_stream(cycles_ns(20), taken);
+    $display("rst_n in a stream: %0d words taken after the fall", taken);
+    if (taken < 2 || taken > 3)
+      fail($sformatf("%0d words taken after rst_n fell in a stream, 2 or 3 expected", taken));
     first_access(STATUS, '1, 32'h0, 1'b1, "STATUS after rst_n in a stream");
     forget_abandoned_sets();
     words_after = sink.words;
@@ -1426,6 +1529,53 @@ module dpd_adapt_tb;
       command(COMMIT, 1'b0, "COEF_STALE after rst_n");
     end
 
+    // Pulses of 0.6 cycles, each over one clk edge, one cycle apart across a
+    // COMMIT transfer and past its completion. A pulse this short may be
+    // missed. Where it took effect, no word follows the reset and no set is
+    // counted, and where it was missed, the commit runs whole.
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
+      clear_stale();
+      write_set(60 + offset);
+      sets_before = sink.sets;
+      fork
+        begin
+          master.transfer(1'b1, COMMAND, COMMIT, EXPECT_ANY, '0, '0, "COMMIT across a short rst_n", data, error);
+        end
+        begin
+          @(posedge psel);
+          repeat (offset) @(posedge clk);
+          #(0.7 * clk_period_ns);
+          pulse_rst_n(0.6 * clk_period_ns);
+        end
+      join
+      repeat (4) @(posedge clk);
+      words_after = sink.words;
+      #2000;
+      wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
+      read_ok(PSTATUS, data);
+      if (data[COEF_STALE]) begin
+        // The forward path drops the partial set at the next coef_first
+        sink.index = 0;
+        forget_abandoned_sets();
+        if (sink.words != words_after)
+          fail($sformatf("%0d words sent after a short rst_n (edge %0d of a COMMIT)", sink.words - words_after,
+                         offset + 1));
+        expect_read(SETS_SENT, '1, 32'h0, "SETS_SENT after a short rst_n");
+        expect_read(STATUS, 32'hE0, 32'h0, "STATUS after a short rst_n");
+        command(COMMIT, 1'b0, "COEF_STALE after rst_n");
+      end else begin
+        $display("rst_n of 0.6 cycles at edge %0d of a COMMIT was missed", offset + 1);
+        if (!error) begin
+          active_bank = active_bank ^ 1;
+          expected_sets.push_back(bank_set[active_bank]);
+        end
+        wait_sets(2000);
+      end
+      if (sink.sets > sets_before + 1)
+        fail($sformatf("COMMIT across a short rst_n sent %0d sets", sink.sets - sets_before));
+    end
+
     // Normal operation afterwards
     clear_stale();
     write_set(40);
@@ -1442,11 +1592,20 @@ module dpd_adapt_tb;
     logic [31:0] status_before;
     logic [31:0] info;
     logic        error;
+    logic        completed;
     int          sets_before;
     int          sent_before;
+    int          entry;
     startup();
     load("workload");
     read_ok(INFO, info);
+
+    // presetn falling just after the setup edge of a read: the reset takes
+    // effect two to three cycles later, so the read completes first
+    clear_stale();
+    presetn_in_setup(70.0, EXPECT_OK, completed);
+    first_access(PSTATUS, 32'h2, 32'h2, 1'b0, "COEF_STALE after presetn in a read");
+
     capture(8, 80, 1'b0, 8);
 
     // During an APB transfer to a clk address
@@ -1498,6 +1657,32 @@ module dpd_adapt_tb;
       first_access(EQUATIONS + 16'(512 + 8 * k), '1, entry_data[54 + k][31:0], 1'b1, "equation read after presetn");
       wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low after presetn");
       expect_read(EQUATIONS + 16'(512 + 8 * k + 4), '1, entry_data[54 + k][63:32], "equation read after presetn");
+    end
+
+    // Two pulses of three cycles, the second 0 to 23 half cycles after the
+    // first ends, with a read issued between them: every read that completes
+    // returns its own word, and the first read after the second pulse is served
+    for (int step = 0; step < 24; step++) begin
+      entry = 54 + (step % 16);
+      @(posedge pclk);
+      #1;
+      fork
+        begin
+          pulse_presetn(60.0);
+          master.transfer(1'b0, EQUATIONS + 16'(512 + 8 * (step % 16)), '0, EXPECT_ABORT, '1,
+                          entry_data[entry][31:0], "equation read between presetn pulses", data, error);
+        end
+        begin
+          #(60.0 + 10.0 * step);
+          pulse_presetn(60.0);
+        end
+      join
+      if (presetn !== 1'b1)
+        wait (presetn);
+      first_access(EQUATIONS + 16'(8 * step + 4), '1, entry_data[step][63:32], 1'b0,
+                   "equation read after two presetn pulses");
+      expect_read(PSTATUS, 32'h2, 32'h2, "COEF_STALE after two presetn pulses");
+      expect_read(EQUATIONS + 16'(8 * step), '1, entry_data[step][31:0], "equation read after two presetn pulses");
     end
 
     // During a stream: the set continues and COMMIT_PENDING still reads 1
@@ -1569,6 +1754,9 @@ module dpd_adapt_tb;
 
   task automatic test_collide();
     logic [31:0] data;
+    int          count_at_arm;
+    int          count_armed;
+    int          first_count;
     startup();
     load("workload");
 
@@ -1670,6 +1858,34 @@ module dpd_adapt_tb;
     command(ARM | UPDATE, 1'b0, "two commands");
     command(32'h1F, 1'b0, "five commands");
     command(32'h0, 1'b0, "no command");
+
+    // cap_trigger and cap_valid held high from before the ARM transfer until
+    // the capture ends, with a count in every sample. Address 0 holds a sample
+    // presented after the transfer began and no later than its completion,
+    // and the samples that follow are consecutive.
+    fork
+      drive_count();
+    join_none
+    repeat (20) @(posedge clk);
+    @(posedge pclk);
+    #1;
+    count_at_arm = pin_count;
+    command(ARM, 1'b1, "arm with cap_trigger high");
+    count_armed = pin_count;
+    wait_bit(STATUS, CAPTURE_VALID, 1'b1, cycles_ns(2000), "CAPTURE_VALID with cap_trigger held");
+    count_stop = 1'b1;
+    wait (!capture_active);
+    read_ok(CAPTURES, data);
+    first_count = data[15:0];
+    $display("trigger held across ARM: samples %0d to %0d at the pins during the transfer, %0d at address 0",
+             count_at_arm, count_armed, first_count);
+    if (data[31:16] != count_tag(0) || first_count < count_at_arm || first_count > count_armed + 1)
+      fail($sformatf("address 0 holds 0x%08h after a trigger held across ARM, count %0d to %0d expected", data,
+                     count_at_arm, count_armed + 1));
+    for (int n = 0; n < 256; n++)
+      capture_data[n] = count_word(first_count + n);
+    foreach (check_points[k])
+      check_sample(check_points[k]);
   endtask
 
   // ==========================================================================
@@ -1717,6 +1933,52 @@ module dpd_adapt_tb;
   endtask
 
   // ==========================================================================
+  // test=testmode: reset pins that act directly
+  // ==========================================================================
+
+  // test_mode is high and scan_en low for the whole run, so the reset
+  // synchronizers are bypassed and each pin acts at the first edge of its
+  // clock. The monitors then hold coef_valid and pready low from the second
+  // edge after a fall.
+  task automatic test_testmode();
+    logic        completed;
+    int          taken;
+    startup();
+    clear_stale();
+
+    // rst_n in a stream: only the word valid at the first edge is taken
+    write_set(1);
+    commit_set();
+    wait (sink.index == 40);
+    #1.1;
+    rst_n_in_stream(cycles_ns(20), taken);
+    $display("rst_n in a stream in test_mode: %0d words taken after the fall", taken);
+    if (taken != 1)
+      fail($sformatf("%0d words taken after rst_n fell in test_mode, 1 expected", taken));
+    forget_abandoned_sets();
+    sink.index = 0;
+    first_access(STATUS, '1, 32'h0, 1'b1, "STATUS after rst_n in test_mode");
+    wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
+    expect_read(PSTATUS, '1, 32'h2, "PSTATUS after rst_n in test_mode");
+    expect_read(STATUS, '1, 32'h0, "STATUS after rst_n in test_mode");
+
+    // presetn in the setup phase of a read: pready never rises
+    clear_stale();
+    presetn_in_setup(70.0, EXPECT_ABORT, completed);
+    if (completed)
+      fail("a read completed after presetn fell in its setup phase in test_mode");
+    first_access(PSTATUS, 32'h2, 32'h2, 1'b0, "COEF_STALE after presetn in test_mode");
+
+    // A whole set afterwards
+    clear_stale();
+    write_set(2);
+    commit_set();
+    wait_sets(2000);
+    wait_bit(PSTATUS, PSTATUS_PENDING, 1'b0, 2000, "COMMIT_PENDING low");
+    expect_read(SETS_SENT, '1, 32'd1, "SETS_SENT in test_mode");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1724,6 +1986,11 @@ module dpd_adapt_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test=%s, clk period %0.3f ns", test_name, clk_period_ns);
+    if (test_name == "testmode") begin
+      test_mode        = 1'b1;
+      reset_edges      = 1;
+      sink.reset_edges = 1;
+    end
     case (test_name)
       "workload":   test_workload();
       "virus":      test_virus();
@@ -1735,6 +2002,7 @@ module dpd_adapt_tb;
       "reset_pclk": test_reset_pclk();
       "collide":    test_collide();
       "fitmask":    test_fitmask();
+      "testmode":   test_testmode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

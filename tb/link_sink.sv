@@ -28,6 +28,8 @@ module link_sink (
   int stall_cycles;
   int stall_stride;
   int stall_offset;
+  // Edges from rst_n to the reset taking effect, at most
+  int reset_edges = 3;
 
   // Received sets
   logic [31:0] received [$];
@@ -88,7 +90,8 @@ module link_sink (
   // The clk domain's reset takes effect two to three edges after rst_n falls
   // and ends two to three edges after it rises, so coef_valid must be low from
   // the fourth edge after the fall to the second edge after the rise. Between
-  // the fall and the third edge after the rise the word may be withdrawn.
+  // the fall and the third edge after the rise the word may be withdrawn. In
+  // test_mode the pin acts at the first edge (reset_edges 1).
   always @(posedge clk) begin
     logic transfer;
     logic in_reset;
@@ -102,8 +105,9 @@ module link_sink (
     end else if (high_edges < 1000) begin
       high_edges++;
     end
-    in_reset = (!rst_n && low_edges >= 4) || (rst_n && low_edges >= 2 && high_edges <= 2);
-    settling = !rst_n || high_edges <= 3;
+    in_reset = (!rst_n && low_edges >= reset_edges + 1) ||
+               (rst_n && low_edges >= reset_edges - 1 && high_edges <= reset_edges - 1);
+    settling = !rst_n || high_edges <= reset_edges;
     transfer = coef_valid && coef_ready;
 
     if (enable) begin
