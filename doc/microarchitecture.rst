@@ -36,6 +36,10 @@ The wrappers are ``sram_1p_256x64``, ``sram_1p_256x32``, ``sram_2p_256x32`` (the
 tied to 1 and the byte masks tied high), ``clock_gate`` (``sg13g2_slgcp_1``), ``bit_synchronizer`` (two flops
 ``stage1`` and ``stage2``) and ``reset_synchronizer``.
 
+The package ``arithmetic_pkg`` holds the one function that two units share, ``to_operand``, the conversion of a
+16-bit sample to a 12-bit operand (specification, section 4.1). ``basis_generator`` and ``operand_crossbar`` import
+it.
+
 The wrapper instances carry the macro names of the specification, and each holds its macro as ``macro``. The
 macros are therefore found in the netlist as listed below.
 
