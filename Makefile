@@ -352,10 +352,11 @@ check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The test command of every landing: the model's self-test, the bench and its
-# mutants under sign-off, the flow through stitching with its equivalence
-# proof and floorplan check, the early sign-off of the placed design, and the
-# scan and reset simulations, each with the bad input it must fail on.
+# The test command of every landing: the model's self-test, the bench, its
+# coverage and its mutants under sign-off, the flow through stitching with its
+# equivalence proof and floorplan check, the early sign-off of the placed
+# design, and the scan and reset simulations, each with the bad input it must
+# fail on.
 CI_OUT := $(BUILD)/signoff/ci
 
 .PHONY: ci cases model-check ci-function ci-early
@@ -368,7 +369,7 @@ model-check:
 	$(PYTHON) model/generate_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 ci-early: $(FLOW_DIR)/06_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/06_detail_place.def
