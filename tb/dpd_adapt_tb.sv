@@ -1530,10 +1530,11 @@ module dpd_adapt_tb;
     end
 
     // Pulses of 0.6 cycles, each over one clk edge, one cycle apart across a
-    // COMMIT transfer and past its completion. A pulse this short may be
-    // missed. Where it took effect, no word follows the reset and no set is
-    // counted, and where it was missed, the commit runs whole.
-    for (int offset = 0; offset < 24; offset++) begin
+    // COMMIT transfer and past its completion (at most 11 pclk cycles, or 30
+    // clk edges, after the setup edge). A pulse this short may be missed.
+    // Where it took effect, no word follows the reset and no set is counted,
+    // and where it was missed, the commit runs whole.
+    for (int offset = 0; offset < 36; offset++) begin
       wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
       clear_stale();
       write_set(60 + offset);
