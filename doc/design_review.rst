@@ -57,7 +57,7 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - The delayed taps are zero for n < 1 and n < 2 in every pass. A first-sample flag that travels with the
        data clears the tap registers.
      - ``test=fitmask`` and ``test=fullscale`` with the ``taps`` case, in which each module's drive is zero at
-       the start and at full scale at the end: entries equal the model under several fit masks. The four-state
+       the start and at full scale at the end. Entries equal the model under several fit masks. The four-state
        reset simulation shows no unknown output.
    * - DR-4
      - Module operands pass through the basis generator and combiner operands do not. With passes back to back,
@@ -125,7 +125,7 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - S0 is at least 110 um and CH2 at least 220 um. ``cap_combined`` moved to the east slot of R2, so that the
        east column is open across R1, and the spine is kept free of cells across R1 and R2. The byte masks are
        tied and the BIST data is registered once before it fans out.
-     - First global route of the placed design: overflow, with the congestion map kept in the run record.
+     - Overflow of the first global route of the placed design, with the congestion map kept in the run record.
    * - DR-12
      - The hold times of the SRAM inputs at the slow corner are 1.03 ns on DIN, 0.89 ns on ADDR and up to
        1.38 ns at slow slews, not 0.76 ns. On about 1,500 data pins that means some 3,300 delay cells.

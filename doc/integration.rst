@@ -221,7 +221,7 @@ After power-up the firmware brings the block up in this order:
 1. Hold ``presetn`` and ``rst_n`` low while both clocks start, then release them.
 2. Poll PSTATUS until CLK_RESET is 0. Accesses to ``clk`` addresses are refused until then.
 3. Read INFO for the lane count and revision.
-4. Optionally run the march test: write COMMAND.BIST, poll STATUS until BIST_DONE is 1, and read BIST_FAIL. The test
+4. If the march test is wanted, write COMMAND.BIST, poll STATUS until BIST_DONE is 1, and read BIST_FAIL. The test
    leaves every memory undefined.
 5. Write 1 to PSTATUS.COEF_STALE, then write all 80 words of the shadow set, then write COMMAND.COMMIT.
 6. Poll PSTATUS until COMMIT_PENDING is 0. The forward path now holds a complete set.

@@ -109,7 +109,7 @@ the update length holds that four-lane bound of 31,552 cycles, and is listed as 
 3.4 Coefficient sets
 --------------------
 
-The coefficient memory holds two banks of 80 words: bank b, word k at address 128 b + k. The bank pointer lives in
+The coefficient memory holds two banks of 80 words, with word k of bank b at address 128 b + k. The bank pointer lives in
 the ``clk`` domain only. APB writes go to the shadow bank (the one that is not active) through port A on ``pclk``.
 A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts and reads
 it through port B. The commit stays pending until word 79 has transferred, and while it is pending a second commit
