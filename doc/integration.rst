@@ -101,8 +101,8 @@ pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coeffic
 The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The routed block of
 run R16, on extracted wires, has an insertion delay of 1.641 ns at the slow corner and 0.752 ns at the fast corner,
 with a skew of 0.450 ns and 0.229 ns, most of it the planned lead of the macro clock pins (0.299 ns and 0.124 ns).
-The ``pclk`` tree has a skew of 0.304 ns and 0.138 ns. In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then
-timed against each other.
+The ``pclk`` tree has a skew of 0.304 ns and 0.138 ns. In ``shift`` both clock pins must be driven from one tester
+source at 25 MHz, because the two trees are then timed against each other.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
 and released at any time, independently and in any order. Each pin is synchronized at both edges, so a reset takes

@@ -109,14 +109,14 @@ the update length holds that four-lane bound of 31,552 cycles, and is listed as 
 3.4 Coefficient sets
 --------------------
 
-The coefficient memory holds two banks of 80 words, with word k of bank b at address 128 b + k. The bank pointer lives in
-the ``clk`` domain only. APB writes go to the shadow bank (the one that is not active) through port A on ``pclk``.
-A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts and reads
-it through port B. The commit stays pending until word 79 has transferred, and while it is pending a second commit
-and every shadow write are refused. Port A and port B therefore never address one word at the same time, which the
-two-port macro does not arbitrate. A reset of ``clk`` alone makes bank 0 active, so after every reset COMMIT is
-refused until the firmware clears PSTATUS.COEF_STALE, after which it rewrites the whole shadow bank (interface
-specification, section 6).
+The coefficient memory holds two banks of 80 words, with word k of bank b at address 128 b + k. The bank pointer
+lives in the ``clk`` domain only. APB writes go to the shadow bank (the one that is not active) through port A on
+``pclk``. A commit makes the shadow bank active and starts the link, which latches that bank when the stream starts
+and reads it through port B. The commit stays pending until word 79 has transferred, and while it is pending a
+second commit and every shadow write are refused. Port A and port B therefore never address one word at the same
+time, which the two-port macro does not arbitrate. A reset of ``clk`` alone makes bank 0 active, so after every
+reset COMMIT is refused until the firmware clears PSTATUS.COEF_STALE, after which it rewrites the whole shadow bank
+(interface specification, section 6).
 
 The link issues its reads against credits into a FIFO at the pins. The FIFO holds at least as many words as can be
 in flight from the read request to the pins, so that no word is lost when ``coef_ready`` falls.
@@ -245,10 +245,10 @@ Every register is on one of eight scan chains, balanced to within one register, 
 floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No
 chain ends on the first stage of a synchronizer. A chain may end on a register without a reset, so each scan output
-leaves through an AND gate opened by ``test_mode`` and is low in function. The clock gates of the lanes, the capture write stages and the
-capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and ``test_mode`` drives their test
-enable. Scan capture is not a timed mode, so the pattern generator must mask the registers that receive a path
-between ``clk`` and ``pclk`` in a capture cycle.
+leaves through an AND gate opened by ``test_mode`` and is low in function. The clock gates of the lanes, the capture
+write stages and the capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and
+``test_mode`` drives their test enable. Scan capture is not a timed mode, so the pattern generator must mask the
+registers that receive a path between ``clk`` and ``pclk`` in a capture cycle.
 
 8. Timing budgets
 =================
