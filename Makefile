@@ -86,7 +86,7 @@ $(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/09_route_global.stamp,$(F
 $(eval $(call layout_stage,11_eco,$(FLOW_DIR)/10_route_detail.stamp,$(FLOW_DIR)/10_route_detail.odb,$(FLOW_DIR)/11_eco.odb))
 $(eval $(call layout_stage,12_final,$(FLOW_DIR)/11_eco.stamp,$(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/final.odb))
 
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
 floorplan: $(FLOW_DIR)/02_grid.odb
 
@@ -144,15 +144,20 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run in its own out folder, then the project's own checks.
-# Every part runs, and the target fails if any part failed.
+# The whole sign-off run in its default out folder, then the project's own
+# checks on the final database and netlist, from fresh tables. Every part
+# runs, and the target fails if any part failed.
 SIGNOFF        ?= signoff
 SIGNOFF_CHECKS := check-scan check-reset-x check-clock-tree check-ir
+SIGNOFF_INPUTS := SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_NETLIST=$(FLOW_DIR)/final.v \
+	CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	IR_DB=$(FLOW_DIR)/final.odb IR_SPEF=$(FLOW_DIR)/final.spef
 
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	rm -rf $(CHECK_DIR); \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(SIGNOFF_INPUTS) || status=1; done; \
 	exit $$status
 
 $(FLOW_DIR):

@@ -27,7 +27,7 @@ set antenna_nets [check_antennas -report_file $reports/antenna_final.rpt]
 # Written before extraction, which drops the router's patches.
 write_db      $flow_dir/final.odb
 write_def     $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_verilog -remove_cells $fill_cells $flow_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Routed timing
