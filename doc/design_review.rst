@@ -223,8 +223,8 @@ specification.
 3. Flow runs so far
 ===================
 
-The flow has reached a routed layout. The results so far of the flow runs named above are listed below, from the
-run records. The testbench runs are not listed here.
+The flow has reached a routed layout and a whole sign-off run. The results so far of the flow runs named above are
+listed below, from the run records. The testbench runs are not listed here.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +239,24 @@ run records. The testbench runs are not listed here.
    * - DR-11
      - 8,701 tracks of overflow in the first global route, and none from R13 on, after single-cut grid via stacks
        and a placement density of 0.50. CH2 is 206.5 um, below the 220 um of the fix, because the channels now
-       share the height by nets.
-     - R2 to R5, R9 to R16
+       share the height by nets. The whole sign-off run full_2 finds no DRC error and LVS passes.
+     - R2 to R5, R9 to R16, full_2
    * - DR-12
      - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
        fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
-       hold cells delay SRAM inputs.
-     - R16
+       hold cells delay SRAM inputs. The whole sign-off run full_2 gives +0.023 ns of hold, a clk skew of
+       0.198 ns and a latency of 1.83 ns.
+     - R16, full_2
    * - DR-14
-     - Not run.
-     - none
+     - Not run. The whole sign-off run full_2 gives 60.1 mW for the virus and a static drop of 8.0 mV (0.67%) at
+       the virus power.
+     - full_2 (virus only)
    * - DR-15
      - The clk setup slack of the routed block is +0.582 ns at the slow corner on extracted wires. The coefficient
-       read path is not reported alone.
-     - R8, R16
+       read path is not reported alone. The whole sign-off run full_2 misses setup by 0.015 ns on one path at
+       the slow corner, from the basis generator to the crossbar (``u_basis_generator`` ``valid_line[6]`` to
+       ``u_operand_crossbar`` ``operand_a[57]``), not on the coefficient read path.
+     - R8, R16, full_2
    * - DR-17
      - The virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle window, with pauses of at
        most 31 cycles.

@@ -463,3 +463,18 @@ Total, 4 lanes        37,620
 ====================  ===========
 
 The full-precision basis generator that the design review (DR-5) replaced would have taken about 21,000 cells.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 6058876, where ``rtl/`` last changed. A later change of the RTL needs a reason from a run
+record, a review or a failing test. The outline that the starting utilization of 52% gave is frozen with the RTL.
+Its figures below come from the whole sign-off run full_2 on that RTL.
+
+==========================================  =============================
+Figure (whole sign-off run full_2)          Value
+==========================================  =============================
+Die                                         2,300.64 x 1,561.14 um (3.592 mm2)
+Core                                        2,260.32 x 1,508.22 um (3.409 mm2)
+Utilization of the routed design            55.4% (cells, taps and macros over the core)
+==========================================  =============================
