@@ -83,7 +83,18 @@ $(eval $(call layout_stage,07_global_route,$(FLOW_DIR)/06_detail_place.stamp,$(F
 $(eval $(call layout_stage,08_clock_tree,$(FLOW_DIR)/07_global_route.stamp,$(FLOW_DIR)/07_global_route.odb,$(FLOW_DIR)/08_clock_tree.odb))
 $(eval $(call layout_stage,09_route_global,$(FLOW_DIR)/08_clock_tree.stamp,$(FLOW_DIR)/08_clock_tree.odb,$(FLOW_DIR)/09_route_global.odb))
 $(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/09_route_global.stamp,$(FLOW_DIR)/09_route_global.odb,$(FLOW_DIR)/10_route_detail.odb))
-$(eval $(call layout_stage,11_eco,$(FLOW_DIR)/10_route_detail.stamp,$(FLOW_DIR)/10_route_detail.odb,$(FLOW_DIR)/11_eco.odb))
+
+# OpenROAD's antenna check of the detailed route, whose pins the last
+# repairs protect
+$(FLOW_DIR)/antenna.stamp: FORCE $(FLOW_DIR)/10_route_detail.stamp
+	$(call stamp,flow/antenna_check.tcl $(FLOW_DIR)/10_route_detail.stamp)
+
+$(FLOW_DIR)/antenna_pins.txt: $(FLOW_DIR)/antenna.stamp $(FLOW_DIR)/10_route_detail.odb
+	ANTENNA_DEF=$(FLOW_DIR)/10_route_detail.def ANTENNA_REPORT=$(FLOW_DIR)/reports/antenna_openroad.rpt \
+	ANTENNA_PINS=$@ $(VIEW_CMD) flow/antenna_check.tcl > $(FLOW_DIR)/antenna_check.log 2>&1 \
+	|| (tail -20 $(FLOW_DIR)/antenna_check.log; rm -f $@; exit 1)
+
+$(eval $(call layout_stage,11_eco,$(FLOW_DIR)/10_route_detail.stamp,$(FLOW_DIR)/10_route_detail.odb $(FLOW_DIR)/antenna_pins.txt,$(FLOW_DIR)/11_eco.odb))
 $(eval $(call layout_stage,12_final,$(FLOW_DIR)/11_eco.stamp,$(FLOW_DIR)/11_eco.odb,$(FLOW_DIR)/final.odb))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb

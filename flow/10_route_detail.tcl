@@ -22,4 +22,4 @@ puts $summary [format "%-30s %10d" "router violations" [detailed_route_num_drvs]
 puts $summary [format "%-30s %10d" "antenna nets" $antenna_nets]
 close $summary
 
-save_stage 10_route_detail
+save_stage 10_route_detail 1

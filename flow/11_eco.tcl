@@ -31,7 +31,7 @@ proc violations {} {
     incr electrical [sta::max_capacitance_violation_count]
     incr electrical [sta::max_fanout_violation_count]
     return [dict create \
-        setup       [expr {[worst_slack -max] < 0.0}] \
+        setup       [expr {[worst_slack -max] < $::eco_setup_margin}] \
         hold        [expr {[worst_slack -min] < 0.0}] \
         electrical  $electrical \
         antenna     [check_antennas]]
@@ -39,6 +39,26 @@ proc violations {} {
 
 extracted_timing
 set found [violations]
+
+# Pins that OpenROAD's antenna check finds over a ratio get a diode beside
+# them, placed in the repair round below.
+set diodes {}
+set listed [open $flow_dir/antenna_pins.txt]
+foreach line [split [read $listed] \n] {
+    if {[llength $line] != 2} {
+        continue
+    }
+    lassign $line net_name pin_name
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    set net  [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "antenna check names $net_name at $pin_name, which the database lacks"
+    }
+    lappend diodes [list $net [$inst findITerm $mterm_name]]
+}
+close $listed
+dict incr found antenna [llength $diodes]
 set summary [open $reports/eco.rpt w]
 puts $summary [format "%-30s %10s %10s %10s %10s %10s" step setup_wns hold_wns electrical antenna cells]
 proc record {summary step found} {
@@ -62,8 +82,18 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
         }
     }
     global_route -start_incremental
+    set index 0
+    foreach entry $diodes {
+        lassign $entry net iterm
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] eco_antenna_$index]
+        [$diode findITerm A] connect $net
+        set box [$iterm getBBox]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        incr index
+    }
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     foreach inst [$block getInsts] {

@@ -186,6 +186,11 @@ set setup_margin_tree       0.05
 set hold_margin             0.03
 set sram_hold_margin        0.10
 
+# The flow extracts with the platform's nominal rules, while sign-off's slow
+# corner takes 1.12 times their capacitance. The last repairs keep this much
+# setup slack on the flow's own extraction to cover the difference.
+set eco_setup_margin        0.15
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
