@@ -4,14 +4,15 @@
 .. ============================================================================
 
 ================================================
-IR2: static drop of the routed layout (run R16)
+IR2: static drop of the routed layout
 ================================================
 
 1. Run
 ======
 
-The drop check ran on the routed database of run R16 (``build/flow/final.odb``, with its extracted
-``final.spef``), the layout that the whole sign-off run ``full_2`` judged, with the RTL of commit 6058876::
+The drop check ran on the routed database written at 07:32 by the flow of commit be454b6 (``build/flow/final.odb``,
+with its extracted ``final.spef``), the layout that the whole sign-off run ``full_3`` judges, with the RTL of commit
+6058876::
 
   make check-ir IR_DB=build/flow/final.odb IR_SPEF=build/flow/final.spef THREADS=4
 
@@ -48,7 +49,8 @@ H1    lane 0 clock gate, CB channel         VSS 23.73 mV   VSS 9.49 mV     clock
                                                                            18 mV or more on the routed layout
 ====  ====================================  =============  ==============  ===========================================
 
-The sign-off command's own drop at the virus power (the locked 1.6%) is 8.0 mV, 0.67%, in run ``full_2``.
+The sign-off command's own drop at the virus power (the locked 1.6%) was 8.0 mV, 0.67%, in run ``full_2`` on the
+layout before this one.
 
 4. Not checked
 ==============
