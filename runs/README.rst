@@ -40,6 +40,8 @@ R12   6c8cc38   global route     +0.558   0.000    -0.658   14 (51)     --     -
 R13   6c8cc38   global route     +0.455   0.000    -0.677   0 (0)       --     670,080     `05_route_congestion`_
 R14   04ccea3   final            +0.136   0.000    +0.101   0           0      745,862     `06_clock_tree_and_route`_
 R16   076e3d3   final            +0.582   0.000    +0.071   0           0      715,988     `06_clock_tree_and_route`_
+R17   30ea2dc   sign-off         -0.015   -0.015   +0.023   0           0      717,653     `07_signoff`_
+R18   be454b6   sign-off         -0.013   -0.013   --       0           0      717,659     `07_signoff`_
 ====  ========  ===============  =======  =======  =======  ==========  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
@@ -56,7 +58,8 @@ R1 to R5 ran on the four-lane RTL, and R6 to R8 on the three-lane RTL
 overflow column a figure in brackets is that of the routing stage's global
 routes behind the clock tree. R11's two violations were a supply pin at the
 south tap that reached past its metal, mended for R14. R15, the clock tree
-of R16 built alone, is recorded with R16.
+of R16 built alone, is recorded with R16. The timing figures of R17 and R18
+are sign-off's, at the slow corner for setup and over all corners for hold.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
@@ -64,3 +67,4 @@ of R16 built alone, is recorded with R16.
 .. _04_placement_timing: 04_placement_timing.rst
 .. _05_route_congestion: 05_route_congestion.rst
 .. _06_clock_tree_and_route: 06_clock_tree_and_route.rst
+.. _07_signoff: 07_signoff.rst
