@@ -192,6 +192,20 @@ module dpd_adapt_tb;
       $display("ERROR %0.1f ns: %s", $realtime, message);
   endtask
 
+  // test_mode is a static pin (interface, section 1), and the flow
+  // constraints leave its path through the scan output gates untimed on that
+  // ground. Every run checks that it does not change once the run has begun;
+  // +bad_static_pin toggles it once, 5 us in, to see the check fail.
+  always @(test_mode)
+    if ($time > 0)
+      fail("test_mode changed during the run, but it is a static pin");
+
+  initial
+    if ($test$plusargs("bad_static_pin")) begin
+      #5000;
+      test_mode = ~test_mode;
+    end
+
   task automatic finish_run();
     int total;
     check_sets();
