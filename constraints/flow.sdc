@@ -31,3 +31,13 @@ source [file join $constraints_dir mission.sdc]
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_outside -max $clk_scan_budget $test_controls
 set_input_delay {*}$clk_outside -min 0.0              $test_controls
+
+# test_mode is a static pin (interface, section 1): it is held at 0 in func
+# and bist and at 1 in shift, where the mode constraints put it under case
+# analysis. Its path straight through the scan output gates to scan_out
+# therefore never carries a transition in any mode, and its two port budgets
+# together exceed the period. Left timed here, that path is the worst of the
+# flow and the repairs spend themselves on it. The chains' own paths through
+# the same gates stay timed. The testbench asserts that test_mode does not
+# change during a run (tb/README.rst, static pins).
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]

@@ -188,8 +188,9 @@ set sram_hold_margin        0.10
 
 # The flow extracts with the platform's nominal rules, while sign-off's slow
 # corner takes 1.12 times their capacitance. The last repairs keep this much
-# setup slack on the flow's own extraction to cover the difference.
-set eco_setup_margin        0.15
+# setup slack on the flow's own extraction to cover the difference: on run
+# R18 the worst path read +0.19 ns here and -0.013 ns at sign-off.
+set eco_setup_margin        0.30
 
 # ----------------------------------------------------------------------------
 # Routing
