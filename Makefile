@@ -140,6 +140,7 @@ $(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
 	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
 
 $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
