@@ -123,6 +123,15 @@ set core_height [expr {$core_width / $aspect_ratio}]
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_pitch) * $row_pitch}]
+if {[llength $frozen_core] == 2} {
+    puts [format "floorplan: the utilization rule gives a core of %.2f x %.2f um, the frozen outline %.2f x %.2f um" \
+        $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+        abs($core_height / $row_pitch - round($core_height / $row_pitch)) > 1e-6} {
+        error "the frozen core $frozen_core is off the site grid of $site_width x $row_pitch um"
+    }
+}
 set spare [expr {$core_height - $stack}]
 if {$spare <= 0} {
     error "the macro rows need [format %.1f $stack] um, the outline gives [format %.1f $core_height] um"

@@ -50,6 +50,11 @@ set rc_script     $platform/setRC.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 set target_utilization  0.52
+# The outline frozen with the RTL (specification, section 13), core width
+# and height in um. The utilization rule sized it from the netlist of the
+# freeze; later netlists keep it, and the floorplan reports their
+# utilization over it. An empty value sizes the core from the rule again.
+set frozen_core         {2260.32 1508.22}
 set aspect_ratio        1.5
 set site_name           CoreSite
 set core_margin_x       20.16
