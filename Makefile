@@ -58,7 +58,7 @@ $(NETLIST): $(FLOW_DIR)/synth.stamp
 # ----------------------------------------------------------------------------
 # Each stage starts from the database of the one before, so a change reruns
 # only the stages from there on.
-STAGE_COMMON := flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(SDC_FILES)
+STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/scale_spef.py $(PNR_HOOKS) $(SDC_FILES)
 
 define run_stage
 	$(PNR_CMD) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)

@@ -23,7 +23,7 @@ apply_sram_hold_margin
 proc extracted_timing {} {
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $::flow_dir/11_eco.spef
-    read_spef  $::flow_dir/11_eco.spef
+    read_corner_parasitics $::flow_dir/11_eco.spef
 }
 
 proc violations {} {

@@ -32,10 +32,11 @@ write_verilog -remove_cells $fill_cells $flow_dir/final.v
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-# The timer takes the extracted parasitics only from a SPEF file
+# The timer takes the extracted parasitics only from a SPEF file. final.spef
+# holds the nominal extraction, and each corner reads its scaled copy.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/final.spef
-read_spef  $flow_dir/final.spef
+read_corner_parasitics $flow_dir/final.spef
 set summary [open $reports/final_summary.rpt w]
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 10 -format end -digits 3 > $reports/final_setup_$corner.rpt

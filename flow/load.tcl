@@ -41,6 +41,18 @@ proc read_libraries {{corners slow}} {
     }
 }
 
+# Extracted parasitics at the corners: the nominal SPEF is scaled for each
+# corner by its factor of corner_cap_scale and read for that corner alone.
+set flow_scripts [file dirname [file normalize [info script]]]
+
+proc read_corner_parasitics {spef} {
+    foreach {corner factor} $::corner_cap_scale {
+        set scaled "[file rootname $spef]_$corner.spef"
+        puts [exec python3 [file join $::flow_scripts scale_spef.py] $spef $scaled $factor]
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc read_stage {stage {corners slow}} {
     read_libraries $corners
     read_db $::flow_dir/$stage.odb

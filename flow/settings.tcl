@@ -191,11 +191,16 @@ set setup_margin_tree       0.05
 set hold_margin             0.03
 set sram_hold_margin        0.10
 
-# The flow extracts with the platform's nominal rules, while sign-off's slow
-# corner takes 1.12 times their capacitance. The last repairs keep this much
-# setup slack on the flow's own extraction to cover the difference: on run
-# R18 the worst path read +0.19 ns here and -0.013 ns at sign-off.
-set eco_setup_margin        0.30
+# The platform's extraction rules are nominal only. Sign-off times the slow
+# corner with max RC and the fast corner with min RC, the nominal
+# capacitance times these factors, and the last repairs and the final
+# report read the same corners. On nominal wires alone, run R20 read its
+# worst path (minimum-size gates on long wires) at +0.49 ns, which sign-off
+# read at -0.059 ns.
+set corner_cap_scale        {slow 1.12 fast 0.88}
+
+# The last repairs keep this much setup slack on those corners.
+set eco_setup_margin        0.15
 
 # ----------------------------------------------------------------------------
 # Routing
