@@ -355,6 +355,22 @@ check-ir: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	$(IR_REPORT) $(IR_WORK) --figures $(IR_FIGURES) > $(IR_WORK)/ir.rpt || (cat $(IR_WORK)/ir.rpt; exit 1)
 	cat $(IR_WORK)/ir.rpt
 
+# Power and drop of the BIST run on the same layout, at its own power, beside
+# the virus's (the design review, DR-14). It reports and judges nothing
+# beyond the drop limit.
+BIST_WORK := $(CHECK_DIR)/ir_bist
+
+$(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES)
+	$(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) $< +test=bist \
+	|| (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
+
+.PHONY: bist-power
+bist-power: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl
+	IR_DB=$(IR_DB) IR_VCD=$< IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(BIST_WORK) IR_SCALE=1.0 IR_WORKLOAD=bist \
+	IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(BIST_WORK)/ir_map.log 2>&1 || (tail -20 $(BIST_WORK)/ir_map.log; exit 1)
+	$(IR_REPORT) $(BIST_WORK) --figures $(BIST_WORK) > $(BIST_WORK)/ir.rpt || (cat $(BIST_WORK)/ir.rpt; exit 1)
+	cat $(BIST_WORK)/ir.rpt
+
 # The same layout fed at one tap a rail must fail
 check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	mkdir -p $(CHECK_DIR)/ir_bad

@@ -10,6 +10,11 @@ set vcd_file  $::env(IR_VCD)
 set sim_log   $::env(IR_SIM_LOG)
 set out_dir   $::env(IR_DIR)
 set scale     $::env(IR_SCALE)
+# The run whose window of activity is taken: the power virus by default,
+# or another testbench run that prints NAME_from_ns and NAME_to_ns on lines
+# that begin with FIGURE (the virus, whose window sign-off records) or
+# WINDOW (the BIST run, whose window is not a sign-off figure).
+set workload  [expr {[info exists ::env(IR_WORKLOAD)] ? $::env(IR_WORKLOAD) : "virus"}]
 set vcd_scope dpd_adapt_tb/dut
 set supply    1.2
 set rails     {VDD POWER VSS GROUND}
@@ -40,13 +45,13 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Activity of the power virus window
+# Activity of the workload's window
 # ----------------------------------------------------------------------------
 set window {}
 set passed 0
 set log [open $sim_log]
 foreach line [split [read $log] \n] {
-    if {[regexp {^FIGURE virus_(from|to)_ns (\d+)} $line -> edge value]} {
+    if {[regexp "^(?:FIGURE|WINDOW) ${workload}_(from|to)_ns (\\d+)" $line -> edge value]} {
         dict set window $edge $value
     }
     if {[string match "BENCH PASS*" $line]} {
@@ -55,7 +60,7 @@ foreach line [split [read $log] \n] {
 }
 close $log
 if {!$passed || ![dict exists $window from] || ![dict exists $window to]} {
-    error "$sim_log: the power workload did not pass or printed no window"
+    error "$sim_log: the $workload run did not pass or printed no window"
 }
 
 # The window is given in ns and read_vcd takes the dump's own time steps
@@ -129,6 +134,7 @@ close $outline
 set summary [open $out_dir/ir_summary.txt w]
 puts $summary [format "%-22s %s" database $database]
 puts $summary [format "%-22s %s" clocks [expr {$clock_tree ? "propagated" : "ideal"}]]
+puts $summary [format "%-22s %s" workload $workload]
 puts $summary [format "%-22s %d %d ns" window [dict get $window from] [dict get $window to]]
 puts $summary [format "%-22s %.1f" annotated_pct [expr {100 * $annotated_share}]]
 puts $summary [format "%-22s %.4f" virus_power_mw [expr {1000 * $virus_power}]]

@@ -37,7 +37,7 @@ def read_summary(path):
                 summary[key][fields[1]] = float(fields[2])
             elif key in ("virus_power_mw", "scaled_power_mw", "scale", "supply_v", "annotated_pct"):
                 summary[key] = float(fields[1])
-            elif key in ("database", "clocks", "window"):
+            elif key in ("database", "clocks", "window", "workload"):
                 summary[key] = " ".join(fields[1:])
             else:
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
@@ -357,10 +357,11 @@ def main():
     lines = []
     lines.append(f"{'database':<30} {summary['database']}")
     lines.append(f"{'clocks':<30} {summary['clocks']}")
-    lines.append(f"{'virus window':<30} {summary['window']}")
+    workload = summary.get("workload", "virus")
+    lines.append(f"{workload + ' window':<30} {summary['window']}")
     lines.append(f"{'pins with activity %':<30} {summary['annotated_pct']:.1f}")
-    lines.append(f"{'virus power mW':<30} {summary['virus_power_mw']:.2f}")
-    lines.append(f"{'scaled power mW':<30} {summary['scaled_power_mw']:.2f}   ({scale:g} x virus)")
+    lines.append(f"{workload + ' power mW':<30} {summary['virus_power_mw']:.2f}")
+    lines.append(f"{'scaled power mW':<30} {summary['scaled_power_mw']:.2f}   ({scale:g} x {workload})")
     failures = []
     spots_by_rail = {}
     for rail in RAILS:
@@ -396,7 +397,7 @@ def main():
             failures.append(f"{rail}: no taps")
         if args.figures:
             args.figures.mkdir(parents=True, exist_ok=True)
-            title = f"{rail} DROP AT {scale:g} x VIRUS POWER, WORST {worst:.1f} mV, {taps:.0f} TAPS"
+            title = f"{rail} DROP AT {scale:g} x {workload.upper()} POWER, WORST {worst:.1f} mV, {taps:.0f} TAPS"
             draw_map(args.figures / f"ir_{rail.lower()}.png", rail, xs, ys, drops, die, macros,
                      summary["tap"], points, args.limit_mv, title)
 

@@ -1111,6 +1111,7 @@ module dpd_adapt_tb;
     // Accepted when idle
     command(BIST, 1'b1, "idle");
     start = $realtime;
+    $display("WINDOW bist_from_ns %0d", int'(start));
     expect_read(STATUS, 32'h300, 32'h100, "BIST_BUSY after BIST");
 
     // Every command is refused while it runs
@@ -1148,6 +1149,7 @@ module dpd_adapt_tb;
       #(cycles_ns(300));
     end
     cycles = int'(($realtime - start) / clk_period_ns);
+    $display("WINDOW bist_to_ns %0d", int'($realtime));
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles < MARCH_CYCLES - 40 || cycles > BIST_LIMIT)
       fail($sformatf("BIST took about %0d cycles, expected %0d to %0d", cycles, MARCH_CYCLES, BIST_LIMIT));
