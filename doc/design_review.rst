@@ -223,7 +223,7 @@ specification.
 3. Flow runs so far
 ===================
 
-The flow has reached a routed layout and a whole sign-off run. The results so far of the flow runs named above are
+The flow has reached a routed layout and whole sign-off runs. The results so far of the flow runs named above are
 listed below, from the run records. The testbench runs are not listed here.
 
 .. list-table::
@@ -239,24 +239,27 @@ listed below, from the run records. The testbench runs are not listed here.
    * - DR-11
      - 8,701 tracks of overflow in the first global route, and none from R13 on, after single-cut grid via stacks
        and a placement density of 0.50. CH2 is 206.5 um, below the 220 um of the fix, because the channels now
-       share the height by nets. The whole sign-off run full_2 finds no DRC error and LVS passes.
-     - R2 to R5, R9 to R16, full_2
+       share the height by nets. The whole sign-off run full_6 (layout R21) finds no DRC error and LVS passes.
+     - R2 to R5, R9 to R16, R21, full_6
    * - DR-12
      - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
        fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
-       hold cells delay SRAM inputs. The whole sign-off run full_2 gives +0.023 ns of hold, a clk skew of
-       0.198 ns and a latency of 1.83 ns.
-     - R16, full_2
+       hold cells delay SRAM inputs. On layout R21 the macro clock pins lead by 0.279 ns at the slow corner, and
+       the whole sign-off run full_6 gives +0.057 ns of hold, a clk skew of 0.216 ns and a latency of 1.76 ns.
+     - R16, R21, full_6
    * - DR-14
-     - Not run. The whole sign-off run full_2 gives 60.1 mW for the virus and a static drop of 8.0 mV (0.67%) at
-       the virus power.
-     - full_2 (virus only)
+     - ``make bist-power`` on layout R21: the BIST run averages 59.01 mW over its 115 us, against 96.04 mW for the
+       virus in the same analysis (routed netlist, typical corner), and its static drop is 8.13 mV on VDD and
+       7.36 mV on VSS. The average hides the current of one group of macros inside the run, which is not
+       resolved. The whole sign-off run full_6 gives 58.57 mW for the virus by its own activity and a drop of
+       7.54 mV (0.63%) at the virus power.
+     - R21, full_6
    * - DR-15
-     - The clk setup slack of the routed block is +0.582 ns at the slow corner on extracted wires. The coefficient
-       read path is not reported alone. The whole sign-off run full_2 misses setup by 0.015 ns on one path at
-       the slow corner, from the basis generator to the crossbar (``u_basis_generator`` ``valid_line[6]`` to
-       ``u_operand_crossbar`` ``operand_a[57]``), not on the coefficient read path.
-     - R8, R16, full_2
+     - The clk setup slack of the routed block R21 is +0.291 ns at the slow corner in the whole sign-off run
+       full_6, in every mode. The coefficient read path is not reported alone. The earlier misses of R17 to R20
+       were on paths from the basis generator to the crossbar and from the combined capture read register to the
+       BIST fail register, not on the coefficient read path.
+     - R8, R16, R21, full_6
    * - DR-17
      - The virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle window, with pauses of at
        most 31 cycles.

@@ -320,7 +320,10 @@ Total                              13                           1.171
 The floorplan script derives the outline from the synthesized netlist, counting each register at the size of its
 scan twin. The netlist of the RTL of commit 6c8cc38 (runs R12 to R16) holds 600,017 um2 of cells, so the core is
 (0.600 + 1.171) / 0.52 = 3.41 mm2, which at 3:2 and snapped to the rows and sites gives the figures below. The plan
-had assumed 0.6 mm2 of cells and a core of about 2,260 um by 1,506 um. The outline is frozen with the RTL.
+had assumed 0.6 mm2 of cells and a core of about 2,260 um by 1,506 um. The outline is frozen with the RTL: the
+floorplan script takes the frozen core and reports the size that the rule would give beside it. The netlist of run
+R21 (598,801 um2, after a change of the flow constraints) fills the frozen core to 51.9%, where the rule alone would
+have drawn it one site narrower.
 
 ==========================================  =============================
 Figure (runs R12 to R16)                    Value
@@ -469,12 +472,12 @@ The full-precision basis generator that the design review (DR-5) replaced would 
 
 The RTL is frozen at commit 6058876, where ``rtl/`` last changed. A later change of the RTL needs a reason from a run
 record, a review or a failing test. The outline that the starting utilization of 52% gave is frozen with the RTL.
-Its figures below come from the whole sign-off run full_2 on that RTL.
+Its figures below come from the whole sign-off run full_6 on that RTL (layout of run R21).
 
 ==========================================  =============================
-Figure (whole sign-off run full_2)          Value
+Figure (whole sign-off run full_6)          Value
 ==========================================  =============================
 Die                                         2,300.64 x 1,561.14 um (3.592 mm2)
 Core                                        2,260.32 x 1,508.22 um (3.409 mm2)
-Utilization of the routed design            55.4% (cells, taps and macros over the core)
+Utilization of the routed design            55.5% (cells, taps and macros over the core)
 ==========================================  =============================

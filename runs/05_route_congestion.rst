@@ -3,9 +3,9 @@
 .. Global route overflow: cause and fixes
 .. ============================================================================
 
-=====================================
+========================================
 R9 to R13: global route with no overflow
-=====================================
+========================================
 
 1. Result
 =========

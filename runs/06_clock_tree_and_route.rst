@@ -3,9 +3,9 @@
 .. Clock trees, routing, the last repairs and the final database
 .. ============================================================================
 
-==========================================
+===========================================
 R14 to R16: clock tree, route and final GDS
-==========================================
+===========================================
 
 1. Result
 =========

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===================================
-R16 to R18: sign-off of the layouts
+R16 to R21: sign-off of the layouts
 ===================================
 
 1. Runs
@@ -20,12 +20,17 @@ Run    Out folder      Verdict                     Failed checks
 R16    runK_timing     PARTIAL (slack,             none: setup +0.141 ns, hold +0.069 ns,
                        electrical, clocks only)    clock latency 1.614 ns, skew 0.183 ns
 R17    full_2          FAIL                        antenna (1 net), slack (setup -0.015 ns), record
-R18    full_3          not finished at writing     slack (setup -0.013 ns); antenna passes
+R18    full_3          lost (see section 3)        slack (setup -0.013 ns); antenna passes
+R19    full_4          OPEN                        none; open: goals (update length)
+R20    full_5          stopped in DRC              slack (setup -0.059 ns); LVS passes
+R21    full_6          OPEN                        none; open: goals (update length)
 =====  ==============  ==========================  =================================================
 
 R16 is the layout of section 1 of the previous record, on the RTL of commit
 6c8cc38. R17 adds the scan output gates of commit 055499e, and R18 the
 antenna protection and the setup margin of the last repairs (commit be454b6).
+R19 to R21 are recorded in ``08_closure.rst``; R21 is the layout of commit
+0a20ff5.
 
 2. R17
 ======
@@ -61,10 +66,52 @@ slow slews cost more than the capacitance alone. A setup margin of 0.15 ns
 in the last repairs (R18) did not reach it. A margin of 0.30 ns is under
 test at the time of writing.
 
-3. Not checked
+3. R18
+======
+
+``full_3`` ran with ``--record`` and wrote ``runs/signoff.csv``, whose setup
+slack of -0.013 ns and hold slack of +0.023 ns are the figures of R18. Its out
+folder and summary were lost with the build machine before they were read,
+so its DRC and LVS verdicts are not known. The file was not committed, and
+``full_6`` wrote it again.
+
+4. R21
+======
+
+``full_6`` ran on the layout of commit 0a20ff5 with ``--record``, in
+24 minutes. Its summary ends::
+
+  PASS  drc          3 of 3 items passed, 1447 s
+  OPEN  goals        0 of 1 items passed, 0 s
+        fail bench_update_cycles: 40722 (at most 31552) [open: the locked bound
+        of 31,552 is the four-lane figure; ...]
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN dpd_adapt (not signed off): 28 passed; open: goals; not
+  applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, from the run's report:
+
+==============================================  ==============================
+Figure                                          full_6
+==============================================  ==============================
+Setup slack, slow corner (func, bist)           +0.291 ns
+Setup slack, slow corner (shift, 40 ns)         +16.947 ns
+Hold slack, worst corner (fast)                 +0.057 ns
+clk latency and skew                            1.758 ns, 0.216 ns
+Clock-pin slew at typical                       63.6 ps
+Static drop at the virus power                  VDD 0.63% (7.54 mV), VSS 0.58%
+Power of the virus run, typical corner          58.57 mW
+DRC (862 rules), LVS, antenna, routing          0 markers, pass, pass, pass
+Die and core                                    2,300.64 x 1,561.14 um, 2,260.32 x 1,508.22 um
+Utilization (cells, taps and macros)            55.5%
+Cells after synthesis, logic cells              30,921, 29,503
+Coverage, lines and branches                    100% (1,011), 100% (403)
+Mutants caught, all and control                 27 of 30 (90%), 19 of 20 (95%)
+==============================================  ==============================
+
+5. Not checked
 ==============
 
-R18's DRC and LVS had not finished when this record was written, and the
-record check needs a run with ``--record`` to finish before
-``runs/signoff.csv`` can be committed. The goal on the update length stays
-open, as the pending list says.
+The goal on the update length stays open, as the pending list says. DRC does
+not look inside the kit's macros, and density was not checked (the run's own
+notes). ``full_5`` was stopped in DRC, when R21 replaced its layout.

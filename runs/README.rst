@@ -22,33 +22,36 @@ detailed router's own rule violations. Cell area counts no fill.
 
 The table lists every run that decided something, failed ones included.
 
-====  ========  ===============  =======  =======  =======  ==========  =====  ==========  =========================
-Run   Commit    Stage reached    WNS ns   TNS ns   Hold ns  Overflow    DRC    Cell um2    Record
-====  ========  ===============  =======  =======  =======  ==========  =====  ==========  =========================
-R1    d20085e   placement        +0.318   0.000    -0.693   not run     --     764,260     `01_first_synthesis`_
-R2    24d02b7*  global route     -0.747   -2.238   --       8,701       --     --          `02_channels_and_route`_
-R3    24d02b7*  global route     +0.101   0.000    --       572         --     --          `02_channels_and_route`_
-R4    24d02b7*  global route     +0.262   0.000    --       108         --     774,016     `02_channels_and_route`_
-R5    24d02b7   global route     +0.286   0.000    -0.703   24          --     771,071     `02_channels_and_route`_
-R6    8d190b6   global route     +0.326   0.000    -0.692   4           --     702,008     `03_ci_stops`_ (invalid)
-R7    cba6022   global route     +0.369   0.000    -0.681   23          --     686,014     `04_placement_timing`_
-R8    30e5729   global route     +0.651   0.000    -0.696   10          --     682,055     `04_placement_timing`_
-R9    6f4c974*  global route     +0.715   0.000    -0.703   706         --     661,262     `05_route_congestion`_
-R10   6f4c974*  global route     +0.701   0.000    -0.688   1 (3, 2, 4) --     658,678     `05_route_congestion`_
-R11   6f4c974*  final            +0.541   0.000    +0.022   0           2      705,197     `05_route_congestion`_
-R12   6c8cc38   global route     +0.558   0.000    -0.658   14 (51)     --     --          `05_route_congestion`_
-R13   6c8cc38   global route     +0.455   0.000    -0.677   0 (0)       --     670,080     `05_route_congestion`_
-R14   04ccea3   final            +0.136   0.000    +0.101   0           0      745,862     `06_clock_tree_and_route`_
-R16   076e3d3   final            +0.582   0.000    +0.071   0           0      715,988     `06_clock_tree_and_route`_
-R17   30ea2dc   sign-off         -0.015   -0.015   +0.023   0           0      717,653     `07_signoff`_
-R18   be454b6   sign-off         -0.013   -0.013   --       0           0      717,659     `07_signoff`_
-====  ========  ===============  =======  =======  =======  ==========  =====  ==========  =========================
+====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
+Run   Commit    Stage reached    WNS ns   TNS ns   Hold ns  Overflow      DRC    Cell um2    Record
+====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
+R1    d20085e   placement        +0.318   0.000    -0.693   not run       --     764,260     `01_first_synthesis`_
+R2    24d02b7*  global route     -0.747   -2.238   --       8,701         --     --          `02_channels_and_route`_
+R3    24d02b7*  global route     +0.101   0.000    --       572           --     --          `02_channels_and_route`_
+R4    24d02b7*  global route     +0.262   0.000    --       108           --     774,016     `02_channels_and_route`_
+R5    24d02b7   global route     +0.286   0.000    -0.703   24            --     771,071     `02_channels_and_route`_
+R6    8d190b6   global route     +0.326   0.000    -0.692   4             --     702,008     `03_ci_stops`_ (invalid)
+R7    cba6022   global route     +0.369   0.000    -0.681   23            --     686,014     `04_placement_timing`_
+R8    30e5729   global route     +0.651   0.000    -0.696   10            --     682,055     `04_placement_timing`_
+R9    6f4c974*  global route     +0.715   0.000    -0.703   706           --     661,262     `05_route_congestion`_
+R10   6f4c974*  global route     +0.701   0.000    -0.688   1 (3, 2, 4)   --     658,678     `05_route_congestion`_
+R11   6f4c974*  final            +0.541   0.000    +0.022   0             2      705,197     `05_route_congestion`_
+R12   6c8cc38   global route     +0.558   0.000    -0.658   14 (51)       --     --          `05_route_congestion`_
+R13   6c8cc38   global route     +0.455   0.000    -0.677   0 (0)         --     670,080     `05_route_congestion`_
+R14   04ccea3   final            +0.136   0.000    +0.101   0             0      745,862     `06_clock_tree_and_route`_
+R16   076e3d3   final            +0.582   0.000    +0.071   0             0      715,988     `06_clock_tree_and_route`_
+R17   30ea2dc   sign-off         -0.015   -0.015   +0.023   0             0      717,653     `07_signoff`_
+R18   be454b6   sign-off         -0.013   -0.013   --       0             0      717,659     `07_signoff`_
+R19   6fced84   sign-off         +0.378   0.000    +0.103   0             0      720,509     `08_closure`_
+R20   189b288   sign-off         -0.059   -0.059   --       0             0      720,516     `08_closure`_
+R21   0a20ff5   sign-off         +0.291   0.000    +0.057   0             0      722,939     `08_closure`_
+====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
 settings that the run's record gives. The WNS of R2 to R5 is taken after
 global route, with parasitics estimated from the routes, and that of R1 and
-R6 to R8 after detailed placement. After global route R7 gives +0.397 ns and
-R8 +0.033 ns. Hold before the clock tree is reported but not repaired, since
+R6 to R8 after detailed placement. After global route R7 gives +0.397   ns and
+R8 +0.033 ns. Hold before the clock tree is reported but not repaired  , since
 the tree and the early macro clocks change it.
 
 R1 to R5 ran on the four-lane RTL, and R6 to R8 on the three-lane RTL
@@ -59,7 +62,15 @@ overflow column a figure in brackets is that of the routing stage's global
 routes behind the clock tree. R11's two violations were a supply pin at the
 south tap that reached past its metal, mended for R14. R15, the clock tree
 of R16 built alone, is recorded with R16. The timing figures of R17 and R18
-are sign-off's, at the slow corner for setup and over all corners for hold.
+are sign-off's, at the slow corner for setup and over all corners for hold,
+and so are those of R19 to R21. R18 was built again at commit a25d802, whose
+flow files are those of be454b6, in an empty build folder; its record
+(``08_closure``) gives the flow's own figures of that build. R19's die is one
+site narrower than the frozen outline, which R20 restores.
+
+``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
+wrote it in run ``full_6`` (R21), and sign-off's record check compares later
+runs with it.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
@@ -68,3 +79,4 @@ are sign-off's, at the slow corner for setup and over all corners for hold.
 .. _05_route_congestion: 05_route_congestion.rst
 .. _06_clock_tree_and_route: 06_clock_tree_and_route.rst
 .. _07_signoff: 07_signoff.rst
+.. _08_closure: 08_closure.rst
