@@ -162,7 +162,7 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
 SIGNOFF        ?= signoff
 SIGNOFF_CHECKS := check-scan check-reset-x check-clock-tree check-ir
 SIGNOFF_INPUTS := SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_NETLIST=$(FLOW_DIR)/final.v \
-	CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final_%.spef \
 	IR_DB=$(FLOW_DIR)/final.odb IR_SPEF=$(FLOW_DIR)/final.spef
 
 signoff: $(FLOW_DIR)/final.gds
@@ -290,6 +290,8 @@ doc/figures/routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 CHECK_DIR           := $(BUILD)/checks
 CLOCK_DB            ?= $(FLOW_DIR)/08_clock_tree.odb
+# A % in CLOCK_SPEF stands for the corner, for the final database's
+# corner copies of its extraction
 CLOCK_SPEF          ?=
 CLOCK_MAX_SKEW      ?= 0.6
 CLOCK_MAX_INSERTION ?= 3.0
@@ -309,7 +311,7 @@ CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --d
 
 $(CHECK_DIR)/clock/latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/corner_libraries.tcl
 	mkdir -p $(@D)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_TABLE=$@ \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(subst %,$*,$(CLOCK_SPEF)) CLOCK_CORNER=$* CLOCK_TABLE=$@ \
 	$(PNR_CMD) scripts/clock_latency.tcl > $(@D)/latency_$*.log 2>&1 || (tail -20 $(@D)/latency_$*.log; rm -f $@; exit 1)
 
 check-clock-tree: $(CLOCK_TABLES)

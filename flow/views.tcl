@@ -36,9 +36,20 @@ read_sdc constraints/$mode.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
+# The slow and fast corners take the nominal extraction scaled by their
+# factor of corner_cap_scale (max and min RC), and the typical corner takes
+# it as it is.
 extract_parasitics -ext_model_file $rc_rules
-write_spef $view_dir/${design}_$corner.spef
-read_spef  $view_dir/${design}_$corner.spef
+set spef $view_dir/${design}_$corner.spef
+if {[dict exists $corner_cap_scale $corner]} {
+    write_spef $view_dir/${design}_nominal_$corner.spef
+    puts [exec python3 [file join $flow_scripts scale_spef.py] $view_dir/${design}_nominal_$corner.spef $spef \
+        [dict get $corner_cap_scale $corner]]
+    file delete $view_dir/${design}_nominal_$corner.spef
+} else {
+    write_spef $spef
+}
+read_spef $spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {
