@@ -244,7 +244,7 @@ listed below, from the run records. The testbench runs are not listed here.
    * - DR-12
      - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
        fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
-       hold cells delay SRAM inputs. On layout R21 the macro clock pins lead by 0.279 ns at the slow corner, and
+       hold cells delay SRAM inputs. On layout R21 the macro clock pins lead by 0.288 ns at the slow corner, and
        the whole sign-off run full_6 gives +0.057 ns of hold, a clk skew of 0.216 ns and a latency of 1.76 ns.
      - R16, R21, full_6
    * - DR-14

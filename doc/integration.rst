@@ -99,9 +99,9 @@ pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coeffic
 =======  =========  ========================================  =========================================
 
 The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The routed block of
-run R21, on its nominal extraction, has an insertion delay of 1.690 ns at the slow corner and 0.798 ns at the fast
-corner, with a skew of 0.451 ns and 0.208 ns, most of it the planned lead of the macro clock pins (0.279 ns and
-0.113 ns); among the registers alone the skew is 0.160 ns and 0.097 ns. In run R16 the ``pclk`` tree had a skew of
+run R21, at max RC at the slow corner and min RC at the fast one, has an insertion delay of 1.767 ns and 0.761 ns,
+with a skew of 0.478 ns and 0.195 ns, most of it the planned lead of the macro clock pins (0.288 ns and 0.110 ns);
+among the registers alone the skew is 0.168 ns and 0.089 ns. In run R16 the ``pclk`` tree had a skew of
 0.304 ns and 0.138 ns; it was not measured again. In ``shift`` both clock pins must be driven from one tester
 source at 25 MHz, because the two trees are then timed against each other.
 

@@ -141,5 +141,9 @@ Sign-off's slack, electrical and clock groups (out folder ``s2``)::
   PASS  clocks       24 of 24 items passed, 173 s
   figures: period_ns=7.41 setup_slack_ns=0.2906 hold_slack_ns=0.057417
 
-The flow's setup figure is 32 ps above sign-off's and its hold figure 41 ps above it. The whole sign-off run of R21
+The flow's setup figure is 32 ps above sign-off's and its hold figure 41 ps above it. The own clock check on this
+database, at max RC at the slow corner and min RC at the fast one (``make check-clock-tree`` with
+``CLOCK_SPEF=build/flow/final_%.spef``), gives an insertion delay of 1.767 ns and 0.761 ns, a skew of 0.478 ns and
+0.195 ns (0.168 ns and 0.089 ns among the registers), and macro clock pins 0.288 ns and 0.110 ns ahead of the
+register mean; on the nominal extraction the figures were 1.690 ns and 0.798 ns, 0.451 ns and 0.208 ns. The whole sign-off run of R21
 is recorded in ``07_signoff.rst``, and the project's own checks on it in ``ir_final.rst`` and the README.
