@@ -109,6 +109,18 @@ Coverage, lines and branches                    100% (1,011), 100% (403)
 Mutants caught, all and control                 27 of 30 (90%), 19 of 20 (95%)
 ==============================================  ==============================
 
+``make signoff`` ran the whole sign-off again on the same layout at commit
+fd373c1, in its default out folder ``dpd_adapt``, followed by the project's
+own checks (26 minutes at 4 threads). Sign-off's record check now compares
+the run with ``runs/signoff.csv``::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF OPEN dpd_adapt (not signed off): 29 passed; open: goals; not
+  applicable: frozen, rebuilt, levels, faults
+
+and the scan shift, four-state reset, clock-tree and drop checks that follow
+it all pass.
+
 5. Not checked
 ==============
 
