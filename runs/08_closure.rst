@@ -133,7 +133,8 @@ does not know, which a malformed entry was seen to do. The last repairs report::
   router violations                       0
 
 The routed figure is that of the detailed route before these repairs, not of R20's final database, so it is not
-compared with ``full_5``. The final report reads setup +0.323 ns and hold +0.098 ns, with 43,550 cells, 110,014 fill cells and 722,939 um2 of cell area.
+compared with ``full_5``. The final report reads setup +0.323 ns and hold +0.098 ns, with 43,550 cells, 110,014 fill
+cells and 722,939 um2 of cell area.
 Sign-off's slack, electrical and clock groups (out folder ``s2``)::
 
   PASS  electrical   28 of 28 items passed, 65 s
@@ -145,5 +146,6 @@ The flow's setup figure is 32 ps above sign-off's and its hold figure 41 ps abov
 database, at max RC at the slow corner and min RC at the fast one (``make check-clock-tree`` with
 ``CLOCK_SPEF=build/flow/final_%.spef``), gives an insertion delay of 1.767 ns and 0.761 ns, a skew of 0.478 ns and
 0.195 ns (0.168 ns and 0.089 ns among the registers), and macro clock pins 0.288 ns and 0.110 ns ahead of the
-register mean; on the nominal extraction the figures were 1.690 ns and 0.798 ns, 0.451 ns and 0.208 ns. The whole sign-off run of R21
-is recorded in ``07_signoff.rst``, and the project's own checks on it in ``ir_final.rst`` and the README.
+register mean; on the nominal extraction the figures were 1.690 ns and 0.798 ns, 0.451 ns and 0.208 ns. The whole
+sign-off run of R21 is recorded in ``07_signoff.rst``, and the project's own checks on it in ``ir_final.rst`` and
+the README.
