@@ -358,9 +358,11 @@ check-ir: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	cat $(IR_WORK)/ir.rpt
 
 # Power and drop of the BIST run on the same layout, at its own power, beside
-# the virus's (the design review, DR-14). It reports and judges nothing
-# beyond the drop limit.
-BIST_WORK := $(CHECK_DIR)/ir_bist
+# the virus's (the design review, DR-14): over the whole run, and over each
+# third of it, since the march takes the same time in each of its three macro
+# groups. It reports and judges nothing beyond the drop limit.
+BIST_WORK  := $(CHECK_DIR)/ir_bist
+BIST_PARTS := 1 2 3
 
 $(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES)
 	$(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) $< +test=bist \
@@ -372,6 +374,14 @@ bist-power: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl
 	IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(BIST_WORK)/ir_map.log 2>&1 || (tail -20 $(BIST_WORK)/ir_map.log; exit 1)
 	$(IR_REPORT) $(BIST_WORK) --figures $(BIST_WORK) > $(BIST_WORK)/ir.rpt || (cat $(BIST_WORK)/ir.rpt; exit 1)
 	cat $(BIST_WORK)/ir.rpt
+	for part in $(BIST_PARTS); do \
+	  mkdir -p $(BIST_WORK)/part$$part && \
+	  IR_DB=$(IR_DB) IR_VCD=$< IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(BIST_WORK)/part$$part IR_SCALE=1.0 \
+	  IR_WORKLOAD=bist IR_WINDOW_PART=$$part/3 IR_SPEF=$(IR_SPEF) \
+	  $(PNR_CMD) scripts/ir_map.tcl > $(BIST_WORK)/part$$part/ir_map.log 2>&1 || exit 1; \
+	  $(IR_REPORT) $(BIST_WORK)/part$$part > $(BIST_WORK)/part$$part/ir.rpt || exit 1; \
+	done
+	grep -H -E "window|bist power mW|worst drop mV" $(foreach part,$(BIST_PARTS),$(BIST_WORK)/part$(part)/ir.rpt)
 
 # The same layout fed at one tap a rail must fail
 check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl

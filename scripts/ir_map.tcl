@@ -63,6 +63,17 @@ if {!$passed || ![dict exists $window from] || ![dict exists $window to]} {
     error "$sim_log: the $workload run did not pass or printed no window"
 }
 
+# IR_WINDOW_PART K/N takes the K-th of N equal parts of the window alone.
+if {[info exists ::env(IR_WINDOW_PART)] && $::env(IR_WINDOW_PART) ne ""} {
+    if {![regexp {^(\d+)/(\d+)$} $::env(IR_WINDOW_PART) -> part parts] || $part < 1 || $part > $parts} {
+        error "IR_WINDOW_PART must be K/N with 1 <= K <= N, not $::env(IR_WINDOW_PART)"
+    }
+    set from   [dict get $window from]
+    set length [expr {double([dict get $window to] - $from) / $parts}]
+    dict set window from [expr {round($from + ($part - 1) * $length)}]
+    dict set window to   [expr {round($from + $part * $length)}]
+}
+
 # The window is given in ns and read_vcd takes the dump's own time steps
 set dump [open $vcd_file]
 set header [read $dump 4096]
