@@ -248,11 +248,13 @@ listed below, from the run records. The testbench runs are not listed here.
        the whole sign-off run full_6 gives +0.057 ns of hold, a clk skew of 0.216 ns and a latency of 1.76 ns.
      - R16, R21, full_6
    * - DR-14
-     - ``make bist-power`` on layout R21: the BIST run averages 59.01 mW over its 115 us, against 96.04 mW for the
-       virus in the same analysis (routed netlist, typical corner), and its static drop is 8.13 mV on VDD and
-       7.36 mV on VSS. The average hides the current of one group of macros inside the run, which is not
-       resolved. The whole sign-off run full_6 gives 58.57 mW for the virus by its own activity and a drop of
-       7.54 mV (0.63%) at the virus power.
+     - ``make bist-power`` on layout R21 (routed netlist, typical corner): the thirds of the BIST run, one macro
+       group each, draw 87.7, 86.6 and 44.2 mW against 96.0 mW for the virus in the same analysis, whose SRAM
+       model charges every clocked capture macro in the first two thirds, enabled or not. The largest static
+       drop of a third is 13.40 mV on VSS beside ``equation_module0`` in the last third, at its own power; the
+       drop is linear in the currents, so 1.25 times that power gives 16.8 mV, under the 24 mV limit but above
+       the virus's own worst point (11.20 mV at 1.25 times). The whole sign-off run full_6 gives 58.57 mW for the
+       virus by its own activity and a drop of 7.54 mV (0.63%) at the virus power.
      - R21, full_6
    * - DR-15
      - The clk setup slack of the routed block R21 is +0.291 ns at the slow corner in the whole sign-off run
