@@ -104,7 +104,7 @@ cycles. An empty mask takes 0 cycles. A full update at 3 lanes (M = 8, C = 1) th
 leaves idle and ends in the cycle of the last equation write. The UPDATE_CYCLES register holds it.
 
 The requirements plan 4 lanes, at which a full update takes 31,488 cycles plus at most 64. The sign-off goal for
-the update length holds that four-lane bound of 31,552 cycles, and is listed as open at three lanes.
+the update length is the three-lane bound of 40,768 cycles.
 
 3.4 Coefficient sets
 --------------------

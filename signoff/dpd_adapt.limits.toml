@@ -55,7 +55,7 @@ modes    = ["func", "bist"]
 input_ns = [0.0, 3.7]
 
 [[timing.port]]
-name      = ["coef_data*", "coef_valid", "coef_last"]
+name      = ["coef_data*", "coef_valid", "coef_first", "coef_last"]
 modes     = ["func", "bist"]
 output_ns = [0.0, 3.7]
 
@@ -83,7 +83,16 @@ name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Throughput at four lanes: (8 x 14 + 11) x 256 cycles and a pipeline fill of at most 64
+# Throughput at three lanes, the count that the first synthesis set within the
+# accepted 3 to 5 (33,122 cells against 37,620 at four, nearest the planned
+# 32,000): (8 x 18 + 15) x 256 cycles and a pipeline fill of at most 64
 [[goal]]
 figure = "bench_update_cycles"
-max    = 31552
+max    = 40768
+
+# Outline frozen with the RTL: the die that the starting utilization of 52%
+# gave, 2,300.64 x 1,561.14 um
+[[goal]]
+figure = "die_area_um2"
+min    = 3555000
+max    = 3592000

@@ -129,14 +129,3 @@ sources.VDD = [["TopMetal2",    5.00, 1428.36], ["TopMetal2",    5.00,  974.76],
 sources.VSS = [["TopMetal2",    5.00, 1443.36], ["TopMetal2",    5.00,  989.76],
                ["TopMetal2", 2295.64, 1443.36], ["TopMetal2", 2295.64,  989.76],
                ["TopMetal2", 1139.66,    5.00]]
-
-# ----------------------------------------------------------------------------
-# Budgets of ports that the limits file lacks
-# ----------------------------------------------------------------------------
-# coef_first marks word 0 of a coefficient set and leaves from a pin register
-# beside coef_valid, so it takes the link output delay of the specification,
-# section 8.
-[[timing.port]]
-name      = ["coef_first"]
-modes     = ["func", "bist"]
-output_ns = [0.0, 3.7]
