@@ -358,30 +358,88 @@ check-ir: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	cat $(IR_WORK)/ir.rpt
 
 # Power and drop of the BIST run on the same layout, at its own power, beside
-# the virus's (the design review, DR-14): over the whole run, and over each
-# third of it, since the march takes the same time in each of its three macro
-# groups. It reports and judges nothing beyond the drop limit.
-BIST_WORK  := $(CHECK_DIR)/ir_bist
-BIST_PARTS := 1 2 3
+# the virus's (the design review, DR-14): over the whole run, and over the
+# window of each macro group, which the BIST wrapper bench prints from the
+# macros' BIST_EN pins. It judges only the drop limit.
+BIST_WORK   := $(CHECK_DIR)/ir_bist
+BIST_GROUPS := 1 2 3
+BIST_SCOPE  := bist_fault_tb/bench/dut
 
-$(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES)
-	$(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) $< +test=bist \
-	|| (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
+$(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tb/bist_fault_tb.sv
+	ACTIVITY_TOP=bist_fault_tb $(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) tb/bist_fault_tb.sv $< \
+	+test=bist +define+BIST_NETLIST || (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
 
+# Macros of each group, as the march runs them
+BIST_GROUP1 := u_capture_store.cap_module[0-3].macro
+BIST_GROUP2 := u_capture_store.cap_module[4-7].macro u_capture_store.cap_combined.macro
+BIST_GROUP3 := u_equation_store.* u_coefficient_store.*
+
+# Window, folder
+define run_bist_ir
+	mkdir -p $(2)
+	IR_DB=$(IR_DB) IR_VCD=$(BIST_WORK)/bist.vcd IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(2) IR_SCALE=1.0 \
+	IR_WORKLOAD=bist IR_WINDOW=$(1) IR_VCD_SCOPE=$(BIST_SCOPE) IR_SPEF=$(IR_SPEF) \
+	$(PNR_CMD) scripts/ir_map.tcl > $(2)/ir_map.log 2>&1 || (tail -20 $(2)/ir_map.log; exit 1)
+	$(IR_REPORT) $(2) --figures $(2) > $(2)/ir.rpt || (cat $(2)/ir.rpt; exit 1)
+endef
+
+$(BIST_WORK)/ir.rpt: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl scripts/macro_power.py
+	$(call run_bist_ir,bist,$(BIST_WORK))
+
+$(BIST_WORK)/group%/ir.rpt: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl scripts/macro_power.py
+	$(call run_bist_ir,bist_group$*,$(BIST_WORK)/group$*)
+
+# Every macro outside the running group must draw only its leakage and the
+# energy of its toggling input pins, with no clock-pin energy
 .PHONY: bist-power
-bist-power: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl
-	IR_DB=$(IR_DB) IR_VCD=$< IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(BIST_WORK) IR_SCALE=1.0 IR_WORKLOAD=bist \
-	IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(BIST_WORK)/ir_map.log 2>&1 || (tail -20 $(BIST_WORK)/ir_map.log; exit 1)
-	$(IR_REPORT) $(BIST_WORK) --figures $(BIST_WORK) > $(BIST_WORK)/ir.rpt || (cat $(BIST_WORK)/ir.rpt; exit 1)
+bist-power: $(BIST_WORK)/ir.rpt $(foreach group,$(BIST_GROUPS),$(BIST_WORK)/group$(group)/ir.rpt)
 	cat $(BIST_WORK)/ir.rpt
-	for part in $(BIST_PARTS); do \
-	  mkdir -p $(BIST_WORK)/part$$part && \
-	  IR_DB=$(IR_DB) IR_VCD=$< IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(BIST_WORK)/part$$part IR_SCALE=1.0 \
-	  IR_WORKLOAD=bist IR_WINDOW_PART=$$part/3 IR_SPEF=$(IR_SPEF) \
-	  $(PNR_CMD) scripts/ir_map.tcl > $(BIST_WORK)/part$$part/ir_map.log 2>&1 || exit 1; \
-	  $(IR_REPORT) $(BIST_WORK)/part$$part > $(BIST_WORK)/part$$part/ir.rpt || exit 1; \
-	done
-	grep -H -E "window|bist power mW|worst drop mV" $(foreach part,$(BIST_PARTS),$(BIST_WORK)/part$(part)/ir.rpt)
+	grep -H -E "window|bist power mW|worst drop mV" $(foreach group,$(BIST_GROUPS),$(BIST_WORK)/group$(group)/ir.rpt)
+	$(PYTHON) scripts/check_power_method.py idle \
+	  $(foreach group,$(BIST_GROUPS),--window $(BIST_WORK)/group$(group) "$(BIST_GROUP$(group))") \
+	  > $(BIST_WORK)/idle.rpt || (cat $(BIST_WORK)/idle.rpt; exit 1)
+	cat $(BIST_WORK)/idle.rpt
+
+# The power method on cases with a known answer: each window of the virus
+# and of the BIST run must draw the mean of its two halves within 1%, and the
+# timer's own figure, which weighs the macros' clock-pin energy by the
+# product of pin shares, must miss that on the BIST run.
+METHOD_WORK := $(CHECK_DIR)/power_method
+
+# Dump, log, workload, window, scope, part, folder
+define run_power
+	mkdir -p $(7)
+	IR_DB=$(IR_DB) IR_VCD=$(1) IR_SIM_LOG=$(2) IR_DIR=$(7) IR_SCALE=1.0 IR_WORKLOAD=$(3) IR_WINDOW=$(4) \
+	IR_VCD_SCOPE=$(5) IR_WINDOW_PART=$(6) IR_SPEF=$(IR_SPEF) IR_POWER_ONLY=1 \
+	$(PNR_CMD) scripts/ir_map.tcl > $(7)/ir_map.log 2>&1 || (tail -20 $(7)/ir_map.log; exit 1)
+endef
+
+$(METHOD_WORK)/virus_%/ir_summary.txt: $(IR_WORK)/virus.vcd scripts/ir_map.tcl scripts/macro_power.py
+	$(call run_power,$(IR_WORK)/virus.vcd,$(IR_WORK)/virus.log,virus,virus,,$(subst _,/,$(subst whole,,$(subst half,,$*))),$(@D))
+
+$(METHOD_WORK)/bist_%/ir_summary.txt: $(BIST_WORK)/bist.vcd scripts/ir_map.tcl scripts/macro_power.py
+	$(call run_power,$(BIST_WORK)/bist.vcd,$(BIST_WORK)/bist.log,bist,bist,$(BIST_SCOPE),$(subst _,/,$(subst whole,,$(subst half,,$*))),$(@D))
+
+METHOD_RUNS := $(foreach run,virus bist,$(foreach part,whole half1_2 half2_2,$(METHOD_WORK)/$(run)_$(part)/ir_summary.txt))
+
+.PHONY: check-power-method check-power-method-bad
+check-power-method: $(METHOD_RUNS)
+	status=0; \
+	for run in virus bist; do \
+	  $(PYTHON) scripts/check_power_method.py split $(METHOD_WORK)/$${run}_whole $(METHOD_WORK)/$${run}_half1_2 \
+	    $(METHOD_WORK)/$${run}_half2_2 || status=1; \
+	done; exit $$status
+
+# The idle check must also fail on the first group's window when the second
+# group is named as the running one
+check-power-method-bad: $(METHOD_RUNS) $(BIST_WORK)/group1/ir.rpt
+	! $(PYTHON) scripts/check_power_method.py split $(METHOD_WORK)/bist_whole $(METHOD_WORK)/bist_half1_2 \
+	  $(METHOD_WORK)/bist_half2_2 --figure analysis_power_mw > $(METHOD_WORK)/timer_alone.log 2>&1
+	grep "^FAIL  design (analysis_power_mw)" $(METHOD_WORK)/timer_alone.log
+	! $(PYTHON) scripts/check_power_method.py idle --window $(BIST_WORK)/group1 "$(BIST_GROUP2)" \
+	  > $(METHOD_WORK)/wrong_group.log 2>&1
+	grep "FAIL  u_capture_store.cap_module0.macro: clock pins" $(METHOD_WORK)/wrong_group.log
+	@echo "check-power-method-bad: the timer's own figure and the wrong group fail as they must"
 
 # The same layout fed at one tap a rail must fail
 check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
@@ -393,6 +451,78 @@ check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	grep -q "FAIL VDD: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
 	grep -q "FAIL VSS: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
 	@echo "check-ir-bad: one tap a rail fails the check as it must"
+
+# ----------------------------------------------------------------------------
+# BIST fault runs
+# ----------------------------------------------------------------------------
+# The bench's bist run under a wrapper that plants one memory fault a run.
+# A case is the fault's name and the BIST_FAIL bit of its macro, which must be
+# the only bit set. The wrapper reaches into the design, so the sign-off runs
+# never include it. In the summary, s4 stands for march element 4 with the
+# solid background and c4 for the same element with the checkerboard.
+.PHONY: check-bist-faults check-bist-faults-bad bist-groups
+
+BIST_FAULT_DIR     ?= $(CHECK_DIR)/bist_faults
+BIST_FAULT_BENCH   := $(BENCH_SOURCES) tb/bist_fault_tb.sv
+BIST_FAULT_RUN      = $(SIM_RUN) bist_fault_tb $(1)/sources.f $(1) +test=bist
+BIST_GROUP_NETLIST ?= $(IR_WORK)/netlist.v
+BIST_FAULT_CASES   := output_stuck0_cap_module5:5 \
+                      output_stuck1_cap_combined:8 \
+                      output_stuck0_coefficients:12 \
+                      cell_stuck1_equation_module1:10 \
+                      cell_flip_cap_module2:2 \
+                      coupling_down_cap_module0:0 \
+                      coupling_same_bit_equation_combiner:11 \
+                      coupling_same_bit_odd_equation_module0:9
+
+check-bist-faults: $(RTL_SOURCES) $(BIST_FAULT_BENCH)
+	rm -rf $(BIST_FAULT_DIR)/rtl && mkdir -p $(BIST_FAULT_DIR)/rtl
+	printf '%s\n' $(RTL_SOURCES) $(BIST_FAULT_BENCH) $(SIM_MODELS) > $(BIST_FAULT_DIR)/rtl/sources.f
+	@status=0; \
+	printf '%-39s %-4s %-56s %-24s %s\n' case bit "first flagged" "elements flagged" result; \
+	for case in $(BIST_FAULT_CASES); do \
+	  name=$${case%:*}; bit=$${case#*:}; log=$(BIST_FAULT_DIR)/rtl/$$name.log; \
+	  $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/rtl) +fault=$$name +bist_expect_fail=$$(printf '%x' $$((1 << bit))) \
+	    > $$log 2>&1 \
+	  && grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR' $$log \
+	  && test "$$(grep -c '^BIST macro .* FAIL$$' $$log)" = 1 && grep -q "^BIST macro $$bit .* FAIL$$" $$log \
+	  && test "$$(grep -c '^FIGURE bist_group[123]_[a-z]*_ns ' $$log)" = 6 \
+	  && result=PASS || { result=FAIL; status=1; }; \
+	  printf '%-39s %-4s %-56s %-24s %s\n' $$name $$bit \
+	    "$$(sed -n 's/^BIST first mismatch of .* ns: //p' $$log | head -1)" \
+	    "$$(sed -n 's/^BIST mismatches of [^:]*: \(.\)[a-z]* background, element \(.\).*/\1\2/p' $$log | xargs)" \
+	    $$result; \
+	done; \
+	echo "check-bist-faults: $$( [ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# The stuck output of cap_module5 judged against the bit of cap_module4 and
+# against a clean result, and the same-bit coupling fault held to descending
+# elements, must each fail the run
+check-bist-faults-bad: $(RTL_SOURCES) $(BIST_FAULT_BENCH)
+	rm -rf $(BIST_FAULT_DIR)/bad && mkdir -p $(BIST_FAULT_DIR)/bad
+	printf '%s\n' $(RTL_SOURCES) $(BIST_FAULT_BENCH) $(SIM_MODELS) > $(BIST_FAULT_DIR)/bad/sources.f
+	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=output_stuck0_cap_module5 +bist_expect_fail=10 \
+		> $(BIST_FAULT_DIR)/bad/other_bit.log 2>&1
+	grep 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000010' $(BIST_FAULT_DIR)/bad/other_bit.log
+	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=output_stuck0_cap_module5 +bist_expect_fail=0 \
+		> $(BIST_FAULT_DIR)/bad/clean.log 2>&1
+	grep 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000000' $(BIST_FAULT_DIR)/bad/clean.log
+	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=coupling_same_bit_equation_combiner +bist_expect_fail=800 \
+		+descending_only > $(BIST_FAULT_DIR)/bad/ascending.log 2>&1
+	grep 'an ascending element .* flagged the fault' $(BIST_FAULT_DIR)/bad/ascending.log
+	@echo "check-bist-faults-bad: the wrong expectations and the ascending find fail the runs as they must"
+
+# The fault-free march on the layout's netlist, for the group windows
+bist-groups: $(BIST_GROUP_NETLIST) $(BIST_FAULT_BENCH)
+	rm -rf $(BIST_FAULT_DIR)/netlist && mkdir -p $(BIST_FAULT_DIR)/netlist
+	printf '%s\n' $(BIST_GROUP_NETLIST) $(BIST_FAULT_BENCH) $(SIM_MODELS) > $(BIST_FAULT_DIR)/netlist/sources.f
+	$(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/netlist) +define+BIST_NETLIST > $(BIST_FAULT_DIR)/netlist/bist.log 2>&1 \
+	|| (tail -20 $(BIST_FAULT_DIR)/netlist/bist.log; exit 1)
+	grep -qx 'BENCH PASS' $(BIST_FAULT_DIR)/netlist/bist.log
+	! grep '^ERROR' $(BIST_FAULT_DIR)/netlist/bist.log
+	test "$$(grep -c '^FIGURE bist_group[123]_[a-z]*_ns ' $(BIST_FAULT_DIR)/netlist/bist.log)" = 6
+	grep -E '^(WINDOW bist_|FIGURE bist_group|BIST macro )' $(BIST_FAULT_DIR)/netlist/bist.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -13,16 +13,24 @@ set corner_names {
     fast    {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
 }
 
-proc read_corner_libraries {corner} {
+proc corner_library_files {corner} {
     if {![dict exists $::corner_names $corner]} {
         error "unknown corner $corner"
     }
     lassign [dict get $::corner_names $corner] cell_name macro_suffix
+    set files {}
     foreach lib $::slow_libs {
         set lib [string map [list sg13g2_stdcell_slow_1p08V_125C $cell_name _slow_1p08V_125C $macro_suffix] $lib]
         if {![file exists $lib]} {
             error "missing Liberty file $lib"
         }
+        lappend files $lib
+    }
+    return $files
+}
+
+proc read_corner_libraries {corner} {
+    foreach lib [corner_library_files $corner] {
         read_liberty $lib
     }
 }

@@ -10,12 +10,15 @@ set vcd_file  $::env(IR_VCD)
 set sim_log   $::env(IR_SIM_LOG)
 set out_dir   $::env(IR_DIR)
 set scale     $::env(IR_SCALE)
+# IR_POWER_ONLY stops after the power, for the checks of the power method
+set power_only [expr {[info exists ::env(IR_POWER_ONLY)] && $::env(IR_POWER_ONLY) eq "1"}]
 # The run whose window of activity is taken: the power virus by default,
-# or another testbench run that prints NAME_from_ns and NAME_to_ns on lines
-# that begin with FIGURE (the virus, whose window sign-off records) or
-# WINDOW (the BIST run, whose window is not a sign-off figure).
+# or another testbench run. The window is the one that the run prints as
+# NAME_from_ns and NAME_to_ns on lines that begin with FIGURE or WINDOW, and
+# NAME is the workload's unless IR_WINDOW names another (a BIST group).
 set workload  [expr {[info exists ::env(IR_WORKLOAD)] ? $::env(IR_WORKLOAD) : "virus"}]
-set vcd_scope dpd_adapt_tb/dut
+set window_name [expr {[info exists ::env(IR_WINDOW)] && $::env(IR_WINDOW) ne "" ? $::env(IR_WINDOW) : $workload}]
+set vcd_scope [expr {[info exists ::env(IR_VCD_SCOPE)] && $::env(IR_VCD_SCOPE) ne "" ? $::env(IR_VCD_SCOPE) : "dpd_adapt_tb/dut"}]
 set supply    1.2
 set rails     {VDD POWER VSS GROUND}
 file mkdir $out_dir
@@ -51,7 +54,7 @@ set window {}
 set passed 0
 set log [open $sim_log]
 foreach line [split [read $log] \n] {
-    if {[regexp "^(?:FIGURE|WINDOW) ${workload}_(from|to)_ns (\\d+)" $line -> edge value]} {
+    if {[regexp "^(?:FIGURE|WINDOW) ${window_name}_(from|to)_ns (\\d+)" $line -> edge value]} {
         dict set window $edge $value
     }
     if {[string match "BENCH PASS*" $line]} {
@@ -60,7 +63,7 @@ foreach line [split [read $log] \n] {
 }
 close $log
 if {!$passed || ![dict exists $window from] || ![dict exists $window to]} {
-    error "$sim_log: the $workload run did not pass or printed no window"
+    error "$sim_log: the $workload run did not pass or printed no window $window_name"
 }
 
 # IR_WINDOW_PART K/N takes the K-th of N equal parts of the window alone.
@@ -99,6 +102,60 @@ if {$annotated_share < 0.95} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock-pin energy of the macros
+# ----------------------------------------------------------------------------
+# The timer weighs each condition of a macro's clock-pin energy (such as
+# A_MEN & A_WEN & !A_REN) by the product of the pins' shares of time at 1.
+# The enables move together, so that undercounts a march and any macro that
+# is busy for part of the window. Each macro's clock-pin term is taken from
+# the dump instead, by the enables' state at every edge, and the timer's own
+# estimate of that term, computed the same way as the timer does, comes off.
+set pin_table [open $out_dir/macro_pins.txt w]
+set macro_libs {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            puts $pin_table "[$inst getName] [$master getName] [[$iterm getMTerm] getName] [$net getName]"
+        }
+    }
+    foreach lib [corner_library_files typical] {
+        if {[string match "*/[$master getName]_*" $lib]} {
+            lappend macro_libs $lib
+        }
+    }
+}
+close $pin_table
+set macro_libs [lsort -unique $macro_libs]
+if {$macro_libs eq ""} {
+    error "no Liberty file of the macros"
+}
+puts [exec python3 [file join [file dirname [info script]] macro_power.py] --pins $out_dir/macro_pins.txt \
+    --liberty {*}$macro_libs --dump $vcd_file --scope $vcd_scope \
+    --window window [dict get $window from] [dict get $window to] --out $out_dir/macro_clock]
+set macro_clock {}
+set table [open $out_dir/macro_clock_window.txt]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 8} {
+        error "unparsed line of the macro clock table: $line"
+    }
+    lassign $line name pin rising falling unknown energy joint_mw shares_mw
+    if {![dict exists $macro_clock $name]} {
+        dict set macro_clock $name {joint 0.0 shares 0.0}
+    }
+    dict set macro_clock $name joint [expr {[dict get $macro_clock $name joint] + $joint_mw}]
+    dict set macro_clock $name shares [expr {[dict get $macro_clock $name shares] + $shares_mw}]
+}
+close $table
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 report_power > $out_dir/power.rpt
@@ -106,12 +163,27 @@ report_power -highest_power_instances 20 >> $out_dir/power.rpt
 
 # Every instance's power is scaled, so the grid carries the scaled currents
 # and not a scaled drop.
+set analysis_power 0.0
 set virus_power 0.0
 set scaled_power 0.0
 set power_table [open $out_dir/instance_power.txt w]
+set macro_table [open $out_dir/macro_power.txt w]
+puts $macro_table [format "# %-44s %10s %10s %10s %10s %10s" instance leakage_mW timer_mW by_shares_mW from_dump_mW power_mW]
 foreach inst [get_cells *] {
     set power [lindex [sta::instance_power $inst] 3]
+    set analysis_power [expr {$analysis_power + $power}]
     set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isBlock]} {
+        set name [$db_inst getName]
+        if {![dict exists $macro_clock $name]} {
+            error "macro $name has no clock-pin energy from the dump"
+        }
+        set timer_power $power
+        set power [expr {$power + 1e-3 * ([dict get $macro_clock $name joint] - [dict get $macro_clock $name shares])}]
+        puts $macro_table [format "  %-44s %10.4f %10.4f %10.4f %10.4f %10.4f" $name \
+            [expr {1e3 * [lindex [sta::instance_power $inst] 2]}] [expr {1e3 * $timer_power}] \
+            [dict get $macro_clock $name shares] [dict get $macro_clock $name joint] [expr {1e3 * $power}]]
+    }
     set virus_power [expr {$virus_power + $power}]
     set scaled_power [expr {$scaled_power + $scale * $power}]
     set_pdnsim_inst_power -inst [$db_inst getName] -power [expr {$scale * $power}]
@@ -120,6 +192,7 @@ foreach inst [get_cells *] {
         [expr {double($y) / $dbu_per_um}] [$db_inst getName]]
 }
 close $power_table
+close $macro_table
 
 # ----------------------------------------------------------------------------
 # Outline and macros, for the maps
@@ -148,10 +221,17 @@ puts $summary [format "%-22s %s" clocks [expr {$clock_tree ? "propagated" : "ide
 puts $summary [format "%-22s %s" workload $workload]
 puts $summary [format "%-22s %d %d ns" window [dict get $window from] [dict get $window to]]
 puts $summary [format "%-22s %.1f" annotated_pct [expr {100 * $annotated_share}]]
+puts $summary [format "%-22s %s" window_name $window_name]
+puts $summary [format "%-22s %.4f" analysis_power_mw [expr {1000 * $analysis_power}]]
 puts $summary [format "%-22s %.4f" virus_power_mw [expr {1000 * $virus_power}]]
 puts $summary [format "%-22s %.4f" scaled_power_mw [expr {1000 * $scaled_power}]]
 puts $summary [format "%-22s %.3f" scale $scale]
 puts $summary [format "%-22s %.3f" supply_v $supply]
+
+if {$power_only} {
+    close $summary
+    exit
+}
 
 foreach {net_name type} $rails {
     set voltage [expr {$type eq "POWER" ? $supply : 0.0}]

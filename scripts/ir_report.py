@@ -35,9 +35,10 @@ def read_summary(path):
                 summary["tap"].append((fields[1], float(fields[2]), float(fields[3]), float(fields[4])))
             elif key in ("taps", "solved_power_w", "worst_drop_v"):
                 summary[key][fields[1]] = float(fields[2])
-            elif key in ("virus_power_mw", "scaled_power_mw", "scale", "supply_v", "annotated_pct"):
+            elif key in ("virus_power_mw", "analysis_power_mw", "scaled_power_mw", "scale", "supply_v",
+                         "annotated_pct"):
                 summary[key] = float(fields[1])
-            elif key in ("database", "clocks", "window", "workload"):
+            elif key in ("database", "clocks", "window", "workload", "window_name"):
                 summary[key] = " ".join(fields[1:])
             else:
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
@@ -358,9 +359,12 @@ def main():
     lines.append(f"{'database':<30} {summary['database']}")
     lines.append(f"{'clocks':<30} {summary['clocks']}")
     workload = summary.get("workload", "virus")
-    lines.append(f"{workload + ' window':<30} {summary['window']}")
+    window_name = summary.get("window_name", workload)
+    lines.append(f"{window_name + ' window':<30} {summary['window']}")
     lines.append(f"{'pins with activity %':<30} {summary['annotated_pct']:.1f}")
     lines.append(f"{workload + ' power mW':<30} {summary['virus_power_mw']:.2f}")
+    if "analysis_power_mw" in summary:
+        lines.append(f"{'timer alone mW':<30} {summary['analysis_power_mw']:.2f}   (macro clock pins by shares)")
     lines.append(f"{'scaled power mW':<30} {summary['scaled_power_mw']:.2f}   ({scale:g} x {workload})")
     failures = []
     spots_by_rail = {}

@@ -1068,6 +1068,17 @@ module dpd_adapt_tb;
   // test=bist: march test and the refusals around it
   // ==========================================================================
 
+  // Macros in BIST_FAIL order
+  string macro_names [13] = '{"cap_module0", "cap_module1", "cap_module2", "cap_module3", "cap_module4",
+                              "cap_module5", "cap_module6", "cap_module7", "cap_combined", "equation_module0",
+                              "equation_module1", "equation_combiner", "coefficients"};
+
+  // BIST_FAIL that the march must end with, 0 unless a memory fault is planted
+  logic [31:0] bist_expect_fail = 32'h0;
+
+  initial
+    void'($value$plusargs("bist_expect_fail=%h", bist_expect_fail));
+
   task automatic test_bist();
     logic [31:0] data;
     logic        error;
@@ -1159,7 +1170,11 @@ module dpd_adapt_tb;
     // Result
     expect_read(STATUS, 32'h77F, 32'h600, "STATUS after BIST");
     expect_read(STATUS, 32'h80, 32'(active_bank) << ACTIVE_BANK, "ACTIVE_BANK after BIST");
-    expect_read(BIST_FAIL, '1, 32'h0, "BIST_FAIL after BIST");
+    read_ok(BIST_FAIL, data);
+    for (int m = 0; m < 13; m++)
+      $display("BIST macro %0d %s %s", m, macro_names[m], (data[m] === 1'b0) ? "PASS" : "FAIL");
+    if (data !== bist_expect_fail)
+      fail($sformatf("BIST_FAIL after BIST: read 0x%08h, expected 0x%08h", data, bist_expect_fail));
     command(UPDATE | (32'h100 << 16), 1'b0, "no capture after BIST");
 
     // COMMIT of a rewritten set clears CONTENTS_LOST
