@@ -227,7 +227,9 @@ solid background (all zeros and all ones) and once with a checkerboard (0x5555..
 address). The macros run in three groups, to keep the write current under that of the power virus (section 10).
 The groups are the west capture column (``cap_module0..3``), the east capture column with the combined memory
 (``cap_module4..7``, ``cap_combined``), and the equation and coefficient memories. The BIST data is registered once
-before it fans out to a group. The test takes 3 groups x 2 backgrounds x 10 operations x 256 words = 15,360 cycles
+before it fans out to a group. The BIST memory, write and read enables of the capture and equation memories are
+gated at each macro with its BIST_EN, so a macro outside the running group sees them low and takes no clock-pin
+energy (the macros' Liberty conditions that energy on the BIST enables alone). The test takes 3 groups x 2 backgrounds x 10 operations x 256 words = 15,360 cycles
 of operations, plus about ten cycles per group for the quiet, settle and drain steps and the port A handshake at
 entry, so about 15,400 ``clk`` cycles (114 us).
 
@@ -237,6 +239,18 @@ rises, because BIST_EN switches the macro's internal clock. Exit mirrors entry. 
 cycle of a BIST_EN change. The one exception is a reset of ``clk`` during the BIST, which lowers BIST_EN and the
 memory enables on the same edge. The test is then abandoned and the memories are undefined in any case. The BIST
 leaves every memory undefined, which STATUS.CONTENTS_LOST reports, and it does not change the bank pointer.
+
+Every word is written and read back in both polarities under each background. The test therefore finds stuck-at
+and transition faults of every cell, and the faults of the word address decoder, since it holds an ascending (r0,
+w1) and a descending (r1, w0) element. Between cells of different words it finds inversion, idempotent and state
+coupling faults with the aggressor at a lower or a higher address, and read faults that flip a cell and return the
+wrong value. Within one word the solid background sensitizes no coupling between bits. The checkerboard gives bits
+of opposite parity opposite values, which adds state coupling between them, but bits of the same parity always
+hold equal values and are not tested against each other. The checkerboard is logical: the macro's physical bit and
+column order is not known. The test does not find data retention faults (it has no pause), read faults that return
+the right value but flip the cell, stuck-open cells or linked faults. Only the BIST ports are tested. The
+functional address, data and enable pins behind the macro's input multiplexer, the bit masks (tied high) and the
+read path of port A and write path of port B of the coefficient memory are not.
 
 7. Test
 =======

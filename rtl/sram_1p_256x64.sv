@@ -20,6 +20,9 @@ module sram_1p_256x64 (
   input  logic [63:0] bist_wdata
 );
 
+  // The BIST enables fan out to every macro of a kind, and the macro's clock
+  // energy follows its BIST enables whatever BIST_EN selects, so a macro
+  // outside the running group sees them low.
   RM_IHPSG13_1P_256x64_c2_bm_bist macro (
     .A_CLK       (clk),
     .A_MEN       (men),
@@ -32,9 +35,9 @@ module sram_1p_256x64 (
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
+    .A_BIST_MEN  (bist_en && bist_men),
+    .A_BIST_WEN  (bist_en && bist_wen),
+    .A_BIST_REN  (bist_en && bist_ren),
     .A_BIST_ADDR (bist_address),
     .A_BIST_DIN  (bist_wdata),
     .A_BIST_BM   ({64{1'b1}})
