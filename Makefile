@@ -296,6 +296,7 @@ CLOCK_SPEF          ?=
 CLOCK_MAX_SKEW      ?= 0.6
 CLOCK_MAX_INSERTION ?= 3.0
 CLOCK_TABLES        := $(CHECK_DIR)/clock/latency_slow.txt $(CHECK_DIR)/clock/latency_fast.txt
+PCLK_TABLES         := $(CHECK_DIR)/clock/pclk_latency_slow.txt $(CHECK_DIR)/clock/pclk_latency_fast.txt
 IR_DB               ?= $(FLOW_DIR)/06_detail_place.odb
 IR_SPEF             ?=
 IR_SCALE            ?= 1.25
@@ -314,8 +315,17 @@ $(CHECK_DIR)/clock/latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(subst %,$*,$(CLOCK_SPEF)) CLOCK_CORNER=$* CLOCK_TABLE=$@ \
 	$(PNR_CMD) scripts/clock_latency.tcl > $(@D)/latency_$*.log 2>&1 || (tail -20 $(@D)/latency_$*.log; rm -f $@; exit 1)
 
-check-clock-tree: $(CLOCK_TABLES)
+$(CHECK_DIR)/clock/pclk_latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/corner_libraries.tcl
+	mkdir -p $(@D)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(subst %,$*,$(CLOCK_SPEF)) CLOCK_CORNER=$* CLOCK_TABLE=$@ CLOCK_NAME=pclk \
+	$(PNR_CMD) scripts/clock_latency.tcl > $(@D)/pclk_latency_$*.log 2>&1 || (tail -20 $(@D)/pclk_latency_$*.log; rm -f $@; exit 1)
+
+# The specification sets no limit on the pclk tree, so its figures are
+# reported beside the judged clk tree and fail only when unreadable.
+check-clock-tree: $(CLOCK_TABLES) $(PCLK_TABLES)
 	$(CHECK_CLOCK_TREE) > $(CHECK_DIR)/clock/clock_tree.rpt || (cat $(CHECK_DIR)/clock/clock_tree.rpt; exit 1)
+	$(PYTHON) scripts/check_clock_tree.py $(PCLK_TABLES) --database $(CLOCK_DB) --figures-only \
+	>> $(CHECK_DIR)/clock/clock_tree.rpt || (cat $(CHECK_DIR)/clock/clock_tree.rpt; exit 1)
 	cat $(CHECK_DIR)/clock/clock_tree.rpt
 
 # Limits of 0.05 ns must fail at both corners, and so must the tree with one

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_latency.tcl
-# Clock latency of every clk sink at one corner
+# Clock latency of every sink of one clock at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 set database   $::env(CLOCK_DB)
 set corner     $::env(CLOCK_CORNER)
 set table_file $::env(CLOCK_TABLE)
-set clock_name clk
+set clock_name [expr {[info exists ::env(CLOCK_NAME)] && $::env(CLOCK_NAME) ne "" ? $::env(CLOCK_NAME) : "clk"}]
 
 read_corner_libraries $corner
 
@@ -95,7 +95,7 @@ if {$macro_count == 0} {
 # ----------------------------------------------------------------------------
 set dbu_per_um [$block getDbUnitsPerMicron]
 set table [open $table_file w]
-puts $table "# corner $corner period $period database $database"
+puts $table "# clock $clock_name corner $corner period $period database $database"
 set missing 0
 foreach sink $sinks {
     lassign $sink kind pin
