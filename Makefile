@@ -125,16 +125,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing model and parasitics come from a session of their own,
-# and each mode's constraints as the timer reads them.
-VIEW_DIR     := $(BUILD)/views
-VIEW_CORNERS := slow typ fast
-VIEW_MODES   := func bist shift
-VIEW_FILES   := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+# Each corner's parasitics, each timing model and each mode's constraints
+# come from a session of their own. A model covers one mode at one corner,
+# because with several corners loaded the fast model takes the slow delays.
+VIEW_DIR            := $(BUILD)/views
+VIEW_CORNERS        := slow typ fast
+VIEW_MODES          := func bist shift
+MODEL_CORNERS_func  := slow typ fast
+MODEL_CORNERS_shift := slow fast
+VIEW_MODELS         := $(foreach mode,func shift,$(addprefix $(mode)_,$(MODEL_CORNERS_$(mode))))
+PIN_TABLE           := $(VIEW_DIR)/$(TOP)_pins.txt
+VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(PIN_TABLE) \
+	$(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(model).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py
 
-views: $(VIEW_FILES)
+.PHONY: check-pin-order check-pin-order-bad
+
+views: $(VIEW_FILES) check-pin-order
 
 $(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
 	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
@@ -143,15 +152,47 @@ $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
-	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=model VIEW_CORNER=$* VIEW_MODE=func \
-	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/model_$*.log; exit 1)
+# Kind, corner, mode, log
+define run_view
+	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/$(4).log 2>&1 || (tail -20 $(VIEW_DIR)/$(4).log; exit 1)
+endef
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP)_slow.lib
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+	$(call run_view,abstract,slow,,abstract)
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+	$(call run_view,spef,$*,,spef_$*)
+
+# Mode, corner
+define view_model
+$(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_DIR)/$(TOP)_$(2).spef
+	$$(call run_view,model,$(2),$(1),model_$(1)_$(2))
+endef
+$(foreach model,$(VIEW_MODELS),$(eval $(call view_model,$(firstword $(subst _, ,$(model))),$(lastword $(subst _, ,$(model))))))
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
-	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$* \
-	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1)
+	$(call run_view,sdc,slow,$*,sdc_$*)
+
+# Pin order as the routed database holds it, checked against the documents
+$(VIEW_DIR)/pins.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,scripts/write_pin_order.tcl $(FLOW_DIR)/12_final.stamp)
+
+$(PIN_TABLE): $(VIEW_DIR)/pins.stamp $(FLOW_DIR)/final.odb
+	PIN_DB=$(FLOW_DIR)/final.odb PIN_TABLE=$@ $(PNR_CMD) scripts/write_pin_order.tcl > $(VIEW_DIR)/pins.log 2>&1 \
+	|| (tail -20 $(VIEW_DIR)/pins.log; rm -f $@; exit 1)
+
+check-pin-order: $(PIN_TABLE)
+	$(CHECK_PIN_ORDER) $(PIN_TABLE) > $(VIEW_DIR)/pin_order.rpt || (cat $(VIEW_DIR)/pin_order.rpt; exit 1)
+	cat $(VIEW_DIR)/pin_order.rpt
+
+# cap_data[16] and cap_data[32] swapped in a copy of the table must fail
+check-pin-order-bad: $(PIN_TABLE)
+	mkdir -p $(VIEW_DIR)/tests
+	sed -f tests/cases/pin_order_swap.sed $(PIN_TABLE) > $(VIEW_DIR)/tests/pins_swapped.txt
+	! $(CHECK_PIN_ORDER) $(VIEW_DIR)/tests/pins_swapped.txt > $(VIEW_DIR)/tests/pins_swapped.log 2>&1
+	grep -q "FAIL  north order: .*index 16: cap_data\[32\] where cap_data\[16\]" $(VIEW_DIR)/tests/pins_swapped.log
+	@echo "check-pin-order-bad: the swapped pins fail the check as they must"
 
 # ----------------------------------------------------------------------------
 # Sign-off

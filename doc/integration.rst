@@ -192,8 +192,9 @@ section 6). The BIST does not use the scan pins.
 =================
 
 The views below are handed to the chip team. ``make views`` builds them from the final routed database into
-``build/views``, and ``make gds`` builds the layout alone. Each timing model and parasitics file is written in a
-session of its own corner, and each constraint file is written for one mode as the timer reads it.
+``build/views``, and ``make gds`` builds the layout alone. Each parasitics file is written in a session of its own
+corner and each timing model in a session of its own mode and corner, because with several corners loaded the fast
+model would take the slow corner's delays. Each constraint file is written for one mode as the timer reads it.
 
 ==================================  ================================================================================
 File in ``build/views``             Contents
@@ -201,18 +202,44 @@ File in ``build/views``             Contents
 ``dpd_adapt.gds``                   layout of the block with the cells' and macros' own layouts merged
 ``dpd_adapt.lef``                   abstract with the pins, the supply taps and the obstructions
 ``dpd_adapt.v``                     final Verilog netlist with the scan chains
-``dpd_adapt_slow.lib``,             Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
-``dpd_adapt_typ.lib``,              typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells) corners
-``dpd_adapt_fast.lib``
-``dpd_adapt_slow.spef``,            parasitics extracted from the final layout, one file a corner
-``dpd_adapt_typ.spef``,
+``dpd_adapt_pins.txt``              pin order, with the index along the edge, direction, edge, layer and centre of
+                                    every signal pin, then the supply taps
+``dpd_adapt_func_slow.lib``,        Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
+``dpd_adapt_func_typ.lib``,         typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells) corners
+``dpd_adapt_func_fast.lib``
+``dpd_adapt_shift_slow.lib``,       Liberty timing models of the ``shift`` mode at the slow and fast corners
+``dpd_adapt_shift_fast.lib``
+``dpd_adapt_slow.spef``,            parasitics extracted from the final layout, one file a corner, which the models
+``dpd_adapt_typ.spef``,             of both modes are written from
 ``dpd_adapt_fast.spef``
 ``dpd_adapt_func.sdc``,             constraints of each mode, with the port budgets of section 3
 ``dpd_adapt_bist.sdc``,
 ``dpd_adapt_shift.sdc``
 ==================================  ================================================================================
 
-The pin order is that of section 2 and is held in the LEF.
+The pin order is written from the final database into ``dpd_adapt_pins.txt``, whose header names its columns and
+units. ``make views`` checks it with ``scripts/check_pin_order.py``, which derives the north edge's order from the
+specification, section 9.1, and the bit positions of the interface specification, section 2, and holds the west
+edge to the order of section 2 and the taps to section 6. ``make check-pin-order-bad`` shows the check failing on a
+copy of the table with two pins swapped.
+
+The ``func`` models time the block in function. The ``shift`` models time scan shift, with ``test_mode`` and
+``scan_en`` high and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
+``scan_out[0]`` to ``scan_out[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, which are low and have no arcs
+in function. They also give ``rst_n`` and ``presetn`` setup and hold arcs, because ``test_mode`` bypasses the reset
+synchronizers and the pins reach every register, where the ``func`` models give them only the setup arc of their
+one-period bound (section 4). ``scan_in`` has the same setup and hold arcs in both modes, since the check at a scan
+register's scan input does not depend on ``scan_en``. ``scan_en`` and ``test_mode`` have no arcs in either model,
+because each mode holds them constant, so the chip must keep them static within a mode. The ``bist`` mode has no
+model of its own. Its constraints are those of ``func`` with the BIST controller's active flag held at 1, which can
+only remove paths, so the ``func`` models cover it. A ``bist`` model written at the slow corner from the final
+database was identical to the ``func`` model apart from its library name. Scan capture is not a timed mode and has
+no model.
+
+The port drivers of section 3 are not counted in the models. Their constraint lines are skipped while a model is
+written, so every arc starts at the pin and the chip times its own drivers. The model writer leaves out exceptions
+given with ``-through`` or ``-to``. In these constraints they are the bounds of the crossings between ``clk`` and
+``pclk`` and their hold exemptions, and leaving them out can only make a model tighter.
 
 9. Firmware sequence
 ====================
