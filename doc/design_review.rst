@@ -239,30 +239,75 @@ listed below, from the run records. The testbench runs are not listed here.
    * - DR-11
      - 8,701 tracks of overflow in the first global route, and none from R13 on, after single-cut grid via stacks
        and a placement density of 0.50. CH2 is 206.5 um, below the 220 um of the fix, because the channels now
-       share the height by nets. The whole sign-off run full_6 (layout R21) finds no DRC error and LVS passes.
-     - R2 to R5, R9 to R16, R21, full_6
+       share the height by nets. The whole sign-off runs full_6 (layout R21) and full_7 (layout R22) find no DRC
+       error, and LVS passes.
+     - R2 to R5, R9 to R16, R21, R22, full_6, full_7
    * - DR-12
      - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
        fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
        hold cells delay SRAM inputs. On layout R21 the macro clock pins lead by 0.288 ns at the slow corner, and
-       the whole sign-off run full_6 gives +0.057 ns of hold, a clk skew of 0.216 ns and a latency of 1.76 ns.
-     - R16, R21, full_6
+       the whole sign-off run full_6 gives +0.057 ns of hold. On layout R22 the macro clock pins lead by 0.291 ns
+       at the slow corner, and full_7 gives +0.076 ns of hold.
+     - R16, R21, R22, full_6, full_7
    * - DR-14
-     - ``make bist-power`` on layout R21 (routed netlist, typical corner): the thirds of the BIST run, one macro
-       group each, draw 87.7, 86.6 and 44.2 mW against 96.0 mW for the virus in the same analysis, whose SRAM
-       model charges every clocked capture macro in the first two thirds, enabled or not. The largest static
-       drop of a third is 13.40 mV on VSS beside ``equation_module0`` in the last third, at its own power; the
-       drop is linear in the currents, so 1.25 times that power gives 16.8 mV, under the 24 mV limit but above
-       the virus's own worst point (11.20 mV at 1.25 times). The whole sign-off run full_6 gives 58.57 mW for the
-       virus by its own activity and a drop of 7.54 mV (0.63%) at the virus power.
-     - R21, full_6
+     - ``make bist-power`` on layout R22 (routed netlist, typical corner, each group's own window, SRAM clock-pin
+       energy counted by edge): the groups draw 65.19, 69.52 and 51.19 mW against 101.98 mW for the virus in the
+       same analysis. The largest static drop of a group is 14.10 mV on VSS beside ``equation_module0``, at its own
+       power, above the virus's worst point at the virus power (10.95 mV) and under the limit. The whole sign-off
+       run full_7 gives a drop of 7.68 mV (0.64%) at the virus power by its own analysis.
+     - R21, R22, full_7
    * - DR-15
-     - The clk setup slack of the routed block R21 is +0.291 ns at the slow corner in the whole sign-off run
-       full_6, in every mode. The coefficient read path is not reported alone. The earlier misses of R17 to R20
+     - The clk setup slack of the routed block R22 is +0.374 ns at the slow corner in the whole sign-off run
+       full_7, in every mode. The coefficient read path is not reported alone. The earlier misses of R17 to R20
        were on paths from the basis generator to the crossbar and from the combined capture read register to the
        BIST fail register, not on the coefficient read path.
-     - R8, R16, R21, full_6
+     - R8, R16, R21, R22, full_7
    * - DR-17
      - The virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle window, with pauses of at
        most 31 cycles.
      - IR1
+
+4. Later reading of the block
+=============================
+
+A reading of the block as it stood after the first whole sign-off runs, made against the kit's macro Liberty and
+the run records, found four more cases. They are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LR-1
+     - The power analysis weighs each condition of an SRAM's clock-pin energy by the product of its enables'
+       shares of time, so a march and any macro busy for part of a window are undercounted: the whole BIST run
+       drew 59.0 mW against a mean of 66.0 mW over its halves. The march also drove the BIST enables of all nine
+       capture macros through both capture groups, so each macro of the idle group took 7.6 mW, and the capture
+       groups drew 99.7 and 100.0 mW against 101.5 mW for the virus.
+     - medium
+     - The analysis counts every macro clock edge by its enables' state in the dump. Each single-port wrapper
+       gates its BIST enables with its BIST_EN. The virus power rose to 102.0 mW, and no spot reaches 18 mV.
+     - ``make check-power-method`` (and its bad case), the idle check of ``make bist-power``, run R22
+   * - LR-2
+     - The BIST's power was taken over thirds of the run, not over the groups' own windows.
+     - low
+     - The wrapper bench prints each group's window from the macros' BIST_EN pins, and the BIST activity comes
+       from its run on the layout's netlist.
+     - ``make bist-power``
+   * - LR-3
+     - No run showed the BIST finding a faulty memory, so "the BIST passes on every macro" proved nothing.
+     - medium
+     - None in the design: the BIST found every planted fault. A wrapper bench plants one fault a run, in each
+       kind of macro, and one coupling fault that only the descending elements find. The specification lists the
+       fault classes covered.
+     - ``make check-bist-faults`` (eight cases) and its bad case
+   * - LR-4
+     - The own clock check measured ``clk`` alone, and the ``pclk`` tree had last been measured two layouts
+       earlier.
+     - low
+     - The check reports the ``pclk`` tree at both corners as figures, since the specification sets it no limit.
+     - ``make check-clock-tree`` on the final database

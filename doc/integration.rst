@@ -98,12 +98,25 @@ clk      7.41 ns    asynchronous to ``pclk`` in function      capture, update, l
 pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coefficient write port
 =======  =========  ========================================  =========================================
 
-The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The routed block of
-run R21, at max RC at the slow corner and min RC at the fast one, has an insertion delay of 1.767 ns and 0.761 ns,
-with a skew of 0.478 ns and 0.195 ns, most of it the planned lead of the macro clock pins (0.288 ns and 0.110 ns);
-among the registers alone the skew is 0.168 ns and 0.089 ns. In run R16 the ``pclk`` tree had a skew of
-0.304 ns and 0.138 ns; it was not measured again. In ``shift`` both clock pins must be driven from one tester
-source at 25 MHz, because the two trees are then timed against each other.
+The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The specification
+sets no target on ``pclk``. The table gives both trees of the routed block of run R22 (``make check-clock-tree`` on
+the final database), at max RC at the slow corner and min RC at the fast one. Skew is taken over the registers and
+the macro clock pins, which the tree clocks early on purpose (the design review, DR-12); ``pclk`` has one, port A of
+the coefficient memory.
+
+=====================================  ================  ================  ================  ================
+Figure                                 clk, slow         clk, fast         pclk, slow        pclk, fast
+=====================================  ================  ================  ================  ================
+Register clock pins                    5,595             5,595             131               131
+Macro clock pins                       27                27                1                 1
+Insertion delay                        2.168 ns          0.915 ns          1.034 ns          0.407 ns
+Skew                                   0.489 ns          0.237 ns          0.323 ns          0.134 ns
+Skew among the registers               0.253 ns          0.116 ns          0.014 ns          0.004 ns
+Macro pins against the register mean   -0.291 ns         -0.127 ns         -0.313 ns         -0.132 ns
+=====================================  ================  ================  ================  ================
+
+In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed
+against each other.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and may be asserted
 and released at any time, independently and in any order. Each pin is synchronized at both edges, so a reset takes
@@ -154,24 +167,49 @@ measured from the taps to the cells. The drops of the chip grid and of the block
 path from its supply to the block's cells must leave the block its 24 mV. The chip grid may therefore drop at most
 its total budget less 24 mV at the taps, with this block drawing its virus current.
 
-The first analysis (run record IR1, after the clock tree, placement estimates of the wires, typical Liberty) gives
-the figures below. They will change once the block is routed and extracted.
+The figures below come from the routed block of run R22 (run record IR2), at the typical corner with the activity
+of the power-virus run on the routed netlist. The macros' clock-pin energy is counted at every clock edge by the
+state of their enables. The BIST figures are each group's own window of the march, at the BIST's own power.
 
 ========================================  ==================
 Figure                                    Value
 ========================================  ==================
-Virus power                               97.6 mW
-Virus power times 1.25                    122.0 mW
-Worst drop at 1.25 times, VDD             12.63 mV
-Worst drop at 1.25 times, VSS             12.01 mV
+Virus power                               101.98 mW
+Virus power times 1.25                    127.48 mW
+Worst drop at 1.25 times, VDD             13.50 mV
+Worst drop at 1.25 times, VSS             13.69 mV
+BIST power, groups 1, 2 and 3             65.19, 69.52 and 51.19 mW
+BIST worst drop at its own power          13.61 mV VDD, 14.10 mV VSS (group 3)
 ========================================  ==================
+
+The chip sees the virus current as the block's worst case. The BIST draws at most 68% of it, but its drop is
+concentrated at the march's data buffers beside ``equation_module0`` and ``cap_module3``, where it exceeds the
+virus's local drop while staying under the block's limit.
 
 7. Scan and test
 ================
 
 Every register of the block is on one of eight scan chains, balanced to within one register. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. Shift is entered with ``test_mode`` and ``scan_en`` both high, at 25 MHz, with
-both clock pins driven from one source. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
+``scan_in[i]`` to ``scan_out[i]``. The chains of the routed block of run R22 are listed below, from the flow's
+chain table.
+
+=====  ===============  ================  ==========  ===================================================
+Chain  Scan input       Scan output       Registers   Clock sections, from the scan input
+=====  ===============  ================  ==========  ===================================================
+0      ``scan_in[0]``   ``scan_out[0]``   716         716 on ``clk``
+1      ``scan_in[1]``   ``scan_out[1]``   716         716 on ``clk``
+2      ``scan_in[2]``   ``scan_out[2]``   716         716 on ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   716         716 on ``clk``
+4      ``scan_in[4]``   ``scan_out[4]``   716         716 on ``clk``
+5      ``scan_in[5]``   ``scan_out[5]``   715         715 on ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   715         715 on ``clk``
+7      ``scan_in[7]``   ``scan_out[7]``   715         584 on ``clk``, lockup latch, 131 on ``pclk``
+=====  ===============  ================  ==========  ===================================================
+
+Shift is entered with ``test_mode`` and ``scan_en`` both high, at 25 MHz, with both clock pins driven from one
+source. A pattern is loaded in 716 shift cycles. Capture takes one cycle with ``scan_en`` low and ``test_mode`` high.
+``make check-scan`` shifts a stream through every chain of the final netlist and finds each register at its listed
+position. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
 directly on every register, and holds the clock gates open. ``scan_en`` selects the scan input of every register.
 Both must be low in function.
 
@@ -186,7 +224,14 @@ from the other clock in capture (the design review, DR-16). The registers concer
 bit synchronizers and the registers that take handshake data from the other domain.
 
 The SRAM macros are tested by the block's own march BIST, started from APB (section 9 and the specification,
-section 6). The BIST does not use the scan pins.
+section 6). The BIST does not use the scan pins. It runs March C- twice, with a solid and a checkerboard
+background, over three groups of macros: ``cap_module0..3``, then ``cap_module4..7`` with ``cap_combined``, then
+the equation memories with the coefficient memory. Each group takes 5,126 ``clk`` cycles, and the whole test 15,386
+cycles from the first group's start to the last group's end (114 us at 135 MHz). The firmware sees about 15,500
+cycles from the command to BIST_DONE. BIST_FAIL then holds one bit a macro. In simulation of the final netlist all
+13 macros pass, and a fault planted in one macro of each kind sets that macro's bit alone. Its power per group is
+given in section 6. The BIST leaves every memory undefined, and the commands, memory reads and shadow writes that it refuses while it
+runs are listed in the interface specification, section 4.3.
 
 8. Hand-off views
 =================
@@ -262,3 +307,22 @@ then sets it again, the COMMIT is refused, and the firmware starts the set again
 the firmware repeats steps 2 and 5, because a reset of ``clk`` alone makes bank 0 active and can swap the roles of
 the two banks. A transfer that completes with ``pslverr`` has changed nothing, and the firmware reads STATUS and
 PSTATUS to find the reason before it tries again.
+
+10. Not checked
+===============
+
+The following were not checked on the final layout, or only in part:
+
+- Glitch power. The activity comes from simulations without cell delays.
+- The energy of the SRAMs' input pins other than the clocks, which the timer weighs by pin shares (under 1.1 mW a
+  macro). The SRAM power comes from the kit's typical Liberty.
+- The inside of the kit's SRAM macros in DRC and LVS, which treat them as black boxes, and metal density.
+- 341 of 20,808 compare points of the equivalence of the netlist to the RTL, which rest on 20,000 random cycles in
+  the sign-off's RTL check (the lanes' product registers). The project's own equivalence proof covers the stitched
+  netlist of the flow, not the routed one.
+- Scan capture timing, which is not a timed mode (section 7), and the stuck-at coverage of scan patterns, since
+  no pattern generator was run.
+- The BIST's fault classes beyond those the specification, section 6, lists, and the functional SRAM pins behind
+  the macros' BIST multiplexers.
+- The chip grid's drop ahead of the taps, and current density in the block's grid.
+- The ``bist`` mode has no timing model of its own (section 8).

@@ -45,6 +45,7 @@ R18   be454b6   sign-off         -0.013   -0.013   --       0             0     
 R19   6fced84   sign-off         +0.378   0.000    +0.103   0             0      720,509     `08_closure`_
 R20   189b288   sign-off         -0.059   -0.059   --       0             0      720,516     `08_closure`_
 R21   0a20ff5   sign-off         +0.291   0.000    +0.057   0             0      722,939     `08_closure`_
+R22   c7c09d5   sign-off         +0.374   0.000    +0.076   0             0      723,037     `09_macro_power`_
 ====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
@@ -68,8 +69,12 @@ flow files are those of be454b6, in an empty build folder; its record
 (``08_closure``) gives the flow's own figures of that build. R19's die is one
 site narrower than the frozen outline, which R20 restores.
 
+R22 is the layout of the RTL that gates each macro's BIST enables (commit
+c7c09d5); the later commits up to the release change no input of the layout.
+Its sign-off runs are recorded in ``10_signoff_pass``.
+
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
-wrote it in run ``full_6`` (R21), and sign-off's record check compares later
+wrote it in run ``full_7`` (R22), and sign-off's record check compares later
 runs with it.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
@@ -80,3 +85,5 @@ runs with it.
 .. _06_clock_tree_and_route: 06_clock_tree_and_route.rst
 .. _07_signoff: 07_signoff.rst
 .. _08_closure: 08_closure.rst
+.. _09_macro_power: 09_macro_power.rst
+.. _10_signoff_pass: 10_signoff_pass.rst
