@@ -253,7 +253,7 @@ listed below, from the run records. The testbench runs are not listed here.
      - ``make bist-power`` on layout R22 (routed netlist, typical corner, each group's own window, SRAM clock-pin
        energy counted by edge): the groups draw 65.19, 69.52 and 51.19 mW against 101.98 mW for the virus in the
        same analysis. The largest static drop of a group is 14.10 mV on VSS beside ``equation_module0``, at its own
-       power, above the virus's worst point at the virus power (10.95 mV) and under the limit. The whole sign-off
+       power, above the virus's worst point at the virus power (10.96 mV) and under the limit. The whole sign-off
        run full_7 gives a drop of 7.68 mV (0.64%) at the virus power by its own analysis.
      - R21, R22, full_7
    * - DR-15

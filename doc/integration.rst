@@ -177,7 +177,7 @@ Figure                                    Value
 Virus power                               101.98 mW
 Virus power times 1.25                    127.48 mW
 Worst drop at 1.25 times, VDD             13.50 mV
-Worst drop at 1.25 times, VSS             13.69 mV
+Worst drop at 1.25 times, VSS             13.70 mV
 BIST power, groups 1, 2 and 3             65.19, 69.52 and 51.19 mW
 BIST worst drop at its own power          13.61 mV VDD, 14.10 mV VSS (group 3)
 ========================================  ==================

@@ -64,7 +64,7 @@ The table gives the figures before and after, at the typical corner, at each win
 Figure                        R21, timer alone    R21, by edge        R22, by edge
 ============================  ==================  ==================  ==================
 Virus power                   96.04 mW            101.47 mW           101.98 mW
-Virus drop at 1.25 times      12.90 / 11.20 mV    13.30 / 11.61 mV    13.50 / 13.69 mV
+Virus drop at 1.25 times      12.90 / 11.20 mV    13.30 / 11.61 mV    13.50 / 13.70 mV
 BIST group 1 power            --                  99.70 mW            65.19 mW
 BIST group 2 power            --                  99.99 mW            69.52 mW
 BIST group 3 power            --                  51.34 mW            51.19 mW
@@ -92,5 +92,5 @@ The flow's own figures for R22 (``build/flow/reports/final_summary.rpt``) are a 
 The energy of the macros' other input pins is still the timer's, weighed by pin shares. It is under 1.1 mW a macro
 and does not take part in the split check's miss. A capture macro outside the running group draws 1.0 mW from its
 toggling BIST address and data pins, which the gating leaves as they are. The BIST's worst drop (14.10 mV on VSS
-beside ``equation_module0``, at its own power) is above the virus's worst point at the virus power (10.95 mV), at
+beside ``equation_module0``, at its own power) is above the virus's worst point at the virus power (10.96 mV), at
 the march's data buffers, and under the limit.

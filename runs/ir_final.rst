@@ -30,7 +30,7 @@ The table gives the worst drop of each rail, fed only at its five TopMetal2 taps
 Rail   Worst mV    % of 1.2 V   Limit    Worst point
 =====  ==========  ===========  =======  =====================================================
 VDD    13.50       1.13         24 mV    (671.5, 605.0), capture store beside cap_module3
-VSS    13.69       1.14         24 mV    (676.3, 608.3), capture store beside cap_module3
+VSS    13.70       1.14         24 mV    (676.3, 608.3), capture store beside cap_module3
 =====  ==========  ===========  =======  =====================================================
 
 No 20 um square reaches the hot-spot threshold of 18 mV on either rail. The same check on layout R21 gave 12.90 mV
@@ -62,7 +62,7 @@ Whole run   51,073 to 166,053      61.55     40.63     10.12      9.27       BIS
 Group 1     51,103 to 89,087       65.19     59.71     12.80      11.60      BIST buffers beside cap_module3
 Group 2     89,116 to 127,100      69.52     63.30     13.02      11.90      BIST buffers beside cap_module3
 Group 3     127,130 to 165,113     51.19     45.09     13.61      14.10      BIST buffers beside equation_module0
-Virus       8,370 to 39,953        101.98    96.55     10.80      10.95      capture store beside cap_module3
+Virus       8,370 to 39,953        101.98    96.55     10.80      10.96      capture store beside cap_module3
 ==========  =====================  ========  ========  =========  =========  ====================================
 
 The virus row gives the drop at the virus's own power (the 1.25 times figures divided by 1.25, since a static drop
