@@ -15,7 +15,8 @@ and the trigger from the amplifier controller on its north edge, sends coefficie
 same edge, and is controlled by station firmware over APB on its west edge. Supply enters at TopMetal2 taps on the
 south, east and west edges. The function, number formats and floorplan are given in the specification, and every
 port, register and protocol rule in the interface specification. These notes collect what the chip needs to place,
-connect, time, power and test the block.
+connect, time, power and test the block. They describe release 1.0, the routed layout of run R22, and their
+figures come from the runs of that layout.
 
 2. Pins
 =======

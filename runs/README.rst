@@ -71,7 +71,8 @@ site narrower than the frozen outline, which R20 restores.
 
 R22 is the layout of the RTL that gates each macro's BIST enables (commit
 c7c09d5); the later commits up to the release change no input of the layout.
-Its sign-off runs are recorded in ``10_signoff_pass``.
+Its sign-off runs are recorded in ``10_signoff_pass``, and the release run of
+version 1.0 on it in ``11_release``.
 
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_7`` (R22), and sign-off's record check compares later
@@ -87,3 +88,4 @@ runs with it.
 .. _08_closure: 08_closure.rst
 .. _09_macro_power: 09_macro_power.rst
 .. _10_signoff_pass: 10_signoff_pass.rst
+.. _11_release: 11_release.rst
