@@ -26,9 +26,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 # ----------------------------------------------------------------------------
 # test_mode bypasses the reset synchronizers and opens the clock gates.
+# scan_en is left free, because it falls before every capture cycle and rises
+# after it. The mode then times the chains, the capture paths at the tester's
+# period and scan_en itself to every scan enable pin.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en selects the scan input of every flop, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints_dir environment.sdc]
 
@@ -59,12 +60,12 @@ set_output_delay {*}$pclk_outside -max $shift_budget $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0           $pclk_outputs
 
 # ----------------------------------------------------------------------------
-# Functional crossings
+# Crossings in capture
 # ----------------------------------------------------------------------------
-# The scan flops' hold check on D has no condition on their scan enable, so
-# the functional paths between clk and pclk would be held to a hold check that
-# no shift cycle makes. Their hold at D is not checked. Setup stays bounded,
-# and the chain itself enters at SCD.
+# In a capture cycle the registers that take data from the other clock hold
+# an unreliable value, and the tester masks them (the capture mask of the
+# hand-off views). Their hold at D is therefore not checked. Setup stays
+# bounded, and the chain itself enters at SCD.
 set clk_data  [get_pins -filter "lib_pin_name == D" -of_objects [all_registers -clock clk  -edge_triggered]]
 set pclk_data [get_pins -filter "lib_pin_name == D" -of_objects [all_registers -clock pclk -edge_triggered]]
 set_false_path -hold -from [get_clocks clk]  -to $pclk_data

@@ -17,6 +17,13 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# The constraints hold every data edge to a tenth of the clk period
+[timing]
+max_slew_ns = 0.74
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
