@@ -349,7 +349,7 @@ BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.lo
 CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
 	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION)
 
-.PHONY: check-clock-tree check-clock-tree-bad check-ir check-ir-bad
+.PHONY: check-clock-tree check-clock-tree-bad check-ir check-ir-bad check-ir-grid-bad
 
 $(CHECK_DIR)/clock/latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/corner_libraries.tcl
 	mkdir -p $(@D)
@@ -502,6 +502,18 @@ check-ir-bad: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	grep -q "FAIL VDD: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
 	grep -q "FAIL VSS: worst drop" $(CHECK_DIR)/ir_bad/ir.rpt
 	@echo "check-ir-bad: one tap a rail fails the check as it must"
+
+# The same analysis with one cell's pin taken out of the VDD voltage table
+# must fail as power off the grid
+IR_GRID_BAD := $(CHECK_DIR)/ir_grid_bad
+
+check-ir-grid-bad: $(IR_WORK)/ir_summary.txt
+	rm -rf $(IR_GRID_BAD) && mkdir -p $(IR_GRID_BAD)
+	cp $(addprefix $(IR_WORK)/,ir_summary.txt outline.txt instance_power.txt vss_voltage.csv) $(IR_GRID_BAD)/
+	awk -F, 'NR == 2 { dropped = $$1 } NR == 1 || $$1 != dropped' $(IR_WORK)/vdd_voltage.csv > $(IR_GRID_BAD)/vdd_voltage.csv
+	! $(IR_REPORT) $(IR_GRID_BAD) > $(IR_GRID_BAD)/ir.rpt 2>&1
+	grep -q "FAIL VDD: 1 instances with power are off the grid" $(IR_GRID_BAD)/ir.rpt
+	@echo "check-ir-grid-bad: a cell off the VDD grid fails the check as it must"
 
 # ----------------------------------------------------------------------------
 # BIST fault runs

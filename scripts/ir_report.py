@@ -377,7 +377,17 @@ def main():
         lines.append("")
         lines.append(f"Rail {rail}")
         lines.append(f"  {'taps':<28} {taps:>8.0f}")
-        lines.append(f"  {'power solved mW':<28} {1000 * summary['solved_power_w'][rail]:>8.2f}")
+        lines.append(f"  {'power solved mW':<28} {1000 * summary['solved_power_w'][rail]:>8.2f}   (printed to three figures)")
+        on_grid = set(names)
+        off_grid = [i for i, name in enumerate(instances[3]) if name not in on_grid and instances[0][i] > 0.0]
+        grid_power = sum(power for power, name in zip(instances[0], instances[3]) if name in on_grid)
+        lines.append(f"  {'power on the rail pins mW':<28} {1000 * scale * grid_power:>8.2f}   "
+                     f"({len(on_grid)} of {len(instances[3])} instances)")
+        if off_grid:
+            largest = max(off_grid, key=lambda i: instances[0][i])
+            failures.append(f"{rail}: {len(off_grid)} instances with power are off the grid, "
+                            f"{1000 * scale * sum(instances[0][i] for i in off_grid):.3f} mW, "
+                            f"largest {instances[3][largest]}")
         lines.append(f"  {'worst drop mV':<28} {worst:>8.2f}   limit {args.limit_mv:g}")
         lines.append(f"  {'worst drop % of supply':<28} {100 * worst / 1000 / supply:>8.3f}   limit "
                      f"{100 * args.limit_mv / 1000 / supply:g}")
