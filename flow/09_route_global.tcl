@@ -57,9 +57,9 @@ record $summary "antennas repaired" 0
 puts $summary [format "%-30s %10d" "antenna nets left" $antenna_nets]
 
 # ----------------------------------------------------------------------------
-# Fill
+# Decap and fill
 # ----------------------------------------------------------------------------
-filler_placement $fill_cells
+filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
 close $summary

@@ -71,9 +71,10 @@ record $summary "routed" $found
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
-# Only a database with a violation is touched. The fill comes out, the new
-# and resized cells are placed among the fixed ones, and only the nets that
-# they touch are routed again.
+# Only a database with a violation is touched. The decap and fill come out,
+# the new and resized cells are placed among the fixed ones, and only the
+# nets that they touch are routed again. The decap and fill go back in ahead
+# of the router.
 if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
     remove_fillers
     foreach inst [$block getInsts] {
@@ -104,9 +105,9 @@ if {[tcl::mathop::+ {*}[dict values $found]] > 0} {
     global_route -end_incremental {*}$global_route_options
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     detailed_placement
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-    filler_placement $fill_cells
+    filler_placement [concat $decap_cells $fill_cells]
     global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
     check_placement -verbose
     extracted_timing
     record $summary "repaired" [violations]

@@ -49,26 +49,69 @@ foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3 > $reports/final_clock_$corner.rpt
 }
 
-set cells 0
-set fill 0
-set cell_area 0.0
+report_check_types -max_slew -corner slow -digits 3 > $reports/final_slew_slow.rpt
+report_check_types -max_slew -corner fast -digits 3 > $reports/final_slew_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Cells, spares, decap and fill
+# ----------------------------------------------------------------------------
+# Decap leakage is the typical corner's, as in the power analysis
+proc typical_leakage {master} {
+    set pattern [format {cell \(%s\) \{\s*area : [^;]*;\s*cell_footprint : [^;]*;\s*cell_leakage_power : ([0-9.]+)} $master]
+    foreach lib $::typ_libs {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {[regexp $pattern $text -> value]} {
+            return $value
+        }
+    }
+    error "no typical leakage for $master"
+}
+
+set count       {cells 0 spares 0 decap 0 fill 0}
+set area        {cells 0.0 spares 0.0 decap 0.0 macros 0.0}
+set decap_power 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name   [$master getName]
+    set size   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
-        continue
+        dict set area macros [expr {[dict get $area macros] + $size}]
+    } elseif {$name in $fill_cells} {
+        dict incr count fill
+    } elseif {$name in $decap_cells} {
+        dict incr count decap
+        dict set area decap [expr {[dict get $area decap] + $size}]
+        if {![info exists leakage($name)]} {
+            set leakage($name) [typical_leakage $name]
+        }
+        set decap_power [expr {$decap_power + $leakage($name)}]
+    } else {
+        dict incr count cells
+        dict set area cells [expr {[dict get $area cells] + $size}]
+        if {[string match spare_g* [$inst getName]]} {
+            dict incr count spares
+            dict set area spares [expr {[dict get $area spares] + $size}]
+        }
     }
-    if {[lsearch -exact $fill_cells [$master getName]] >= 0} {
-        incr fill
-        continue
-    }
-    incr cells
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ([dict get $area cells] + [dict get $area macros]) / $core_area}]
+
 puts $summary [format "%-30s %12.3f" "setup wns ns" [worst_slack -max]]
 puts $summary [format "%-30s %12.3f" "setup tns ns" [total_negative_slack -max]]
 puts $summary [format "%-30s %12.3f" "hold wns ns" [worst_slack -min]]
-puts $summary [format "%-30s %12d" "cells" $cells]
-puts $summary [format "%-30s %12d" "fill cells" $fill]
-puts $summary [format "%-30s %12.1f" "cell area um2" $cell_area]
+puts $summary [format "%-30s %12d" "max slew violations" [sta::max_slew_violation_count]]
+puts $summary [format "%-30s %12d" "cells" [dict get $count cells]]
+puts $summary [format "%-30s %12.1f" "cell area um2" [dict get $area cells]]
+puts $summary [format "%-30s %12d" "spare cells" [dict get $count spares]]
+puts $summary [format "%-30s %12.1f" "spare area um2" [dict get $area spares]]
+puts $summary [format "%-30s %12.1f" "utilization %" $utilization]
+puts $summary [format "%-30s %12d" "decap cells" [dict get $count decap]]
+puts $summary [format "%-30s %12.1f" "decap area um2" [dict get $area decap]]
+puts $summary [format "%-30s %12.3f" "decap leakage typ uW" [expr {$decap_power * 1e-6}]]
+puts $summary [format "%-30s %12d" "fill cells" [dict get $count fill]]
 puts $summary [format "%-30s %12d" "antenna nets" $antenna_nets]
 close $summary

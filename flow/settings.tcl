@@ -209,6 +209,10 @@ set antenna_cell            sg13g2_antennanp
 set antenna_margin          10
 set detail_route_iterations 64
 
-# Fill cells alone, because the kit's decap cells break rule M1.b
-set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells take the space left after repair, ahead of detailed routing so
+# that the router sees them. Put in after routing, as fill, they broke rule
+# M1.b against the routed pins. The placer fills each gap with the widest
+# cells first, so fill cells close only what is left of it below four sites.
+set decap_cells             {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells              {sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules                $platform/IHP_rcx_patterns.rules
