@@ -135,15 +135,21 @@ MODEL_CORNERS_func  := slow typ fast
 MODEL_CORNERS_shift := slow fast
 VIEW_MODELS         := $(foreach mode,func shift,$(addprefix $(mode)_,$(MODEL_CORNERS_$(mode))))
 PIN_TABLE           := $(VIEW_DIR)/$(TOP)_pins.txt
-VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(PIN_TABLE) \
+CAPTURE_MASK        := $(VIEW_DIR)/$(TOP)_capture_mask.txt
+VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(PIN_TABLE) $(CAPTURE_MASK) \
 	$(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(model).lib) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py
+MACRO_MASTERS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CAPTURE_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+CHECK_CAPTURE_MASK  := $(PYTHON) scripts/check_capture_mask.py --netlist $(FLOW_DIR)/final.v \
+	--liberty $(CAPTURE_LIBERTY) --crossings signoff/$(TOP).toml
 
-.PHONY: check-pin-order check-pin-order-bad
+.PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad
 
-views: $(VIEW_FILES) check-pin-order
+views: $(VIEW_FILES) check-pin-order check-capture-mask
 
 $(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
 	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
@@ -193,6 +199,29 @@ check-pin-order-bad: $(PIN_TABLE)
 	! $(CHECK_PIN_ORDER) $(VIEW_DIR)/tests/pins_swapped.txt > $(VIEW_DIR)/tests/pins_swapped.log 2>&1
 	grep -q "FAIL  north order: .*index 16: cap_data\[32\] where cap_data\[16\]" $(VIEW_DIR)/tests/pins_swapped.log
 	@echo "check-pin-order-bad: the swapped pins fail the check as they must"
+
+# Registers that scan capture takes from the other clock, by the timer, held
+# against the listed crossings by a trace of the final netlist
+$(VIEW_DIR)/mask.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,scripts/write_capture_mask.tcl constraints/shift.sdc $(FLOW_DIR)/12_final.stamp)
+
+$(CAPTURE_MASK): $(VIEW_DIR)/mask.stamp $(FLOW_DIR)/final.odb
+	MASK_DB=$(FLOW_DIR)/final.odb MASK_FILE=$@ $(PNR_CMD) scripts/write_capture_mask.tcl \
+	> $(VIEW_DIR)/capture_mask.log 2>&1 || (tail -20 $(VIEW_DIR)/capture_mask.log; rm -f $@; exit 1)
+
+check-capture-mask: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
+	$(CHECK_CAPTURE_MASK) $(CAPTURE_MASK) > $(VIEW_DIR)/capture_mask.rpt || (cat $(VIEW_DIR)/capture_mask.rpt; exit 1)
+	cat $(VIEW_DIR)/capture_mask.rpt
+
+# The first stage of the request synchronizer dropped from a copy of the
+# mask must fail
+check-capture-mask-bad: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
+	mkdir -p $(VIEW_DIR)/tests
+	sed -f tests/cases/capture_mask_drop.sed $(CAPTURE_MASK) > $(VIEW_DIR)/tests/capture_mask_dropped.txt
+	! $(CHECK_CAPTURE_MASK) $(VIEW_DIR)/tests/capture_mask_dropped.txt > $(VIEW_DIR)/tests/capture_mask_dropped.log 2>&1
+	grep -q "^FAIL  registers: .*missing from the mask 1 \[u_domain_bridge.u_request_sync.stage1" \
+	$(VIEW_DIR)/tests/capture_mask_dropped.log
+	@echo "check-capture-mask-bad: the mask without one register fails the check as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off
