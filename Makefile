@@ -64,10 +64,13 @@ define run_stage
 	$(PNR_CMD) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
 
+# Files that a stage sources besides the common ones
+STAGE_SOURCES_06_detail_place := flow/tie_clusters.tcl
+
 # Stage, stamp before it, database before it, database it writes
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(STAGE_COMMON) $(2))
+	$$(call stamp,flow/$(1).tcl $(STAGE_SOURCES_$(1)) $(STAGE_COMMON) $(2))
 
 $(4): $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call run_stage,$(1))

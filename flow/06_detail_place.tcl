@@ -17,6 +17,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+source [file join [file dirname [info script]] tie_clusters.tcl]
 repair_design -max_utilization 80
 detailed_placement
 optimize_mirroring

@@ -127,7 +127,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-apply_sram_hold_margin
+apply_hold_margins
 
 proc clock_figures {file label} {
     set out [open $file a]

@@ -15,7 +15,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-apply_sram_hold_margin
+apply_hold_margins
 
 set summary [open $reports/route_global.rpt w]
 puts $summary [format "%-30s %10s %10s %10s %10s" step setup_wns setup_tns hold_wns overflow]

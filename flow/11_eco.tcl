@@ -15,7 +15,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-apply_sram_hold_margin
+apply_hold_margins
 
 # ----------------------------------------------------------------------------
 # Violations on extracted wires

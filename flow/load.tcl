@@ -172,7 +172,14 @@ proc macro_clock_pins {} {
     return $pins
 }
 
-# Extra hold margin at the SRAM inputs, for the repairs of one session only
-proc apply_sram_hold_margin {} {
+# Extra hold margin at the SRAM inputs and at the registers that data ports
+# reach, for the repairs of one session only
+proc apply_hold_margins {} {
     set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] [get_pins [macro_clock_pins]]
+    set clock_pins {}
+    foreach pin [get_fanout -from [get_ports $::port_hold_inputs] -endpoints_only -flat] {
+        set register [get_cells -of_objects $pin]
+        lappend clock_pins {*}[get_pins -of_objects $register -filter "is_clock"]
+    }
+    set_clock_uncertainty -hold [expr {0.05 + $::port_hold_margin}] [lsort -unique $clock_pins]
 }

@@ -191,6 +191,14 @@ set setup_margin_tree       0.05
 set hold_margin             0.03
 set sram_hold_margin        0.10
 
+# The port budgets count from the registers' mean clock arrival. At the fast
+# corner the flow read a capture port register's clock 0.09 ns after that
+# reference and sign-off, which times one corner a session, 0.16 ns after
+# it, so the register missed hold at sign-off by 0.004 ns. The registers
+# that data ports reach get this margin in repair.
+set port_hold_margin        0.10
+set port_hold_inputs        {cap_* coef_ready paddr* psel penable pwrite pwdata* scan_in*}
+
 # The platform's extraction rules are nominal only. Sign-off times the slow
 # corner with max RC and the fast corner with min RC, the nominal
 # capacitance times these factors, and the last repairs and the final
