@@ -17,6 +17,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# The spares go in after the tie repair, which would otherwise split their
+# tie nets, and before repair, which then leaves them alone.
+source [file join $flow_scripts spares.tcl]
+
 repair_design -max_utilization 80
 detailed_placement
 optimize_mirroring

@@ -169,6 +169,34 @@ set setup_margin        0.0
 set max_repair_buffers  0.2
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Cells of one group: role, master, count
+set spare_mix {
+    inv   sg13g2_inv_1      2
+    nand  sg13g2_nand2_1    2
+    nor   sg13g2_nor2_1     2
+    aoi   sg13g2_a21oi_1    1
+    oai   sg13g2_o21ai_1    1
+    mux   sg13g2_mux2_1     1
+    xor   sg13g2_xor2_1     1
+    buf   sg13g2_buf_4      1
+    flop  sg13g2_sdfrbpq_1  2
+}
+set spare_tie            sg13g2_tielo
+set spare_tie_pin        L_LO
+set spare_tie_fanout     8
+
+# Every logic cell must end within 150 um of a group, centre to centre. The
+# sites are chosen to cover every cell at 120 um, because repair and
+# legalization still move cells after them.
+set spare_cover_radius   120.0
+set spare_area_share     0.02
+set spare_site_pitch     15.0
+set spare_site_spacing   50.0
+set spare_group_rows     3
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Every net of the tree keeps to the kit's fanout limit of 8. The tree
