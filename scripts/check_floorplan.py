@@ -25,6 +25,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 SCAN_OUT_GATE = re.compile(r"^sg13g2_and2_")
+SPARE_FLOP = re.compile(r"^spare_g\d{2,}_flop\d+$")
 FIRST_STAGE = re.compile(r"(^|[./])stage1($|[$_.\[])")
 
 # Macro plan: leaf name, master, orientation (DEF N is R0, FS is MX)
@@ -441,7 +442,9 @@ def check_chains(result, chains, components, nets):
     result.expect(all(length == chain["length"] for length, chain in zip(lengths, chains)), "chain record",
                   "lengths agree with the chain headers")
 
-    scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    # Spare flops stay off the chains, held in reset by their ties
+    scan_flops = {name for name, component in components.items()
+                  if SCAN_FLOP.match(component["master"]) and not SPARE_FLOP.match(name)}
     chained = [cell[1] for chain in chains for cell in chain["cells"] if cell[0] == "flop"]
     result.expect(len(chained) == len(set(chained)) and set(chained) == scan_flops, "chain cover",
                   "%d flops in chains, %d scan flops placed, %d repeated"
