@@ -140,10 +140,14 @@ VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py
+SPARE_DB            ?= $(FLOW_DIR)/final.odb
+SPARE_TABLE         := $(VIEW_DIR)/$(TOP)_spares.txt
+SPARE_FACTS         := $(VIEW_DIR)/spare_facts.txt
+CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: check-pin-order check-pin-order-bad
+.PHONY: check-pin-order check-pin-order-bad check-spares check-spares-bad
 
-views: $(VIEW_FILES) check-pin-order
+views: $(VIEW_FILES) check-pin-order check-spares
 
 $(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
 	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
@@ -193,6 +197,35 @@ check-pin-order-bad: $(PIN_TABLE)
 	! $(CHECK_PIN_ORDER) $(VIEW_DIR)/tests/pins_swapped.txt > $(VIEW_DIR)/tests/pins_swapped.log 2>&1
 	grep -q "FAIL  north order: .*index 16: cap_data\[32\] where cap_data\[16\]" $(VIEW_DIR)/tests/pins_swapped.log
 	@echo "check-pin-order-bad: the swapped pins fail the check as they must"
+
+# Spare cells as the routed database holds them, with the facts that the
+# check holds them to
+$(VIEW_DIR)/spares.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,scripts/write_spares.tcl $(FLOW_DIR)/12_final.stamp)
+
+$(SPARE_TABLE) $(SPARE_FACTS) &: $(VIEW_DIR)/spares.stamp $(SPARE_DB)
+	mkdir -p $(VIEW_DIR)
+	SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_FACTS=$(SPARE_FACTS) $(PNR_CMD) scripts/write_spares.tcl \
+	> $(VIEW_DIR)/spares.log 2>&1 || (tail -20 $(VIEW_DIR)/spares.log; rm -f $(SPARE_TABLE) $(SPARE_FACTS); exit 1)
+
+check-spares: $(SPARE_TABLE) $(SPARE_FACTS)
+	$(CHECK_SPARES) $(SPARE_TABLE) $(SPARE_FACTS) > $(VIEW_DIR)/spares.rpt || (cat $(VIEW_DIR)/spares.rpt; exit 1)
+	cat $(VIEW_DIR)/spares.rpt
+
+# Group 05 taken out of copies of the table and facts, and one spare output
+# loaded in a copy of the facts, must each fail
+check-spares-bad: $(SPARE_TABLE) $(SPARE_FACTS)
+	mkdir -p $(VIEW_DIR)/tests
+	sed -f tests/cases/spares_group_removed.sed $(SPARE_TABLE) > $(VIEW_DIR)/tests/spares_no_group.txt
+	sed -f tests/cases/spares_group_removed.sed $(SPARE_FACTS) > $(VIEW_DIR)/tests/spare_facts_no_group.txt
+	! $(CHECK_SPARES) $(VIEW_DIR)/tests/spares_no_group.txt $(VIEW_DIR)/tests/spare_facts_no_group.txt \
+	> $(VIEW_DIR)/tests/spares_no_group.log 2>&1
+	grep -q "FAIL  group indices: .*missing \[5\]" $(VIEW_DIR)/tests/spares_no_group.log
+	sed -f tests/cases/spares_output_loaded.sed $(SPARE_FACTS) > $(VIEW_DIR)/tests/spare_facts_loaded.txt
+	! $(CHECK_SPARES) $(SPARE_TABLE) $(VIEW_DIR)/tests/spare_facts_loaded.txt > $(VIEW_DIR)/tests/spares_loaded.log 2>&1
+	grep -q "FAIL  outputs open: 1 spare outputs connected \['spare_g03_nand0/Y on spare_load'\]" \
+	$(VIEW_DIR)/tests/spares_loaded.log
+	@echo "check-spares-bad: the missing group and the loaded output fail the check as they must"
 
 # ----------------------------------------------------------------------------
 # Sign-off
