@@ -250,6 +250,7 @@ File in ``build/views``             Contents
 ``dpd_adapt.v``                     final Verilog netlist with the scan chains
 ``dpd_adapt_pins.txt``              pin order, with the index along the edge, direction, edge, layer and centre of
                                     every signal pin, then the supply taps
+``dpd_adapt_spares.txt``            spare cells, with the cell, group and centre of every spare
 ``dpd_adapt_func_slow.lib``,        Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
 ``dpd_adapt_func_typ.lib``,         typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells) corners
 ``dpd_adapt_func_fast.lib``
@@ -268,6 +269,32 @@ units. ``make views`` checks it with ``scripts/check_pin_order.py``, which deriv
 specification, section 9.1, and the bit positions of the interface specification, section 2, and holds the west
 edge to the order of section 2 and the taps to section 6. ``make check-pin-order-bad`` shows the check failing on a
 copy of the table with two pins swapped.
+
+Spare cells for metal-only changes are placed in groups over every standard-cell region, so that every logic cell
+lies within 150 um of a group's centre, measured centre to centre in Manhattan distance. Each group contains the
+cells below. Instances are named ``spare_gNN_ROLEk`` after the group index and the role, and the tie nets
+``spare_gNN_tiek``.
+
+================  ====================  =======
+Role              Cell                  Count
+================  ====================  =======
+``inv``           ``sg13g2_inv_1``      2
+``nand``          ``sg13g2_nand2_1``    2
+``nor``           ``sg13g2_nor2_1``     2
+``aoi``           ``sg13g2_a21oi_1``    1
+``oai``           ``sg13g2_o21ai_1``    1
+``mux``           ``sg13g2_mux2_1``     1
+``xor``           ``sg13g2_xor2_1``     1
+``buf``           ``sg13g2_buf_4``      1
+``flop``          ``sg13g2_sdfrbpq_1``  2
+``tie``           ``sg13g2_tielo``      one per 8 tied inputs
+================  ====================  =======
+
+Every input of a spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so the
+flops are held in reset. Every output is open. The spares are kept off the scan chains and the clock trees, and are
+marked dont_touch for every repair. A change that uses a spare flop connects its clock to the nearest leaf buffer of
+the ``clk`` tree. ``make views`` checks the groups with ``scripts/check_spares.py``, and ``make check-spares-bad``
+shows the check failing on copies of its inputs with one group removed and with one spare output loaded.
 
 The ``func`` models time the block in function. The ``shift`` models time scan shift, with ``test_mode`` and
 ``scan_en`` high and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
