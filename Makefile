@@ -65,7 +65,7 @@ define run_stage
 endef
 
 # Files that a stage sources besides the common ones
-STAGE_SOURCES_06_detail_place := flow/tie_clusters.tcl
+STAGE_SOURCES_06_detail_place := flow/tie_clusters.tcl flow/spares.tcl flow/spare_sites.py
 
 # Stage, stamp before it, database before it, database it writes
 define layout_stage
@@ -150,9 +150,14 @@ CAPTURE_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 CHECK_CAPTURE_MASK  := $(PYTHON) scripts/check_capture_mask.py --netlist $(FLOW_DIR)/final.v \
 	--liberty $(CAPTURE_LIBERTY) --crossings signoff/$(TOP).toml
 
-.PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad
+SPARE_DB            ?= $(FLOW_DIR)/final.odb
+SPARE_TABLE         := $(VIEW_DIR)/$(TOP)_spares.txt
+SPARE_FACTS         := $(VIEW_DIR)/spare_facts.txt
+CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(FLOW_DIR)/scan_chains.txt
 
-views: $(VIEW_FILES) check-pin-order check-capture-mask
+.PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad check-spares check-spares-bad
+
+views: $(VIEW_FILES) check-pin-order check-capture-mask check-spares
 
 $(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
 	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
@@ -225,6 +230,35 @@ check-capture-mask-bad: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
 	grep -q "^FAIL  registers: .*missing from the mask 1 \[u_domain_bridge.u_request_sync.stage1" \
 	$(VIEW_DIR)/tests/capture_mask_dropped.log
 	@echo "check-capture-mask-bad: the mask without one register fails the check as it must"
+
+# Spare cells as the routed database holds them, with the facts that the
+# check holds them to
+$(VIEW_DIR)/spares.stamp: FORCE $(FLOW_DIR)/12_final.stamp
+	$(call stamp,scripts/write_spares.tcl $(FLOW_DIR)/12_final.stamp)
+
+$(SPARE_TABLE) $(SPARE_FACTS) &: $(VIEW_DIR)/spares.stamp $(SPARE_DB)
+	mkdir -p $(VIEW_DIR)
+	SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_FACTS=$(SPARE_FACTS) $(PNR_CMD) scripts/write_spares.tcl \
+	> $(VIEW_DIR)/spares.log 2>&1 || (tail -20 $(VIEW_DIR)/spares.log; rm -f $(SPARE_TABLE) $(SPARE_FACTS); exit 1)
+
+check-spares: $(SPARE_TABLE) $(SPARE_FACTS)
+	$(CHECK_SPARES) $(SPARE_TABLE) $(SPARE_FACTS) > $(VIEW_DIR)/spares.rpt || (cat $(VIEW_DIR)/spares.rpt; exit 1)
+	cat $(VIEW_DIR)/spares.rpt
+
+# Group 05 taken out of copies of the table and facts, and one spare output
+# loaded in a copy of the facts, must each fail
+check-spares-bad: $(SPARE_TABLE) $(SPARE_FACTS)
+	mkdir -p $(VIEW_DIR)/tests
+	sed -f tests/cases/spares_group_removed.sed $(SPARE_TABLE) > $(VIEW_DIR)/tests/spares_no_group.txt
+	sed -f tests/cases/spares_group_removed.sed $(SPARE_FACTS) > $(VIEW_DIR)/tests/spare_facts_no_group.txt
+	! $(CHECK_SPARES) $(VIEW_DIR)/tests/spares_no_group.txt $(VIEW_DIR)/tests/spare_facts_no_group.txt \
+	> $(VIEW_DIR)/tests/spares_no_group.log 2>&1
+	grep -q "FAIL  group indices: .*missing \[5\]" $(VIEW_DIR)/tests/spares_no_group.log
+	sed -f tests/cases/spares_output_loaded.sed $(SPARE_FACTS) > $(VIEW_DIR)/tests/spare_facts_loaded.txt
+	! $(CHECK_SPARES) $(SPARE_TABLE) $(VIEW_DIR)/tests/spare_facts_loaded.txt > $(VIEW_DIR)/tests/spares_loaded.log 2>&1
+	grep -q "FAIL  outputs open: 1 spare outputs connected \['spare_g03_nand0/Y on spare_load'\]" \
+	$(VIEW_DIR)/tests/spares_loaded.log
+	@echo "check-spares-bad: the missing group and the loaded output fail the check as they must"
 
 # ----------------------------------------------------------------------------
 # Sign-off
