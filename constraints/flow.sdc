@@ -23,6 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source [file join $constraints_dir environment.sdc]
 source [file join $constraints_dir mission.sdc]
 
+# Repair aims 5% inside the transition limit, because sign-off's extraction
+# read two pins 2 ps over it that the flow's own read just under it.
+set_max_transition 0.70 [current_design]
+
 # ----------------------------------------------------------------------------
 # clk: test controls
 # ----------------------------------------------------------------------------

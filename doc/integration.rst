@@ -273,7 +273,7 @@ copy of the table with two pins swapped.
 Spare cells for metal-only changes are placed in groups over every standard-cell region, so that every logic cell
 lies within 150 um of a group's centre, measured centre to centre in Manhattan distance. Each group contains the
 cells below. Instances are named ``spare_gNN_ROLEk`` after the group index and the role, and the tie nets
-``spare_gNN_tiek``.
+``spare_gNN_lowk``.
 
 ================  ====================  =======
 Role              Cell                  Count

@@ -15,6 +15,16 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
+
+# Timing repair removed the buffer of pwdata[1] and left the port driving
+# logic, so the nets between the ports and their buffers are kept whole. The
+# clock ports stay free for the tree builder.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+        $net setDoNotTouch 1
+    }
+}
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 source [file join $flow_scripts tie_clusters.tcl]

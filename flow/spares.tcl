@@ -142,7 +142,7 @@ while {[gets $sites line] >= 0} {
     }
     set tie_nets {}
     for {set index 0} {$index < $tie_count} {incr index} {
-        set net [odb::dbNet_create $block spare_g${group}_tie$index]
+        set net [odb::dbNet_create $block spare_g${group}_low$index]
         [[$block findInst spare_g${group}_tie$index] findITerm $spare_tie_pin] connect $net
         lappend tie_nets $net
     }

@@ -99,7 +99,7 @@ dict for {key iterms} $squares {
     for {set first 0} {$first < [llength $iterms]} {incr first $tie_fanout} {
         set group [lrange $iterms $first [expr {$first + $tie_fanout - 1}]]
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tie_masters $value]] constant_tie_$ties]
-        set net [odb::dbNet_create $block constant_tie_$ties]
+        set net [odb::dbNet_create $block constant_net_$ties]
         [output_iterm $tie] connect $net
         set sum_x 0
         set sum_y 0

@@ -26,7 +26,7 @@ TIE_FANOUT = 8
 MAX_DISTANCE = 150.0
 
 NAME = re.compile(r"^spare_g(\d{2,})_(inv|nand|nor|aoi|oai|mux|xor|buf|flop|tie)(\d+)$")
-TIE_NET = re.compile(r"^spare_g(\d{2,})_tie(\d+)$")
+TIE_NET = re.compile(r"^spare_g(\d{2,})_low(\d+)$")
 NUMBER = r"-?\d+\.\d+"
 TABLE_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\d{2,})\s+(%s)\s+(%s)$" % (NUMBER, NUMBER))
 SPARE_ROW = re.compile(r"^spare (\S+) (\S+) (%s) (%s) (%s) (%s) ([01])$" % ((NUMBER,) * 4))
