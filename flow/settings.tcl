@@ -188,9 +188,10 @@ set spare_tie_pin        L_LO
 set spare_tie_fanout     8
 
 # Every logic cell must end within 150 um of a group, centre to centre. The
-# sites are chosen to cover every cell at 120 um, because repair and
-# legalization still move cells after them.
-set spare_cover_radius   120.0
+# sites cover every point of the rows at 130 um, so that the cells that
+# repair adds later are covered too. Repair can still put a cell in a
+# macro's 10 um halo, and a group's centre moved 5 um in legalization.
+set spare_cover_radius   130.0
 set spare_area_share     0.02
 set spare_site_pitch     15.0
 set spare_site_spacing   50.0

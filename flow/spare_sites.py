@@ -124,7 +124,14 @@ def choose(floor):
     points, strays = legalize(floor, numpy.array([(cell[1], cell[2]) for cell in floor["cell"]]))
     logic_area = sum(cell[3] for cell in floor["cell"])
 
-    keys = numpy.floor(points / BIN).astype(numpy.int64)
+    # Every point of the rows is covered, not only the cells placed so far,
+    # because repair and the clock tree still add cells after the spares.
+    x0, y0 = floor["core"][0], floor["core"][1]
+    step = int(BIN)
+    rows, cols = numpy.nonzero(legal_raster(floor, floor["keepout"])[::step, ::step])
+    row_points = numpy.stack([cols * BIN + x0 + BIN / 2, rows * BIN + y0 + BIN / 2], axis=1)
+
+    keys = numpy.floor(numpy.concatenate([points, row_points]) / BIN).astype(numpy.int64)
     bins, owner, weight = numpy.unique(keys, axis=0, return_inverse=True, return_counts=True)
     owner = owner.reshape(-1)
     centres = (bins + 0.5) * BIN
@@ -137,8 +144,9 @@ def choose(floor):
     # Greedy set cover of every bin, then sites that others cover are dropped
     unreached = numpy.flatnonzero(~covers.any(axis=1))
     if unreached.size:
-        worst = [names[index] for index in numpy.flatnonzero(numpy.isin(owner, unreached))[:5]]
-        raise ValueError("%d bins of cells lie beyond %.0f um of every site, such as %s"
+        worst = [(names + ["row point"] * len(row_points))[index]
+                 for index in numpy.flatnonzero(numpy.isin(owner, unreached))[:5]]
+        raise ValueError("%d bins of the rows lie beyond %.0f um of every site, such as %s"
                          % (unreached.size, floor["radius"], worst))
     chosen = []
     open_weight = weight.astype(numpy.float32)
