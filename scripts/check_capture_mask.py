@@ -543,9 +543,14 @@ def sequential_view(design):
     gate_enables = {}
     launches = {}
     untimed = 0
+    design.unclocked = []
     for instance in design.instances.values():
         cell = instance.cell
         if cell.kind in ("flop", "latch"):
+            # Spare flops have their clock tied off and capture nothing
+            if all(instance.pins.get(pin) in design.constant for pin in cell.clock_pins):
+                design.unclocked.append(instance.name)
+                continue
             clocks = {design.clock_of_net(instance.pins[pin]) for pin in cell.clock_pins}
             if len(clocks) != 1:
                 raise CheckError("register %s has clocks %s" % (instance.name, sorted(clocks)))
@@ -866,6 +871,9 @@ def main():
     result.expect(not traced_gates and not crossed_gates, "clock gates",
                   "%d clock gate enables are open to the other clock in capture %s"
                   % (len(traced_gates | crossed_gates), listing(traced_gates | crossed_gates)))
+    if design.unclocked:
+        result.note("%d registers with a tied clock pin, such as %s, are left out"
+                    % (len(design.unclocked), sorted(design.unclocked)[0]))
     if untimed:
         result.note("%d connected macro input pins have no timing check in the Liberty, so no path ends there"
                     % untimed)

@@ -23,7 +23,8 @@ set spares {}
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+    # Fill, decap and antenna diodes hold no logic
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
         continue
     }
     if {[string match spare_g* [$inst getName]]} {
