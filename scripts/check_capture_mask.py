@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+from check_result import Result
+
 CLOCKS = ("clk", "pclk")
 SECTIONS = ("registers", "macro_pins", "not_masked")
 
@@ -704,19 +706,6 @@ def read_mask(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-class Result:
-    def __init__(self):
-        self.lines = []
-        self.failed = 0
-
-    def expect(self, condition, name, detail):
-        self.lines.append(("PASS  " if condition else "FAIL  ") + "%s: %s" % (name, detail))
-        self.failed += 0 if condition else 1
-
-    def note(self, detail):
-        self.lines.append("note  " + detail)
-
-
 def listing(names, limit=6):
     names = sorted(names)
     shown = ", ".join(names[:limit])

@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from check_result import Result
+
 # Ports, direction and width (interface specification, section 1)
 PORTS = [
     ("clk", "input", 1),
@@ -134,19 +136,6 @@ def read_table(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-class Result:
-    def __init__(self):
-        self.lines = []
-        self.failed = 0
-
-    def expect(self, condition, name, detail):
-        self.lines.append(("pass  " if condition else "FAIL  ") + "%s: %s" % (name, detail))
-        self.failed += 0 if condition else 1
-
-    def note(self, detail):
-        self.lines.append("note  " + detail)
-
-
 def along(row):
     return row["x"] if row["edge"] in ("north", "south") else -row["y"]
 

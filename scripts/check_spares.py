@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from check_result import Result
+
 # Cells of one group by role (design review, LR-5)
 MIX = {
     "inv": ("sg13g2_inv_1", 2),
@@ -113,19 +115,6 @@ def read_chain_cells(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-class Result:
-    def __init__(self):
-        self.lines = []
-        self.failed = 0
-
-    def expect(self, condition, name, detail):
-        self.lines.append(("PASS  " if condition else "FAIL  ") + "%s: %s" % (name, detail))
-        self.failed += 0 if condition else 1
-
-    def total(self, detail):
-        self.lines.append("total " + detail)
-
-
 def group_members(result, table, facts):
     groups = {}
     strangers = []
