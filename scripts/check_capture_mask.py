@@ -873,12 +873,7 @@ def main():
     groups = sorted({rtl_name(name) for name in masked})
     print("mask: %d registers (%s) from %d RTL registers, %d macro pins"
           % (len(masked), ", ".join("%s %d" % item for item in counts.items()), len(groups), len(masked_macro)))
-    checks = sum(1 for line in result.lines if not line.startswith("note"))
-    if result.failed:
-        print("check_capture_mask: FAIL, %d of %d checks failed on %s" % (result.failed, checks, args.mask))
-        return 1
-    print("check_capture_mask: PASS, %d checks on %s" % (checks, args.mask))
-    return 0
+    return result.finish("check_capture_mask", args.mask)
 
 
 if __name__ == "__main__":

@@ -269,12 +269,7 @@ def main():
 
     for line in result.lines:
         print(line)
-    checks = sum(1 for line in result.lines if not line.startswith("note"))
-    if result.failed:
-        print("check_pin_order: FAIL, %d of %d checks failed on %s" % (result.failed, checks, args.table))
-        return 1
-    print("check_pin_order: PASS, %d checks on %s" % (checks, args.table))
-    return 0
+    return result.finish("check_pin_order", args.table)
 
 
 if __name__ == "__main__":

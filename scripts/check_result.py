@@ -18,3 +18,12 @@ class Result:
 
     def total(self, detail):
         self.lines.append("total " + detail)
+
+    # Verdict line after the result lines, and the exit status
+    def finish(self, check, subject):
+        checks = sum(1 for line in self.lines if line.startswith(("PASS", "FAIL")))
+        if self.failed:
+            print("%s: FAIL, %d of %d checks failed on %s" % (check, self.failed, checks, subject))
+            return 1
+        print("%s: PASS, %d checks on %s" % (check, checks, subject))
+        return 0
