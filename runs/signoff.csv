@@ -6,16 +6,16 @@ dpd_adapt,bench_virus_from_ns,8370
 dpd_adapt,bench_virus_link_busy_pct,75
 dpd_adapt,bench_virus_ns,30844
 dpd_adapt,bench_virus_to_ns,39213
-dpd_adapt,cell_area_um2,723037
+dpd_adapt,cell_area_um2,822803
 dpd_adapt,core_area_um2,3.40906e+06
 dpd_adapt,die_area_um2,3.59162e+06
 dpd_adapt,excepted_endpoints,389
-dpd_adapt,exceptions,13
-dpd_adapt,hold_slack_ns,0.076218
+dpd_adapt,exceptions,12
+dpd_adapt,hold_slack_ns,0.086325
 dpd_adapt,max_delays_ns,7.41
 dpd_adapt,period_ns,7.41
-dpd_adapt,power_mw,58.969
-dpd_adapt,setup_slack_ns,0.373538
+dpd_adapt,power_mw,59.759
+dpd_adapt,setup_slack_ns,0.685394
 dpd_adapt,synth_cells,31026
-dpd_adapt,timed_endpoints,40213
-dpd_adapt,wire_length_um,4.26389e+06
+dpd_adapt,timed_endpoints,45938
+dpd_adapt,wire_length_um,4.2681e+06
