@@ -152,11 +152,12 @@ the layout can recover, and low where the case is a margin, a power figure or a 
      - Its read register is clocked from the macro's own leaf of the clock tree.
      - Placed timing of the coefficient read path.
    * - DR-16
-     - Scan capture is not a timed mode, and paths between ``clk`` and ``pclk`` fail hold in a capture cycle.
+     - Paths between ``clk`` and ``pclk`` fail hold in a capture cycle, since the tester pulses both clocks.
      - low
-     - None in the design. The pattern generator masks the registers that receive such a path in capture, as
-       the integration notes state (section 7).
-     - None. The masking is the pattern generator's.
+     - The ``shift`` mode times capture with ``scan_en`` free, and its crossings keep a setup bound without hold.
+       The pattern generator masks the registers that receive such a path, which the capture mask of the
+       hand-off views lists (integration notes, sections 7 and 8).
+     - ``make views`` (capture mask and its check), ``make check-capture-mask-bad``, sign-off's ``shift`` mode
    * - DR-17
      - The virus load needs the link streaming through the whole accumulation, but one commit delivers a set in
        about 80 cycles.
@@ -271,7 +272,8 @@ listed below, from the run records. The testbench runs are not listed here.
 =============================
 
 A reading of the block as it stood after the first whole sign-off runs, made against the kit's macro Liberty and
-the run records, found four more cases. They are listed in the same form.
+the run records, found four more cases (LR-1 to LR-4). A reading of the hand-off of version 1.0 against what a
+production block carries found four more (LR-5 to LR-8). They are listed in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +313,31 @@ the run records, found four more cases. They are listed in the same form.
      - low
      - The check reports the ``pclk`` tree at both corners as figures, since the specification sets it no limit.
      - ``make check-clock-tree`` on the final database
+   * - LR-5
+     - The block had no spare cells, so a logic fix after tape-out would need every mask.
+     - medium
+     - Groups of 17 spare cells and their tie cells are placed after the first placement so that every point
+       of the rows lies within 130 um of a group. Inputs are tied low, outputs open, and every spare is
+       dont_touch, off the scan chains and off the clock trees (integration notes, section 9).
+     - ``make views`` (spare table and ``scripts/check_spares.py``), ``make check-spares-bad``, sign-off's
+       netlist, LVS and power checks
+   * - LR-6
+     - Nearly half of the core was fill, and the kit's decap cells were left out for rule M1.b.
+     - low
+     - Decap cells take every gap of four sites or more ahead of detailed routing, and again in the last
+       repair round, so the router sees them. Fill closes the rest.
+     - Sign-off's DRC and LVS, ``make check-ir``
+   * - LR-7
+     - ``scan_en`` was held constant in every mode, so no mode timed it, although it falls and rises around
+       every capture cycle, and the ``shift`` models gave it no arcs.
+     - medium
+     - ``shift`` leaves ``scan_en`` free under the shift port budget, and its models gain setup and hold arcs on
+       ``scan_en``. The capture mask is a hand-off view.
+     - Sign-off's ``shift`` mode, the ``shift`` models, ``make views`` (capture mask check)
+   * - LR-8
+     - Data edges had no limit below the cells' own (2.51 ns). R22's worst pin had 1.89 ns at the slow corner,
+       on a tree of about 1,200 buffers that held the RESET_B pins of the registers without a reset high.
+     - medium
+     - Every data edge is held to 0.74 ns, a tenth of the ``clk`` period, in the constraints and in sign-off.
+       The constant nets are rebuilt as local tie cells, and the flow repairs to 0.70 ns.
+     - Sign-off's electrical check (``timing.max_slew_ns``)

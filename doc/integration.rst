@@ -168,24 +168,27 @@ measured from the taps to the cells. The drops of the chip grid and of the block
 path from its supply to the block's cells must leave the block its 24 mV. The chip grid may therefore drop at most
 its total budget less 24 mV at the taps, with this block drawing its virus current.
 
-The figures below come from the routed block of run R22 (run record IR2), at the typical corner with the activity
-of the power-virus run on the routed netlist. The macros' clock-pin energy is counted at every clock edge by the
+The figures below come from the routed block of run R24 (``runs/12_spares_decap.rst``), at the typical corner with
+the activity of the power-virus run on the routed netlist. Every cell counts, the spare cells, tie cells and decap
+cells with their leakage. The macros' clock-pin energy is counted at every clock edge by the
 state of their enables. The BIST figures are each group's own window of the march, at the BIST's own power.
 
 ========================================  ==================
 Figure                                    Value
 ========================================  ==================
-Virus power                               101.98 mW
-Virus power times 1.25                    127.48 mW
-Worst drop at 1.25 times, VDD             13.50 mV
-Worst drop at 1.25 times, VSS             13.70 mV
-BIST power, groups 1, 2 and 3             65.19, 69.52 and 51.19 mW
-BIST worst drop at its own power          13.61 mV VDD, 14.10 mV VSS (group 3)
+Virus power                               103.30 mW
+Virus power times 1.25                    129.12 mW
+Worst drop at 1.25 times, VDD             13.00 mV
+Worst drop at 1.25 times, VSS             13.30 mV
+BIST power, groups 1, 2 and 3             65.72, 70.05 and 51.79 mW
+BIST worst drop at its own power          11.92 mV VDD, 11.40 mV VSS (group 3)
+Decap cells                               87,229, 1,054,704 um2, 65.2 uW leakage (typical)
 ========================================  ==================
 
 The chip sees the virus current as the block's worst case. The BIST draws at most 68% of it, but its drop is
-concentrated at the march's data buffers beside ``equation_module0`` and ``cap_module3``, where it exceeds the
-virus's local drop while staying under the block's limit.
+concentrated at the march's data buffers beside ``equation_module0``, where it exceeds the virus's worst drop at the
+virus power (10.64 mV) while staying under the block's limit. Decap cells fill every gap of four sites or more in
+the rows. They hold charge for the cells' switching but do not change the static drop.
 
 7. Scan and test
 ================
@@ -208,23 +211,27 @@ Chain  Scan input       Scan output       Registers   Clock sections, from the s
 =====  ===============  ================  ==========  ===================================================
 
 Shift is entered with ``test_mode`` and ``scan_en`` both high, at 25 MHz, with both clock pins driven from one
-source. A pattern is loaded in 716 shift cycles. Capture takes one cycle with ``scan_en`` low and ``test_mode`` high.
+source. A pattern is loaded in 716 shift cycles. Capture takes one cycle with ``scan_en`` low and ``test_mode`` high,
+so ``scan_en`` falls before every capture cycle and rises after it.
 ``make check-scan`` shifts a stream through every chain of the final netlist and finds each register at its listed
 position. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
 directly on every register, and holds the clock gates open. ``scan_en`` selects the scan input of every register.
-Both must be low in function.
+Both must be low in function. ``test_mode`` is static within a mode, and ``scan_en`` is timed in ``shift``.
 
 The ``pclk`` registers end chain 7, behind a lockup latch that holds the last ``clk`` register's data for half a
 cycle, so the chain shifts correctly across the two clock trees. ``scan_out[7]`` therefore leaves from a ``pclk``
 register. No chain ends on the first stage of a synchronizer. Each scan output leaves through a gate opened by
 ``test_mode``, so it is low in function, even where its chain ends on a register without a reset.
 
-Scan capture is not a timed mode. Paths between ``clk`` and ``pclk`` are timed only as asynchronous crossings, and
-they fail hold in a capture cycle. The pattern generator must therefore mask every register that receives a path
-from the other clock in capture (the design review, DR-16). The registers concerned are the first stages of the
-bit synchronizers and the registers that take handshake data from the other domain.
+The ``shift`` mode times the chains, the capture paths and ``scan_en`` to every scan enable pin, at the tester's
+40 ns with both clocks from one source, for setup and hold at the slow and fast corners. The chip can therefore
+time its own ``scan_en`` distribution against the block's ``shift`` models (section 8). The capture paths between
+``clk`` and ``pclk`` keep their setup bound, but their hold is not checked, because the registers at their ends
+take an unreliable value in a capture cycle. The pattern generator must mask those registers (the design review,
+DR-16). They are listed in the capture mask of section 8: the first stages of the bit synchronizers and the
+registers that take handshake data from the other domain.
 
-The SRAM macros are tested by the block's own march BIST, started from APB (section 9 and the specification,
+The SRAM macros are tested by the block's own march BIST, started from APB (section 10 and the specification,
 section 6). The BIST does not use the scan pins. It runs March C- twice, with a solid and a checkerboard
 background, over three groups of macros: ``cap_module0..3``, then ``cap_module4..7`` with ``cap_combined``, then
 the equation memories with the coefficient memory. Each group takes 5,126 ``clk`` cycles, and the whole test 15,386
@@ -250,7 +257,9 @@ File in ``build/views``             Contents
 ``dpd_adapt.v``                     final Verilog netlist with the scan chains
 ``dpd_adapt_pins.txt``              pin order, with the index along the edge, direction, edge, layer and centre of
                                     every signal pin, then the supply taps
-``dpd_adapt_spares.txt``            spare cells, with the cell, group and centre of every spare
+``dpd_adapt_spares.txt``            spare cells, with the cell, group and centre of every spare (section 9)
+``dpd_adapt_capture_mask.txt``      registers that a capture cycle must mask, with their clock and the clock and
+                                    register that reach them
 ``dpd_adapt_func_slow.lib``,        Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
 ``dpd_adapt_func_typ.lib``,         typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells) corners
 ``dpd_adapt_func_fast.lib``
@@ -270,52 +279,95 @@ specification, section 9.1, and the bit positions of the interface specification
 edge to the order of section 2 and the taps to section 6. ``make check-pin-order-bad`` shows the check failing on a
 copy of the table with two pins swapped.
 
-Spare cells for metal-only changes are placed in groups over every standard-cell region, so that every logic cell
-lies within 150 um of a group's centre, measured centre to centre in Manhattan distance. Each group contains the
-cells below. Instances are named ``spare_gNN_ROLEk`` after the group index and the role, and the tie nets
-``spare_gNN_lowk``.
+The capture mask is written from the final database by a query of the timer with ``test_mode`` high and
+``scan_en`` low, and lists every register whose data input a path from the other clock reaches. ``make views``
+checks it with ``scripts/check_capture_mask.py``, which traces the final netlist from the registers that the
+crossings of the sign-off configuration name, with the same two pins held, and fails on any register that the mask
+and the trace do not share or that a register of the other clock reaches without a listed crossing. Registers whose
+clock pin is tied off (the spare flops of section 9) are left out. ``make check-capture-mask-bad`` shows the check
+failing on a copy of the mask with one register removed.
 
-================  ====================  =======
-Role              Cell                  Count
-================  ====================  =======
-``inv``           ``sg13g2_inv_1``      2
-``nand``          ``sg13g2_nand2_1``    2
-``nor``           ``sg13g2_nor2_1``     2
-``aoi``           ``sg13g2_a21oi_1``    1
-``oai``           ``sg13g2_o21ai_1``    1
-``mux``           ``sg13g2_mux2_1``     1
-``xor``           ``sg13g2_xor2_1``     1
-``buf``           ``sg13g2_buf_4``      1
-``flop``          ``sg13g2_sdfrbpq_1``  2
-``tie``           ``sg13g2_tielo``      one per 8 tied inputs
-================  ====================  =======
-
-Every input of a spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so the
-flops are held in reset. Every output is open. The spares are kept off the scan chains and the clock trees, and are
-marked dont_touch for every repair. A change that uses a spare flop connects its clock to the nearest leaf buffer of
-the ``clk`` tree. ``make views`` checks the groups with ``scripts/check_spares.py``, and ``make check-spares-bad``
-shows the check failing on copies of its inputs with one group removed and with one spare output loaded.
-
-The ``func`` models time the block in function. The ``shift`` models time scan shift, with ``test_mode`` and
-``scan_en`` high and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
+The ``func`` models time the block in function. The ``shift`` models time scan shift and capture, with
+``test_mode`` high, ``scan_en`` free and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
 ``scan_out[0]`` to ``scan_out[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, which are low and have no arcs
 in function. They also give ``rst_n`` and ``presetn`` setup and hold arcs, because ``test_mode`` bypasses the reset
 synchronizers and the pins reach every register, where the ``func`` models give them only the setup arc of their
 one-period bound (section 4). ``scan_in`` has the same setup and hold arcs in both modes, since the check at a scan
-register's scan input does not depend on ``scan_en``. ``scan_en`` and ``test_mode`` have no arcs in either model,
-because each mode holds them constant, so the chip must keep them static within a mode. The ``bist`` mode has no
+register's scan input does not depend on ``scan_en``. In the ``shift`` models ``scan_en`` has setup and hold arcs
+to ``clk``, taken over every scan enable pin. It has no arcs in the ``func`` models, which hold it low.
+``test_mode`` has no arcs in either model, because each mode holds it constant, so the chip must keep it static
+within a mode. The ``bist`` mode has no
 model of its own. Its constraints are those of ``func`` with the BIST controller's active flag held at 1, which can
 only remove paths, so the ``func`` models cover it. A ``bist`` model written at the slow corner from the final
-database was identical to the ``func`` model apart from its library name. Scan capture is not a timed mode and has
-no model.
+database was identical to the ``func`` model apart from its library name.
 
 The port drivers of section 3 are not counted in the models. Their constraint lines are skipped while a model is
 written, so every arc starts at the pin and the chip times its own drivers. The model writer leaves out exceptions
 given with ``-through`` or ``-to``. In these constraints they are the bounds of the crossings between ``clk`` and
 ``pclk`` and their hold exemptions, and leaving them out can only make a model tighter.
 
-9. Firmware sequence
-====================
+9. Spare cells
+==============
+
+The block carries 163 groups of spare cells for metal-only changes, placed after the first placement so that every
+point of the rows lies within 130 um of a group's centre, Manhattan. In the final database of run R24 every logic
+cell lies within 131.5 um of a group's centre, against the specification's 150 um. Each group contains the cells
+below, with four tie cells for its 32 tied inputs. Instances are named ``spare_gNN_ROLEk`` after the group index and
+the role, and the tie nets ``spare_gNN_lowk``. ``dpd_adapt_spares.txt`` (section 8) gives every spare's group and
+centre.
+
+================  ====================  =========  =======
+Role              Cell                  Per group  In all
+================  ====================  =========  =======
+``inv``           ``sg13g2_inv_1``      2          326
+``nand``          ``sg13g2_nand2_1``    2          326
+``nor``           ``sg13g2_nor2_1``     2          326
+``aoi``           ``sg13g2_a21oi_1``    1          163
+``oai``           ``sg13g2_o21ai_1``    1          163
+``mux``           ``sg13g2_mux2_1``     1          163
+``xor``           ``sg13g2_xor2_1``     1          163
+``buf``           ``sg13g2_buf_4``      1          163
+``flop``          ``sg13g2_sdfrbpq_1``  2          326
+``tie``           ``sg13g2_tielo``      4          652
+================  ====================  =========  =======
+
+The groups lie in every standard-cell region, more of them where the logic is dense. Counted by each group's centre
+in the table of R24, they stand as below.
+
+==============================  ======
+Region                          Groups
+==============================  ======
+N0 (pins and capture port)      17
+CB (lanes and crossbar)         33
+CH2                             28
+S0                              21
+Spine between the macro columns 5
+East logic column               59
+==============================  ======
+
+The 2,771 spare and tie cells take 42,588 um2, 5.5% of the other cells' area. The specification aims at about 2%,
+or about 60 groups, but the channels are long and 120 to 260 um high. A cover of the placed cells alone at 145 to
+150 um took 107 to 109 groups, and covering every row point with room for the cells that repair adds later took
+163.
+
+Every input of a spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so the
+flops are held in reset and every output is defined. Every output is open. The spares are kept off the scan chains
+and the clock trees, are marked dont_touch for every repair, and appear in the netlist, in LVS and in the leakage
+like any other cell. A metal-only change uses a spare as follows:
+
+1. Cut the spare's input pins from the group's tie net and connect them to the new nets.
+2. Connect its output to the loads of the change.
+3. For a spare flop, connect its clock pin to the nearest leaf buffer of the ``clk`` tree and its reset pin to
+   the synchronized reset of its domain. The flop then stays off the scan chains unless the change restitches one.
+4. Time the changed block again in every mode, since the new paths carry no margin of the flow's repair.
+
+``make views`` checks the groups with ``scripts/check_spares.py``, which reads the final database and holds it to
+the counts by cell type, the 150 um bound for every logic cell, tied inputs, open outputs, tie cells of their own
+group with 8 loads at most, no scan or clock connection and dont_touch. ``make check-spares-bad`` shows the check
+failing on copies of its inputs with one group removed and with one spare output loaded.
+
+10. Firmware sequence
+=====================
 
 After power-up the firmware brings the block up in this order:
 
@@ -336,7 +388,7 @@ the firmware repeats steps 2 and 5, because a reset of ``clk`` alone makes bank 
 the two banks. A transfer that completes with ``pslverr`` has changed nothing, and the firmware reads STATUS and
 PSTATUS to find the reason before it tries again.
 
-10. Not checked
+11. Not checked
 ===============
 
 The following were not checked on the final layout, or only in part:
@@ -348,8 +400,7 @@ The following were not checked on the final layout, or only in part:
 - 341 of 20,808 compare points of the equivalence of the netlist to the RTL, which rest on 20,000 random cycles in
   the sign-off's RTL check (the lanes' product registers). The project's own equivalence proof covers the stitched
   netlist of the flow, not the routed one.
-- Scan capture timing, which is not a timed mode (section 7), and the stuck-at coverage of scan patterns, since
-  no pattern generator was run.
+- The stuck-at coverage of scan patterns, since no pattern generator was run.
 - The BIST's fault classes beyond those the specification, section 6, lists, and the functional SRAM pins behind
   the macros' BIST multiplexers.
 - The chip grid's drop ahead of the taps, and current density in the block's grid.

@@ -38,7 +38,7 @@ prdata             out    32      pclk       APB read data
 pready             out    1       pclk       APB transfer complete
 pslverr            out    1       pclk       APB transfer refused
 test_mode          in     1       static     Test mode (reset synchronizers bypassed, clock gates open)
-scan_en            in     1       static     Scan shift enable
+scan_en            in     1       clk        Scan shift enable, low in the capture cycle of a pattern
 scan_in            in     8       clk        Scan chain inputs, chain i at bit i
 scan_out           out    8       clk        Scan chain outputs, chain i at bit i (bit 7 on ``pclk``)
 =================  =====  ======  =========  ====================================================

@@ -58,7 +58,7 @@ Mode    Clocks                            Case analysis                         
 ======  ================================  =====================================  =====================================
 func    clk 7.41 ns, pclk 20 ns, async    test_mode 0, scan_en 0                 normal operation
 bist    as func                           as func, BIST-active register 1        march test at full rate
-shift   clk and pclk 40 ns, one source    test_mode 1, scan_en 1                 scan shift at 25 MHz
+shift   clk and pclk 40 ns, one source    test_mode 1, scan_en free              scan shift and capture at 25 MHz
 ======  ================================  =====================================  =====================================
 
 In ``test_mode`` the reset synchronizers are bypassed, so that the reset pins control every register, and the clock
@@ -261,8 +261,10 @@ The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` le
 chain ends on the first stage of a synchronizer. A chain may end on a register without a reset, so each scan output
 leaves through an AND gate opened by ``test_mode`` and is low in function. The clock gates of the lanes, the capture
 write stages and the capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and
-``test_mode`` drives their test enable. Scan capture is not a timed mode, so the pattern generator must mask the
-registers that receive a path between ``clk`` and ``pclk`` in a capture cycle.
+``test_mode`` drives their test enable. ``scan_en`` is high while a pattern shifts and low in the capture cycle, and
+the ``shift`` mode times the chains, the capture paths and ``scan_en`` itself at the tester's 40 ns. The pattern
+generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a capture cycle, which the
+capture mask of the hand-off views lists.
 
 8. Timing budgets
 =================
@@ -298,6 +300,7 @@ Scan port delay                             40% of the period of the port's cloc
 Every port in ``shift``                     40% of the 40 ns period
 Port driver and load                        ``sg13g2_buf_4``, 20 fF
 On-chip variation                           5% on cell and net delays
+Data transition                             0.74 ns, a tenth of the clk period, in every mode
 clk skew                                    0.6 ns
 clk insertion delay                         3.0 ns
 Starting utilization                        52%
@@ -305,6 +308,11 @@ Static IR drop at 1.25 x virus power        2% per rail (24 mV)
 ==========================================  =====================================
 
 Skew and insertion delay are measured over every ``clk`` register and macro clock pin.
+
+No crosstalk analysis is run, so every data edge is held to the transition limit above, because slow edges on long
+wires are where coupling noise and delta delay would hide. The kit's cell tables reach 2.51 ns and give no tighter
+figure. The SRAM inputs keep their own Liberty limit of 0.595 ns, which is tighter. The flow repairs to 0.70 ns,
+since sign-off's extraction reads a little slower than the flow's own.
 
 9. Floorplan
 ============
