@@ -240,29 +240,34 @@ listed below, from the run records. The testbench runs are not listed here.
    * - DR-11
      - 8,701 tracks of overflow in the first global route, and none from R13 on, after single-cut grid via stacks
        and a placement density of 0.50. CH2 is 206.5 um, below the 220 um of the fix, because the channels now
-       share the height by nets. The whole sign-off runs full_6 (layout R21) and full_7 (layout R22) find no DRC
-       error, and LVS passes.
-     - R2 to R5, R9 to R16, R21, R22, full_6, full_7
+       share the height by nets. The whole sign-off runs full_6 (layout R21), full_7 (layout R22) and full_9
+       (layout R24, with spare and decap cells) find no DRC error, and LVS passes.
+     - R2 to R5, R9 to R16, R21, R22, R24, full_6, full_7, full_9
    * - DR-12
      - Met at both corners on extracted wires, with hold slack of +0.252 ns at the slow corner and +0.071 ns at the
        fast corner. The macro clock pins lead the registers by 0.299 ns at the slow corner, and 1,597 of the 2,539
        hold cells delay SRAM inputs. On layout R21 the macro clock pins lead by 0.288 ns at the slow corner, and
        the whole sign-off run full_6 gives +0.057 ns of hold. On layout R22 the macro clock pins lead by 0.291 ns
-       at the slow corner, and full_7 gives +0.076 ns of hold.
-     - R16, R21, R22, full_6, full_7
+       at the slow corner, and full_7 gives +0.076 ns of hold. On layout R24 they lead by 0.293 ns, and full_9
+       gives +0.086 ns of hold.
+     - R16, R21, R22, R24, full_6, full_7, full_9
    * - DR-14
      - ``make bist-power`` on layout R22 (routed netlist, typical corner, each group's own window, SRAM clock-pin
        energy counted by edge): the groups draw 65.19, 69.52 and 51.19 mW against 101.98 mW for the virus in the
        same analysis. The largest static drop of a group is 14.10 mV on VSS beside ``equation_module0``, at its own
        power, above the virus's worst point at the virus power (10.96 mV) and under the limit. The whole sign-off
-       run full_7 gives a drop of 7.68 mV (0.64%) at the virus power by its own analysis.
-     - R21, R22, full_7
+       run full_7 gives a drop of 7.68 mV (0.64%) at the virus power by its own analysis. On layout R24 the
+       groups draw 65.72, 70.05 and 51.79 mW against 103.30 mW, the largest drop of a group is 11.92 mV on VDD
+       beside ``equation_module0`` (the virus's worst at the virus power is 10.64 mV), and full_9 gives 8.54 mV
+       (0.71%).
+     - R21, R22, R24, full_7, full_9
    * - DR-15
      - The clk setup slack of the routed block R22 is +0.374 ns at the slow corner in the whole sign-off run
        full_7, in every mode. The coefficient read path is not reported alone. The earlier misses of R17 to R20
        were on paths from the basis generator to the crossbar and from the combined capture read register to the
-       BIST fail register, not on the coefficient read path.
-     - R8, R16, R21, R22, full_7
+       BIST fail register, not on the coefficient read path. On layout R24 full_9 gives +0.685 ns, on an SRAM read
+       of ``cap_module4`` into its read register.
+     - R8, R16, R21, R22, R24, full_7, full_9
    * - DR-17
      - The virus run on the placed netlist keeps the link busy 75% of its 4,154-cycle window, with pauses of at
        most 31 cycles.

@@ -15,7 +15,7 @@ and the trigger from the amplifier controller on its north edge, sends coefficie
 same edge, and is controlled by station firmware over APB on its west edge. Supply enters at TopMetal2 taps on the
 south, east and west edges. The function, number formats and floorplan are given in the specification, and every
 port, register and protocol rule in the interface specification. These notes collect what the chip needs to place,
-connect, time, power and test the block. They describe release 1.0, the routed layout of run R22, and their
+connect, time, power and test the block. They describe release 1.1, the routed layout of run R24, and their
 figures come from the runs of that layout.
 
 2. Pins
@@ -100,7 +100,7 @@ pclk     20 ns      asynchronous to ``clk`` in function       APB slave, coeffic
 =======  =========  ========================================  =========================================
 
 The targets inside the block are a skew of 0.6 ns and an insertion delay of 3.0 ns on ``clk``. The specification
-sets no target on ``pclk``. The table gives both trees of the routed block of run R22 (``make check-clock-tree`` on
+sets no target on ``pclk``. The table gives both trees of the routed block of run R24 (``make check-clock-tree`` on
 the final database), at max RC at the slow corner and min RC at the fast one. Skew is taken over the registers and
 the macro clock pins, which the tree clocks early on purpose (the design review, DR-12); ``pclk`` has one, port A of
 the coefficient memory.
@@ -110,10 +110,10 @@ Figure                                 clk, slow         clk, fast         pclk,
 =====================================  ================  ================  ================  ================
 Register clock pins                    5,595             5,595             131               131
 Macro clock pins                       27                27                1                 1
-Insertion delay                        2.168 ns          0.915 ns          1.034 ns          0.407 ns
-Skew                                   0.489 ns          0.237 ns          0.323 ns          0.134 ns
-Skew among the registers               0.253 ns          0.116 ns          0.014 ns          0.004 ns
-Macro pins against the register mean   -0.291 ns         -0.127 ns         -0.313 ns         -0.132 ns
+Insertion delay                        2.343 ns          0.998 ns          0.838 ns          0.352 ns
+Skew                                   0.459 ns          0.208 ns          0.322 ns          0.134 ns
+Skew among the registers               0.199 ns          0.103 ns          0.013 ns          0.003 ns
+Macro pins against the register mean   -0.293 ns         -0.120 ns         -0.314 ns         -0.132 ns
 =====================================  ================  ================  ================  ================
 
 In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed
@@ -194,7 +194,7 @@ the rows. They hold charge for the cells' switching but do not change the static
 ================
 
 Every register of the block is on one of eight scan chains, balanced to within one register. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The chains of the routed block of run R22 are listed below, from the flow's
+``scan_in[i]`` to ``scan_out[i]``. The chains of the routed block of run R24 are listed below, from the flow's
 chain table.
 
 =====  ===============  ================  ==========  ===================================================
@@ -232,13 +232,13 @@ DR-16). They are listed in the capture mask of section 8: the first stages of th
 registers that take handshake data from the other domain.
 
 The SRAM macros are tested by the block's own march BIST, started from APB (section 10 and the specification,
-section 6). The BIST does not use the scan pins. It runs March C- twice, with a solid and a checkerboard
-background, over three groups of macros: ``cap_module0..3``, then ``cap_module4..7`` with ``cap_combined``, then
-the equation memories with the coefficient memory. Each group takes 5,126 ``clk`` cycles, and the whole test 15,386
-cycles from the first group's start to the last group's end (114 us at 135 MHz). The firmware sees about 15,500
-cycles from the command to BIST_DONE. BIST_FAIL then holds one bit a macro. In simulation of the final netlist all
-13 macros pass, and a fault planted in one macro of each kind sets that macro's bit alone. Its power per group is
-given in section 6. The BIST leaves every memory undefined, and the commands, memory reads and shadow writes that it refuses while it
+section 6). The BIST does not use the scan pins. It runs March C- twice, with a solid and a checkerboard background,
+over three groups of macros: ``cap_module0..3``, then ``cap_module4..7`` with ``cap_combined``, then the equation
+memories with the coefficient memory. Each group takes 5,126 ``clk`` cycles, and the whole test 15,386 cycles from
+the first group's start to the last group's end (114 us at 135 MHz). The firmware sees about 15,500 cycles from the
+command to BIST_DONE. BIST_FAIL then holds one bit a macro. In simulation of the final netlist all 13 macros pass,
+and a fault planted in one macro of each kind sets that macro's bit alone. Its power per group is given in section
+6. The BIST leaves every memory undefined, and the commands, memory reads and shadow writes that it refuses while it
 runs are listed in the interface specification, section 4.3.
 
 8. Hand-off views
@@ -287,19 +287,19 @@ and the trace do not share or that a register of the other clock reaches without
 clock pin is tied off (the spare flops of section 9) are left out. ``make check-capture-mask-bad`` shows the check
 failing on a copy of the mask with one register removed.
 
-The ``func`` models time the block in function. The ``shift`` models time scan shift and capture, with
-``test_mode`` high, ``scan_en`` free and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
+The ``func`` models time the block in function. The ``shift`` models time scan shift and capture, with ``test_mode``
+high, ``scan_en`` free and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
 ``scan_out[0]`` to ``scan_out[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, which are low and have no arcs
 in function. They also give ``rst_n`` and ``presetn`` setup and hold arcs, because ``test_mode`` bypasses the reset
 synchronizers and the pins reach every register, where the ``func`` models give them only the setup arc of their
 one-period bound (section 4). ``scan_in`` has the same setup and hold arcs in both modes, since the check at a scan
-register's scan input does not depend on ``scan_en``. In the ``shift`` models ``scan_en`` has setup and hold arcs
-to ``clk``, taken over every scan enable pin. It has no arcs in the ``func`` models, which hold it low.
-``test_mode`` has no arcs in either model, because each mode holds it constant, so the chip must keep it static
-within a mode. The ``bist`` mode has no
-model of its own. Its constraints are those of ``func`` with the BIST controller's active flag held at 1, which can
-only remove paths, so the ``func`` models cover it. A ``bist`` model written at the slow corner from the final
-database was identical to the ``func`` model apart from its library name.
+register's scan input does not depend on ``scan_en``. In the ``shift`` models ``scan_en`` has setup and hold arcs to
+``clk``, taken over every scan enable pin. It has no arcs in the ``func`` models, which hold it low. ``test_mode``
+has no arcs in either model, because each mode holds it constant, so the chip must keep it static within a mode. The
+``bist`` mode has no model of its own. Its constraints are those of ``func`` with the BIST controller's active flag
+held at 1, which can only remove paths, so the ``func`` models cover it. A ``bist`` model written at the slow corner
+from the final database of R22 was identical to the ``func`` model apart from its library name. The models' slew
+axes end at the transition limit of 0.74 ns.
 
 The port drivers of section 3 are not counted in the models. Their constraint lines are skipped while a model is
 written, so every arc starts at the pin and the chip times its own drivers. The model writer leaves out exceptions
@@ -334,16 +334,16 @@ Role              Cell                  Per group  In all
 The groups lie in every standard-cell region, more of them where the logic is dense. Counted by each group's centre
 in the table of R24, they stand as below.
 
-==============================  ======
-Region                          Groups
-==============================  ======
-N0 (pins and capture port)      17
-CB (lanes and crossbar)         33
-CH2                             28
-S0                              21
-Spine between the macro columns 5
-East logic column               59
-==============================  ======
+================================  ======
+Region                            Groups
+================================  ======
+N0 (north pin channel)            17
+CB (lane channel)                 33
+CH2 (bridge channel)              28
+S0 (south channel)                21
+Spine between the macro columns   5
+East logic column                 59
+================================  ======
 
 The 2,771 spare and tie cells take 42,588 um2, 5.5% of the other cells' area. The specification aims at about 2%,
 or about 60 groups, but the channels are long and 120 to 260 um high. A cover of the placed cells alone at 145 to
@@ -397,7 +397,7 @@ The following were not checked on the final layout, or only in part:
 - The energy of the SRAMs' input pins other than the clocks, which the timer weighs by pin shares (under 1.1 mW a
   macro). The SRAM power comes from the kit's typical Liberty.
 - The inside of the kit's SRAM macros in DRC and LVS, which treat them as black boxes, and metal density.
-- 341 of 20,808 compare points of the equivalence of the netlist to the RTL, which rest on 20,000 random cycles in
+- 340 of 20,808 compare points of the equivalence of the netlist to the RTL, which rest on 20,000 random cycles in
   the sign-off's RTL check (the lanes' product registers). The project's own equivalence proof covers the stitched
   netlist of the flow, not the routed one.
 - The stuck-at coverage of scan patterns, since no pattern generator was run.

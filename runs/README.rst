@@ -46,6 +46,16 @@ R19   6fced84   sign-off         +0.378   0.000    +0.103   0             0     
 R20   189b288   sign-off         -0.059   -0.059   --       0             0      720,516     `08_closure`_
 R21   0a20ff5   sign-off         +0.291   0.000    +0.057   0             0      722,939     `08_closure`_
 R22   c7c09d5   sign-off         +0.374   0.000    +0.076   0             0      723,037     `09_macro_power`_
+R23a  888bd73*  global route     --       --       --       1             --     --          `12_spares_decap`_
+R23b  10c0b71*  final            +0.398   0.000    +0.096   0 (note)      0      762,583     `12_spares_decap`_
+R23c  10c0b71*  final            +0.199   0.000    +0.053   0 (note)      0      799,370     `12_spares_decap`_
+R23d  10c0b71*  sign-off, part   +0.697   0.000    -0.004   0 (note)      0      769,391     `12_spares_decap`_
+R23e  10c0b71*  final            +0.250   0.000    +0.090   0 (note)      0      775,184     `12_spares_decap`_
+R23f  69face9   sign-off, part   +0.320   0.000    +0.095   0             0      808,018     `12_spares_decap`_
+R23g  5626056*  sign-off, part   +0.775   0.000    +0.087   0             0      818,514     `12_spares_decap`_
+R23   5626056   sign-off         +0.707   0.000    +0.087   0             0      803,973     `12_spares_decap`_
+R24a  d918889*  sign-off, part   +0.710   0.000    +0.103   0             0      796,716     `12_spares_decap`_
+R24   d918889   sign-off         +0.685   0.000    +0.086   0             0      822,803     `12_spares_decap`_
 ====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
@@ -74,9 +84,19 @@ c7c09d5); the later commits up to the release change no input of the layout.
 Its sign-off runs are recorded in ``10_signoff_pass``, and the release run of
 version 1.0 on it in ``11_release``.
 
+R23a to R24 carry the spare cells, decap cells, local tie cells, the
+transition limit and the ``shift`` mode with ``scan_en`` free, on the same
+RTL. R23b to R23e, run in a scratch copy, read an overflow over the adjusted
+capacity as none where the router said every such edge had free tracks
+(the note in the overflow column). R23c, R23e and R24a are the flow's own
+figures, and the runs marked "sign-off, part" ran its timing and electrical
+checks alone. R24a ran at 6 threads. R24 is the layout of release 1.1; its
+sign-off and release runs are recorded in ``12_spares_decap`` and
+``13_release_1_1``.
+
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
-wrote it in run ``full_7`` (R22), and sign-off's record check compares later
-runs with it.
+wrote it in run ``full_9`` (R24), and sign-off's record check compares later
+runs with it. Run ``full_7`` (R22) wrote the copy of release 1.0.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
@@ -89,3 +109,4 @@ runs with it.
 .. _09_macro_power: 09_macro_power.rst
 .. _10_signoff_pass: 10_signoff_pass.rst
 .. _11_release: 11_release.rst
+.. _12_spares_decap: 12_spares_decap.rst

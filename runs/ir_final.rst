@@ -47,11 +47,10 @@ No 20 um square reaches the hot-spot threshold of 18 mV on either rail. On layou
 ===============
 
 ``make check-power-method`` holds the power analysis to a known answer: a window must draw the mean of its two
-halves. With the clock-pin energy from the dump, the virus window gives 101.981 mW against a mean of 101.981 mW,
-and the whole BIST run 61.549 mW against 61.553 mW (-0.01%). The timer's own figure gives 40.630 mW for the whole
-BIST run against a mean of 45.592 mW over its halves (-12.2%), and ``make check-power-method-bad`` sees that fail.
-On layout R21 the same miss was 59.01 against 65.99 mW: that was the cause of the whole run's power not being the
-mean of its thirds.
+halves. On R24, with the clock-pin energy from the dump, the virus window gives 103.297 mW against a mean of
+103.297 mW, and the whole BIST run 62.101 mW against 62.105 mW (-0.01%). The timer's own figure gives 41.182 mW for
+the whole BIST run against a mean of 46.144 mW over its halves (-12.05%), and ``make check-power-method-bad`` sees
+that fail, as it did on R22 (-12.2%).
 
 4. BIST run
 ===========
