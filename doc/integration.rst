@@ -346,9 +346,9 @@ East logic column                 59
 ================================  ======
 
 The 2,771 spare and tie cells take 42,588 um2, 5.5% of the other cells' area. The specification aims at about 2%,
-or about 60 groups, but the channels are long and 120 to 260 um high. A cover of the placed cells alone at 145 to
-150 um took 107 to 109 groups, and covering every row point with room for the cells that repair adds later took
-163.
+or about 60 groups, but the channels are long and 120 to 260 um high. The site chooser, run on the placement of R24
+with the cover radius set to 150 um and no margin, needs 117 groups (4.5% of the placed cells' area), and at 140 um
+129 groups. The 130 um of the flow leaves room for the cells that repair adds later and takes 163.
 
 Every input of a spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so the
 flops are held in reset and every output is defined. Every output is open. The spares are kept off the scan chains
