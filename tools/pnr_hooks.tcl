@@ -25,3 +25,12 @@ proc route_overflow {log} {
     }
     return [lindex $found end]
 }
+
+# ----------------------------------------------------------------------------
+# Route of a metal-only change
+# ----------------------------------------------------------------------------
+# laypnr's detailed route cures antenna violations at its end and may add
+# diodes for that. A metal-only change takes no cell, so the cure keeps to
+# metal bridges.
+set tool_options(eco_route) {-bridge_antennas}
+
