@@ -19,7 +19,7 @@ export FLOW_DIR THREADS
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 
-.PHONY: all synth floorplan place route-global route gds views signoff equiv flow-ci check-floorplan \
+.PHONY: all synth floorplan place route-global route gds views signoff signoff-1.1 equiv flow-ci check-floorplan \
 	check-floorplan-bad picture clean
 
 all: place
@@ -132,6 +132,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final.odb
 # come from a session of their own. A model covers one mode at one corner,
 # because with several corners loaded the fast model takes the slow delays.
 VIEW_DIR            := $(BUILD)/views
+VIEW_DB_DIR         ?= $(FLOW_DIR)
+VIEW_STAMP          ?= $(FLOW_DIR)/12_final.stamp
+VIEW_CHAINS         ?= $(FLOW_DIR)/scan_chains.txt
 VIEW_CORNERS        := slow typ fast
 VIEW_MODES          := func bist shift
 MODEL_CORNERS_func  := slow typ fast
@@ -147,35 +150,39 @@ CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py
 MACRO_MASTERS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CAPTURE_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
-CHECK_CAPTURE_MASK  := $(PYTHON) scripts/check_capture_mask.py --netlist $(FLOW_DIR)/final.v \
+CHECK_CAPTURE_MASK  := $(PYTHON) scripts/check_capture_mask.py --netlist $(VIEW_DB_DIR)/final.v \
 	--liberty $(CAPTURE_LIBERTY) --crossings signoff/$(TOP).toml
 
-SPARE_DB            ?= $(FLOW_DIR)/final.odb
+SPARE_DB            ?= $(VIEW_DB_DIR)/final.odb
 SPARE_TABLE         := $(VIEW_DIR)/$(TOP)_spares.txt
 SPARE_FACTS         := $(VIEW_DIR)/spare_facts.txt
-CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(FLOW_DIR)/scan_chains.txt
+SPARE_USED          ?=
+SPARE_CHECK_USED    ?=
+CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS) \
+	$(if $(SPARE_CHECK_USED),--used $(SPARE_CHECK_USED))
 
-.PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad check-spares check-spares-bad
+.PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad check-spares check-spares-bad \
+	check-spares-used-bad
 
 views: $(VIEW_FILES) check-pin-order check-capture-mask check-spares
 
-$(VIEW_DIR)/views.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
+$(VIEW_DIR)/views.stamp: FORCE $(VIEW_STAMP)
+	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(VIEW_STAMP))
 
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_DB_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Kind, corner, mode, log
 define run_view
-	VIEW_DIR=$(VIEW_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	FLOW_DIR=$(VIEW_DB_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
 	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/$(4).log 2>&1 || (tail -20 $(VIEW_DIR)/$(4).log; exit 1)
 endef
 
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(VIEW_DIR)/views.stamp $(VIEW_DB_DIR)/final.odb
 	$(call run_view,abstract,slow,,abstract)
 
-$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/views.stamp $(VIEW_DB_DIR)/final.odb
 	$(call run_view,spef,$*,,spef_$*)
 
 # Mode, corner
@@ -185,15 +192,15 @@ $(VIEW_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEW_DIR)/$(TOP)_$(2).spef
 endef
 $(foreach model,$(VIEW_MODELS),$(eval $(call view_model,$(firstword $(subst _, ,$(model))),$(lastword $(subst _, ,$(model))))))
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(FLOW_DIR)/final.odb
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.stamp $(VIEW_DB_DIR)/final.odb
 	$(call run_view,sdc,slow,$*,sdc_$*)
 
 # Pin order as the routed database holds it, checked against the documents
-$(VIEW_DIR)/pins.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,scripts/write_pin_order.tcl $(FLOW_DIR)/12_final.stamp)
+$(VIEW_DIR)/pins.stamp: FORCE $(VIEW_STAMP)
+	$(call stamp,scripts/write_pin_order.tcl $(VIEW_STAMP))
 
-$(PIN_TABLE): $(VIEW_DIR)/pins.stamp $(FLOW_DIR)/final.odb
-	PIN_DB=$(FLOW_DIR)/final.odb PIN_TABLE=$@ $(PNR_CMD) scripts/write_pin_order.tcl > $(VIEW_DIR)/pins.log 2>&1 \
+$(PIN_TABLE): $(VIEW_DIR)/pins.stamp $(VIEW_DB_DIR)/final.odb
+	PIN_DB=$(VIEW_DB_DIR)/final.odb PIN_TABLE=$@ $(PNR_CMD) scripts/write_pin_order.tcl > $(VIEW_DIR)/pins.log 2>&1 \
 	|| (tail -20 $(VIEW_DIR)/pins.log; rm -f $@; exit 1)
 
 check-pin-order: $(PIN_TABLE)
@@ -210,20 +217,20 @@ check-pin-order-bad: $(PIN_TABLE)
 
 # Registers that scan capture takes from the other clock, by the timer, held
 # against the listed crossings by a trace of the final netlist
-$(VIEW_DIR)/mask.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,scripts/write_capture_mask.tcl constraints/shift.sdc $(FLOW_DIR)/12_final.stamp)
+$(VIEW_DIR)/mask.stamp: FORCE $(VIEW_STAMP)
+	$(call stamp,scripts/write_capture_mask.tcl constraints/shift.sdc $(VIEW_STAMP))
 
-$(CAPTURE_MASK): $(VIEW_DIR)/mask.stamp $(FLOW_DIR)/final.odb
-	MASK_DB=$(FLOW_DIR)/final.odb MASK_FILE=$@ $(PNR_CMD) scripts/write_capture_mask.tcl \
+$(CAPTURE_MASK): $(VIEW_DIR)/mask.stamp $(VIEW_DB_DIR)/final.odb
+	MASK_DB=$(VIEW_DB_DIR)/final.odb MASK_FILE=$@ $(PNR_CMD) scripts/write_capture_mask.tcl \
 	> $(VIEW_DIR)/capture_mask.log 2>&1 || (tail -20 $(VIEW_DIR)/capture_mask.log; rm -f $@; exit 1)
 
-check-capture-mask: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
+check-capture-mask: $(CAPTURE_MASK) $(VIEW_DB_DIR)/final.v
 	$(CHECK_CAPTURE_MASK) $(CAPTURE_MASK) > $(VIEW_DIR)/capture_mask.rpt || (cat $(VIEW_DIR)/capture_mask.rpt; exit 1)
 	cat $(VIEW_DIR)/capture_mask.rpt
 
 # The first stage of the request synchronizer dropped from a copy of the
 # mask must fail
-check-capture-mask-bad: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
+check-capture-mask-bad: $(CAPTURE_MASK) $(VIEW_DB_DIR)/final.v
 	mkdir -p $(VIEW_DIR)/tests
 	sed -f tests/cases/capture_mask_drop.sed $(CAPTURE_MASK) > $(VIEW_DIR)/tests/capture_mask_dropped.txt
 	! $(CHECK_CAPTURE_MASK) $(VIEW_DIR)/tests/capture_mask_dropped.txt > $(VIEW_DIR)/tests/capture_mask_dropped.log 2>&1
@@ -233,12 +240,13 @@ check-capture-mask-bad: $(CAPTURE_MASK) $(FLOW_DIR)/final.v
 
 # Spare cells as the routed database holds them, with the facts that the
 # check holds them to
-$(VIEW_DIR)/spares.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,scripts/write_spares.tcl $(FLOW_DIR)/12_final.stamp)
+$(VIEW_DIR)/spares.stamp: FORCE $(VIEW_STAMP)
+	$(call stamp,scripts/write_spares.tcl $(VIEW_STAMP) $(lastword $(SPARE_USED)))
 
 $(SPARE_TABLE) $(SPARE_FACTS) &: $(VIEW_DIR)/spares.stamp $(SPARE_DB)
 	mkdir -p $(VIEW_DIR)
-	SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_FACTS=$(SPARE_FACTS) $(PNR_CMD) scripts/write_spares.tcl \
+	SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_FACTS=$(SPARE_FACTS) SPARE_USED="$(SPARE_USED)" \
+	$(PNR_CMD) scripts/write_spares.tcl \
 	> $(VIEW_DIR)/spares.log 2>&1 || (tail -20 $(VIEW_DIR)/spares.log; rm -f $(SPARE_TABLE) $(SPARE_FACTS); exit 1)
 
 check-spares: $(SPARE_TABLE) $(SPARE_FACTS)
@@ -260,19 +268,29 @@ check-spares-bad: $(SPARE_TABLE) $(SPARE_FACTS)
 	$(VIEW_DIR)/tests/spares_loaded.log
 	@echo "check-spares-bad: the missing group and the loaded output fail the check as they must"
 
+# A spare that a change uses, left out of a copy of its edit table, must fail
+check-spares-used-bad: $(SPARE_TABLE) $(SPARE_FACTS)
+	mkdir -p $(VIEW_DIR)/tests
+	grep -v '^spare_g107_flop0 ' $(SPARE_CHECK_USED) > $(VIEW_DIR)/tests/edits_without_flop.txt
+	! $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS) --used $(VIEW_DIR)/tests/edits_without_flop.txt \
+	  $(SPARE_TABLE) $(SPARE_FACTS) > $(VIEW_DIR)/tests/spares_unlisted.log 2>&1
+	grep -q "FAIL  used marks: .*marked only \['spare_g107_flop0'\]" $(VIEW_DIR)/tests/spares_unlisted.log
+	@echo "check-spares-used-bad: the used spare left out of the edit table fails the check as it must"
+
 # ----------------------------------------------------------------------------
-# Sign-off
+# Sign-off of release 1.1
 # ----------------------------------------------------------------------------
-# The whole sign-off run in its default out folder, then the project's own
-# checks on the final database and netlist, from fresh tables. Every part
-# runs, and the target fails if any part failed.
+# The whole sign-off run of the 1.1 layout in its default out folder, then the
+# project's own checks on its final database and netlist, from fresh tables.
+# Every part runs, and the target fails if any part failed. make signoff runs
+# release 1.2, the ECO on this layout (eco/cr1.mk).
 SIGNOFF        ?= signoff
 SIGNOFF_CHECKS := check-scan check-reset-x check-clock-tree check-ir
 SIGNOFF_INPUTS := SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF=$(FLOW_DIR)/final_%.spef \
 	IR_DB=$(FLOW_DIR)/final.odb IR_SPEF=$(FLOW_DIR)/final.spef
 
-signoff: $(FLOW_DIR)/final.gds
+signoff-1.1: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
 	rm -rf $(CHECK_DIR); \
@@ -353,10 +371,13 @@ check-scan-bad: $(SCAN_STAGE)
 	test "$$(grep -Ec ' PASS$$' $(SCAN_BAD)/order.log)" = 7
 	@echo "check-scan-bad: the crossed chains, the short list and the wrong order fail the check as they must"
 
-check-reset-x: $(RTL_SOURCES) $(NETLIST) $(SCAN_STAGE)
+RESET_X_RTL   ?= $(RTL_SOURCES)
+RESET_X_SYNTH ?= $(NETLIST)
+
+check-reset-x: $(RESET_X_RTL) $(RESET_X_SYNTH) $(SCAN_STAGE)
 	status=0; \
-	$(CHECK_RESET_X) --label rtl --sources $(RTL_SOURCES) --work $(CHECK_DIR)/reset_x/rtl || status=1; \
-	$(CHECK_RESET_X) --label synth --sources $(NETLIST) --work $(CHECK_DIR)/reset_x/synth || status=1; \
+	$(CHECK_RESET_X) --label rtl --sources $(RESET_X_RTL) --work $(CHECK_DIR)/reset_x/rtl || status=1; \
+	$(CHECK_RESET_X) --label synth --sources $(RESET_X_SYNTH) --work $(CHECK_DIR)/reset_x/synth || status=1; \
 	$(CHECK_RESET_X) --label $(basename $(notdir $(SCAN_NETLIST))) --sources $(SCAN_NETLIST) \
 		--work $(CHECK_DIR)/reset_x/scan || status=1; \
 	exit $$status
@@ -411,7 +432,8 @@ IR_LIMIT_MV         ?= 24
 IR_HOT_MV           ?= 18
 IR_FIGURES          ?= doc/figures
 IR_WORK             := $(CHECK_DIR)/ir
-BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_DESIGN        ?= design.json
+BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
 	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION)
 
@@ -657,13 +679,14 @@ bist-groups: $(BIST_GROUP_NETLIST) $(BIST_FAULT_BENCH)
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The test command of every landing: the model's self-test, the bench, its
-# coverage and its mutants under sign-off, the flow through stitching with its
+# coverage and its mutants under sign-off, the same for the patched bench and
+# RTL of release 1.2, the flow through stitching with its
 # equivalence proof and floorplan check, the early sign-off of the placed
 # design, and the scan and reset simulations, each with the bad input it must
 # fail on.
 CI_OUT := $(BUILD)/signoff/ci
 
-.PHONY: ci cases model-check ci-function ci-early
+.PHONY: ci cases model-check ci-function ci-eco-function ci-early
 
 cases:
 	$(PYTHON) model/generate_cases.py
@@ -675,10 +698,19 @@ model-check:
 ci-function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
+# The patched testbench on the patched RTL of release 1.2
+ci-eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)_eco
+
 ci-early: $(FLOW_DIR)/06_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/06_detail_place.def
 
 ci: model-check ci-function flow-ci ci-early check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the CR-1 ECO
+# ----------------------------------------------------------------------------
+include eco/cr1.mk
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -30,7 +30,7 @@ MAX_DISTANCE = 150.0
 NAME = re.compile(r"^spare_g(\d{2,})_(inv|nand|nor|aoi|oai|mux|xor|buf|flop|tie)(\d+)$")
 TIE_NET = re.compile(r"^spare_g(\d{2,})_low(\d+)$")
 NUMBER = r"-?\d+\.\d+"
-TABLE_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\d{2,})\s+(%s)\s+(%s)$" % (NUMBER, NUMBER))
+TABLE_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\d{2,})\s+(%s)\s+(%s)(?:\s+(\S+))?$" % (NUMBER, NUMBER))
 SPARE_ROW = re.compile(r"^spare (\S+) (\S+) (%s) (%s) (%s) (%s) ([01])$" % ((NUMBER,) * 4))
 PIN_ROW = re.compile(r"^pin (\S+) (\S+) (input|output|inout) (\S+)$")
 NET_ROW = re.compile(r"^net (\S+)((?: \S+)+)$")
@@ -55,10 +55,11 @@ def read_table(path):
         match = TABLE_ROW.match(text)
         if not match:
             raise ValueError("%s line %d unread: %s" % (path, number, text[:80]))
-        name, cell, group, x, y = match.groups()
+        name, cell, group, x, y, used = match.groups()
         if name in rows:
             raise ValueError("%s line %d: %s repeated" % (path, number, name))
-        rows[name] = {"cell": cell, "group": group, "x": float(x), "y": float(y)}
+        rows[name] = {"cell": cell, "group": group, "x": float(x), "y": float(y),
+                      "used": None if used in (None, "-") else used}
     if not rows:
         raise ValueError("%s lists no spare" % path)
     return rows
@@ -96,6 +97,18 @@ def read_facts(path):
         if not facts[kind]:
             raise ValueError("%s holds no %s lines" % (path, kind))
     return facts
+
+
+def read_used(path):
+    """Spare instances that a change's edit table names in its first column."""
+    used = set()
+    for number, text in lines(path):
+        name = text.split()[0]
+        if NAME.match(name):
+            used.add(name)
+    if not used:
+        raise ValueError("%s names no spare" % path)
+    return used
 
 
 def read_chain_cells(path):
@@ -177,7 +190,7 @@ def check_distance(result, groups, table, facts):
                   % (far, len(facts["logic"]), MAX_DISTANCE, worst[0], worst[1], worst[2]))
 
 
-def check_pins(result, facts):
+def check_pins(result, facts, used):
     spares = facts["spare"]
     unknown = [name for name in spares if not NAME.match(name)]
     loose = []
@@ -189,6 +202,8 @@ def check_pins(result, facts):
             unknown.append(inst)
             continue
         group, role = match.group(1), match.group(2)
+        if inst in used:
+            continue
         if role == "tie":
             tie_match = TIE_NET.match(net or "")
             if direction != "output" or not tie_match or tie_match.group(1) != group:
@@ -228,10 +243,31 @@ def check_pins(result, facts):
                   % (len(foreign), foreign[:5]))
 
 
-def check_isolation(result, facts, chain_cells):
-    chained = sorted(name for name in facts["spare"] if name in chain_cells)
+def check_used(result, table, facts, used, listed):
+    """Spares that a change uses: marked in the table as its edit table names
+    them, and each wired off its group's tie nets."""
+    marked = {name for name, row in table.items() if row["used"]}
+    result.expect(marked == listed, "used marks", "%d marked, %d named by the change; marked only %s, named only %s"
+                  % (len(marked), len(listed), sorted(marked - listed)[:5], sorted(listed - marked)[:5]))
+    idle = []
+    for name in sorted(used):
+        group = NAME.match(name).group(1)
+        pins = [(direction, net) for (inst, pin), (direction, net) in facts["pin"].items() if inst == name]
+        wired = any(net is not None for direction, net in pins if direction == "output") or any(
+            not (TIE_NET.match(net or "") and TIE_NET.match(net).group(1) == group)
+            for direction, net in pins if direction == "input")
+        if not wired:
+            idle.append(name)
+    result.expect(not idle, "used wired", "%d of %d used spares still tied and open %s"
+                  % (len(idle), len(used), idle[:5]))
+    result.total("%-18s %6d" % ("spares used", len(used)))
+
+
+def check_isolation(result, facts, chain_cells, used):
+    chained = sorted(name for name in facts["spare"] if name in chain_cells and name not in used)
     result.expect(not chained, "scan chains", "%d spares on a scan chain %s" % (len(chained), chained[:5]))
-    clocked = sorted("%s/%s" % key for key, (direction, net) in facts["pin"].items() if net in facts["clock"])
+    clocked = sorted("%s/%s" % key for key, (direction, net) in facts["pin"].items()
+                     if net in facts["clock"] and key[0] not in used)
     result.expect(not clocked, "clock nets", "%d spare pins on %d clock nets %s"
                   % (len(clocked), len(facts["clock"]), clocked[:5]))
     loose = sorted(name for name, spare in facts["spare"].items() if not spare["dont_touch"])
@@ -253,18 +289,25 @@ def main():
     parser.add_argument("table", help="spare table of the views")
     parser.add_argument("facts", help="connection facts written beside the table")
     parser.add_argument("--chains", required=True, help="chain record of the stitching stage")
+    parser.add_argument("--used", help="edit table of a change wired from spares")
     args = parser.parse_args()
 
     table = read_table(args.table)
     facts = read_facts(args.facts)
     chain_cells = read_chain_cells(args.chains)
+    listed = read_used(args.used) if args.used else set()
+    used = {name for name, row in table.items() if row["used"]} | listed
 
     result = Result()
     groups = group_members(result, table, facts)
     check_mix(result, groups, facts)
     check_distance(result, groups, table, facts)
-    check_pins(result, facts)
-    check_isolation(result, facts, chain_cells)
+    check_pins(result, facts, used)
+    if args.used:
+        check_used(result, table, facts, used, listed)
+    else:
+        result.expect(not used, "used marks", "%d spares marked used with no edit table given" % len(used))
+    check_isolation(result, facts, chain_cells, used)
     report_area(result, facts, groups)
 
     for line in result.lines:

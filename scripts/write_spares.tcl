@@ -81,16 +81,41 @@ while {[llength $queue] > 0} {
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
+# A change wired from spares names them in the first column of its edit
+# table, and the spare table then marks each with the change's name.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    lassign $::env(SPARE_USED) change edit_file
+    set channel [open $edit_file]
+    foreach line [split [read $channel] \n] {
+        set name [lindex $line 0]
+        if {[string match spare_g* $name]} {
+            dict set used $name $change
+        }
+    }
+    close $channel
+}
+
 set table [open $::env(SPARE_TABLE) w]
 puts $table "# Spare cells of [$block getName], read from the routed database"
 puts $table "#"
 puts $table "# Columns: instance, cell, group, centre x and centre y in um from the die"
-puts $table "# origin. Every input of a spare is tied low and every output is open."
-puts $table [format "# %-22s %-18s %-6s %10s %10s" instance cell group x_um y_um]
+if {[dict size $used] == 0} {
+    puts $table "# origin. Every input of a spare is tied low and every output is open."
+    puts $table [format "# %-22s %-18s %-6s %10s %10s" instance cell group x_um y_um]
+} else {
+    puts $table "# origin, and the change that uses it. Every input of an unused spare is"
+    puts $table "# tied low and every output is open."
+    puts $table [format "# %-22s %-18s %-6s %10s %10s  %s" instance cell group x_um y_um used_by]
+}
 foreach inst $spares {
     regexp {^spare_g(\d+)_} [$inst getName] -> group
     lassign [centre $inst] x y
-    puts $table [format "%-24s %-18s %-6s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] $group $x $y]
+    set row [format "%-24s %-18s %-6s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] $group $x $y]
+    if {[dict size $used] > 0} {
+        set row [format "%s  %s" $row [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : "-"}]]
+    }
+    puts $table $row
 }
 close $table
 
