@@ -58,7 +58,7 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.stamp $(ECO_DIR)/sources.done
 # Edit, route of the changed nets with every other wire held, splice of their
 # wires into the edited design, and the final database with its timing
 $(ECO_DIR)/edit.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,eco/cr1_edit.tcl eco/cr1_edits.txt eco/cr1_start.sha256 $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
+	$(call stamp,eco/cr1_common.tcl eco/cr1_edit.tcl eco/cr1_edits.txt eco/cr1_start.sha256 $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
 
 $(ECO_DIR)/cr1_edit.def: $(ECO_DIR)/edit.stamp $(ECO_START)
 	mkdir -p $(ECO_DIR)
@@ -86,7 +86,7 @@ eco-route: $(ECO_DIR)/final.odb
 # corner, one session each
 ECO_PATH_RUNS := $(foreach mode,func bist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl
+$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl eco/cr1_common.tcl
 	mkdir -p $(@D)
 	ECO_DIR=$(ECO_DIR) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_CORNER=$(lastword $(subst _, ,$*)) \
 	ECO_PATH_TABLE=$@ $(PNR_CMD) eco/cr1_paths.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
@@ -126,7 +126,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
 # route session's design, which holds no other wire
 eco-picture: doc/figures/eco_cr1.png
 
-doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/cr1_picture.tcl
+doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/cr1_picture.tcl eco/cr1_common.tcl
 	PICTURE_DEF=$(ECO_DIR)/cr1_route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.6 PICTURE_AREA="370 430 1110 610" \
 	$(VIEW_CMD) eco/cr1_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 

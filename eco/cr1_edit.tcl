@@ -3,7 +3,7 @@
 # Pin edits of CR-1 on the routed 1.1 database
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] cr1_common.tcl]
 set eco_dir   $::env(ECO_DIR)
 set start_db  $::env(ECO_START_DB)
 set edit_file [file join [file dirname [info script]] cr1_edits.txt]

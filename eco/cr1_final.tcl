@@ -3,18 +3,13 @@
 # Final database, netlist and routed timing of CR-1
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] cr1_common.tcl]
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
 file mkdir $reports
 
 read_libraries {slow fast}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-read_def $eco_dir/cr1_routed.def
+read_def_design $eco_dir/cr1_routed.def
 set block [ord::get_db_block]
 
 # dont_touch as the edited database held it

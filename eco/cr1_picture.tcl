@@ -3,20 +3,10 @@
 # Picture of the nets that CR-1 routes
 # ============================================================================
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-    if {[file exists $platform/lef/$macro.lef]} {
-        read_lef $platform/lef/$macro.lef
-    } else {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
-    }
-}
+source [file join [file dirname [info script]] cr1_common.tcl]
 
 # The route session's design carries the wires of the changed nets alone
-read_def $::env(PICTURE_DEF)
+read_def_design $::env(PICTURE_DEF)
 
 set options [list \
     -display_option {Layers/* false} \

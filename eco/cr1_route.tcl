@@ -3,15 +3,10 @@
 # Route of the changed nets with every other wire held
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] cr1_common.tcl]
 set eco_dir $::env(ECO_DIR)
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-read_def $eco_dir/cr1_edit.def
+read_def_design $eco_dir/cr1_edit.def
 set block [ord::get_db_block]
 
 set channel [open $eco_dir/cr1_nets.txt]
