@@ -346,3 +346,116 @@ production block carries found four more (LR-5 to LR-8). They are listed in the 
      - Every data edge is held to 0.74 ns, a tenth of the ``clk`` period, in the constraints and in sign-off.
        The constant nets are rebuilt as local tie cells, and the flow repairs to 0.70 ns.
      - Sign-off's electrical check (``timing.max_slew_ns``)
+
+5. Change request CR-1
+======================
+
+A reading of change request CR-1 as first written into the plan, made against the customer's requirements, the
+interface of release 1.1, the RTL of the capture port and the registers, the spare-cell notes and the sign-off
+command's rules for frozen designs, equivalence and ECOs, found five cases (CR-1.1 to CR-1.5) and one contradiction
+with the requirements' rule for an ECO (CR-1.6). The plan was corrected for each, and the fixes are part of the
+specification, section 13, the interface specification and the integration notes. A reading of the patched RTL
+against the interface's table of requests that meet, and the sweep of ``test=trigger`` that fails on the first
+patch, found one more case (CR-1.7), fixed in the RTL patch and the ECO before release.
+
+The run ``test=trigger`` of the patched testbench holds the directed cases of the change: a gate held high across
+ARM, a pulse train with the block armed and disarmed, a reset with the gate held high and one with it held low, a
+repeated ARM and a DISARM in the edge cycle, TRIGGER_MISSED set, held and cleared, a set against a clear in one
+cycle, ``cap_valid`` low in the edge cycle, and INFO. ``test=collide`` is changed where it relied on the level
+start. The findings are listed below in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1.1
+     - The pin register resets to 0, so a gate held high through a ``clk`` reset goes from 0 to 1 on the first
+       clock after the reset, which the first wording took as a rising edge. TRIGGER_MISSED is then set by a
+       gate that was never seen low. A register of the previous sample that resets to 1 does not help, because
+       it loads the pin register's 0 on that clock, and the spare flops reset only to 0.
+     - high
+     - An edge needs a sample of 0 taken after the reset. ``trigger_low`` and ``trigger_edge`` both reset to 0
+       and take the trigger from the pin register's D net, so the pin register's reset value is never a sample
+       (specification, section 3.1, and interface specification, section 2).
+     - ``test=trigger``: a reset with the gate held high (no edge, no flag) and one with it held low (the next
+       rise starts a capture). ``test=collide`` as changed.
+   * - CR-1.2
+     - With ARMED at 1 the firmware writes ARM again to clear the flag, and the gate rises in the cycle in which
+       that ARM takes effect. ARM has priority over the start, so no capture starts, and the first wording's
+       causes (not armed, the ARM cycle, a capture in progress) set nothing while the ARM clears the flag. The
+       pulse is lost with ARMED at 1 and TRIGGER_MISSED at 0. A DISARM in the edge cycle loses it in the same way.
+     - high
+     - Every edge that starts no capture sets the flag, whatever the reason, and the set wins over the ARM's
+       clear. The outcomes are listed in the interface specification, section 5.
+     - ``test=trigger``: a repeated ARM and a DISARM in the edge cycle, and a set against a clear in one cycle.
+       ``test=collide`` as changed.
+   * - CR-1.3
+     - The spare-cell notes of 1.1 wired a spare flop's reset pin to the synchronized reset. That is an
+       asynchronous clear, which the RTL's synchronous resets do not have. It acts one cycle early and follows
+       ``rst_n`` directly in ``test_mode``, so the equivalence check fails on the new registers. A register
+       structure chosen by slack after the RTL patch is written, or a level stored inverted, leaves registers
+       without a counterpart in the reference in the same way.
+     - high
+     - RESET_B is held inactive through a spare inverter on the group's tie-low net, and the synchronous reset is
+       built into D. The register structure, names and polarities were fixed on the 1.1 database before the RTL
+       patch was written (integration notes, section 9).
+     - Sign-off's ``equiv`` and ``rtl`` checks of the ECO's configuration (``signoff/dpd_adapt_cr1.toml``)
+   * - CR-1.4
+     - A register that samples the trigger straight from the port net has none of the hold cells of the port
+       registers of 1.1, and the ECO may add no cell. Most ``clk`` leaves near the capture pins drive the gated
+       clocks of the capture stages, which stop while the block is not armed, so edges would then go unseen.
+       The other leaves are at the fanout limit of 8.
+     - medium
+     - The new registers take the trigger from the pin register's D net, behind its hold cells, and are clocked
+       from ungated ``clk`` leaves with fanout to spare and an arrival close to the pin register's. Spare
+       inverter pairs serve as delay where hold falls short, and none was needed.
+     - ``make eco-paths`` (hold of the new registers at the fast corner in every mode, their clock arrival
+       against the pin register's) and ``make check-clock-tree`` on the ECO database
+   * - CR-1.5
+     - The first wording left the new flops off the scan chains. In a capture cycle that reads STATUS, bit 11
+       of the read data then comes from a flop that no pattern loads, the start depends on state that no
+       pattern sets, and the new logic goes untested, against the full scan of the requirements.
+     - medium
+     - The new flops are stitched into chains 5 and 6 in metal, and one register moves from chain 6 to chain 7,
+       so every chain holds 716 registers. Their scan enables are on ``scan_en`` buffer nets with fanout to
+       spare (integration notes, section 7).
+     - ``make check-scan`` on the ECO netlist through the changed chains, and the hold of the new scan links in
+       ``shift`` (``make eco-paths``)
+   * - CR-1.6
+     - The first wording lifted the RTL freeze and changed the RTL in place. ``make`` could then no longer
+       rebuild the 1.1 database that the ECO starts from, against the requirements' rule for an ECO. Its
+       clearing of TRIGGER_MISSED by a repeated ARM also broke the interface's rule that such an ARM changes
+       nothing else.
+     - high
+     - The RTL stays frozen at commit c7c09d5, and CR-1 changes neither the testbench nor the flow's scripts
+       that build 1.1. CR-1 is a patch in ``eco/`` that ``make``
+       applies to a copy, and the ECO is a script on the 1.1 database with its own sign-off configuration, with
+       the same limits, a frozen table and its own targets (specification, section 13). The clearing by a
+       repeated ARM is written as an exception to that rule (interface specification, section 4.3).
+     - ``make signoff``, which rebuilds 1.1 from the frozen RTL before the ECO, the ECO's edit stage, which stops
+       on a start database of another digest (``make eco-start-bad``), and sign-off's frozen check
+   * - CR-1.7
+     - An accepted ARM reaches the capture port through a register, one cycle after its acceptance. With ARMED at
+       1, a rising edge in the cycle of the acceptance starts a capture, and the ARM abandons it in the next
+       cycle. The edge started a capture, so it set nothing, and the ARM then cleared the flag: the pulse is
+       lost with ARMED at 1, CAPTURING at 0 and TRIGGER_MISSED at 0, the case CR-1.2 closes for the ARM's own
+       cycle.
+     - high
+     - An ARM that meets the capture port's ``accepting`` register at 1, which happens only in this case since
+       ARM is refused while CAPTURING is 1, sets TRIGGER_MISSED (specification, section 3.1, and interface
+       specification, section 5). The ECO builds the term from two more spares of group 107. ``accepting`` is
+       taken rather than CAPTURING because the net of CAPTURING has a Metal5 wire, which a reroute would change.
+     - ``test=trigger``: the sweep of one rise over every cycle of a repeated ARM, whose rise in the cycle before
+       the ARM takes effect must give ARMED 1, no capture and TRIGGER_MISSED 1. The run fails on the RTL patch
+       without the fix.
+
+The path table of ``make eco-paths`` on the ECO database gives a worst setup slack of +1.534 ns over the new paths
+(D of ``trigger_edge``, slow corner) and a worst hold slack of +0.185 ns (the scan link into ``trigger_low``, fast
+corner), over the ``func``, ``bist`` and ``shift`` modes. At the fast corner the latest clock arrival of the new
+registers is 0.988 to 0.995 ns, against 0.987 ns at the pin register. The router reports no DRC error and no
+antenna violation on the 48 nets routed again.

@@ -15,8 +15,10 @@ and the trigger from the amplifier controller on its north edge, sends coefficie
 same edge, and is controlled by station firmware over APB on its west edge. Supply enters at TopMetal2 taps on the
 south, east and west edges. The function, number formats and floorplan are given in the specification, and every
 port, register and protocol rule in the interface specification. These notes collect what the chip needs to place,
-connect, time, power and test the block. They describe release 1.1, the routed layout of run R24, and their
-figures come from the runs of that layout.
+connect, time, power and test the block. They describe release 1.2, which is the routed layout of run R24
+(release 1.1) with change request CR-1 wired in metal from spare cells (specification, section 13). The ECO adds,
+removes, moves and resizes no cell and changes only Metal1 to Metal4 and the vias between them. The figures below
+come from the runs of R24 where a section does not name the ECO database.
 
 2. Pins
 =======
@@ -85,7 +87,9 @@ Ports                                      Clock   Budget outside the block (``f
 In the ``shift`` mode every port takes 40% of the 40 ns period. Every input is characterized with an
 ``sg13g2_buf_4`` driver and every output with a 20 fF load. The capture inputs go straight to pin registers under
 their pins, and the link outputs come straight from registers at their pins, so the chip's share of these paths is
-all wire and its own registers.
+all wire and its own registers. In release 1.2, ``cap_trigger`` also reaches the registers ``trigger_low`` and
+``trigger_edge``, which take it from the pin register's D net behind that register's hold cells, so its budget
+is unchanged.
 
 4. Clocks and resets
 ====================
@@ -116,6 +120,11 @@ Skew among the registers               0.199 ns          0.103 ns          0.013
 Macro pins against the register mean   -0.293 ns         -0.120 ns         -0.314 ns         -0.132 ns
 =====================================  ================  ================  ================  ================
 
+In release 1.2 the three registers of CR-1 join three ungated ``clk`` leaves (``clknet_leaf_240_clk``,
+``clknet_leaf_239_clk`` and ``clknet_leaf_249_clk``), each of which then drives 7 sinks against the limit of 8. At
+the fast corner their latest clock arrival is 0.988 to 0.995 ns, against 0.987 ns at the trigger's pin register.
+``make check-clock-tree`` on the ECO database measures the trees of 1.2.
+
 In ``shift`` both clock pins must be driven from one tester source at 25 MHz, because the two trees are then timed
 against each other.
 
@@ -131,9 +140,12 @@ alone does is stated in the interface specification, section 6.
 ============
 
 The capture bus is valid-only. A cycle with ``cap_valid`` high carries one sample of all 17 streams, and a capture
-starts at the first ``cap_trigger`` after firmware has armed it. Every sample is written into the block's memories a
-fixed number of cycles after its pins, identically for all 17 streams, so the drive-to-output alignment that the
-firmware calibrates is the alignment at the pins. The rules are in the interface specification, section 2.
+starts at the first rising edge of ``cap_trigger`` after the firmware has armed it. A trigger that is already high
+when the ARM takes effect starts nothing, so the chip may drive ``cap_trigger`` as a gate that stays high for a
+whole RF pulse. Blocks of releases 1.0 and 1.1 start on the level instead. Every sample is written into the
+block's memories a fixed number of cycles after its pins, identically for all 17 streams, so the drive-to-output
+alignment that the firmware calibrates is the alignment at the pins. The rules are in the interface
+specification, section 2.
 
 The coefficient link is a valid/ready stream on ``clk``. A set is 80 words, with ``coef_first`` on word 0 and
 ``coef_last`` on word 79. The forward path must restart its word count at every word with ``coef_first`` high, and
@@ -169,7 +181,8 @@ path from its supply to the block's cells must leave the block its 24 mV. The ch
 its total budget less 24 mV at the taps, with this block drawing its virus current.
 
 The figures below come from the routed block of run R24 (``runs/12_spares_decap.rst``), at the typical corner with
-the activity of the power-virus run on the routed netlist. Every cell counts, the spare cells, tie cells and decap
+the activity of the power-virus run on the routed netlist. Release 1.2 adds no cell and changes 48 nets, and
+``make check-ir`` on the ECO database measures its drop. Every cell counts, the spare cells, tie cells and decap
 cells with their leakage. The macros' clock-pin energy is counted at every clock edge by the
 state of their enables. The BIST figures are each group's own window of the march, at the BIST's own power.
 
@@ -194,8 +207,8 @@ the rows. They hold charge for the cells' switching but do not change the static
 ================
 
 Every register of the block is on one of eight scan chains, balanced to within one register. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The chains of the routed block of run R24 are listed below, from the flow's
-chain table.
+``scan_in[i]`` to ``scan_out[i]``. The chains of release 1.2 are listed below, from the chain table of the ECO
+database. Each holds 716 registers, where chains 5 to 7 held 715 in release 1.1.
 
 =====  ===============  ================  ==========  ===================================================
 Chain  Scan input       Scan output       Registers   Clock sections, from the scan input
@@ -205,17 +218,34 @@ Chain  Scan input       Scan output       Registers   Clock sections, from the s
 2      ``scan_in[2]``   ``scan_out[2]``   716         716 on ``clk``
 3      ``scan_in[3]``   ``scan_out[3]``   716         716 on ``clk``
 4      ``scan_in[4]``   ``scan_out[4]``   716         716 on ``clk``
-5      ``scan_in[5]``   ``scan_out[5]``   715         715 on ``clk``
-6      ``scan_in[6]``   ``scan_out[6]``   715         715 on ``clk``
-7      ``scan_in[7]``   ``scan_out[7]``   715         584 on ``clk``, lockup latch, 131 on ``pclk``
+5      ``scan_in[5]``   ``scan_out[5]``   716         716 on ``clk``
+6      ``scan_in[6]``   ``scan_out[6]``   716         716 on ``clk``
+7      ``scan_in[7]``   ``scan_out[7]``   716         585 on ``clk``, lockup latch, 131 on ``pclk``
 =====  ===============  ================  ==========  ===================================================
+
+CR-1 stitches its three registers into the chains in metal and moves one register from chain 6 to chain 7, so
+that the chains stay balanced. The changes are listed below.
+
+=====  ===========================================================================================================
+Chain  Change in release 1.2
+=====  ===========================================================================================================
+5      ``u_capture_port.trigger_low`` joins behind ``u_capture_port.trigger_pin``
+6      ``u_capture_port.trigger_edge`` and ``u_capture_port.trigger_missed`` join between
+       ``u_coefficient_link.issue_word[3]`` and ``issue_word[0]``, and ``result_q[2]`` of lane 0 leaves for chain 7
+7      ``result_q[2]`` of lane 0 joins between ``result_i[9]`` and ``accumulator_i[14]`` of the same lane
+=====  ===========================================================================================================
+
+The scan enables of the new registers are on the existing ``scan_en`` buffer nets ``net36162`` and ``net20720``,
+which then drive 7 loads each. The worst hold of the new scan links in ``shift`` is +0.185 ns, at the fast corner
+into ``trigger_low``.
 
 Shift is entered with ``test_mode`` and ``scan_en`` both high, at 25 MHz, with both clock pins driven from one
 source. A pattern is loaded in 716 shift cycles. Capture takes one cycle with ``scan_en`` low and ``test_mode`` high,
 so ``scan_en`` falls before every capture cycle and rises after it.
 ``make check-scan`` shifts a stream through every chain of the final netlist and finds each register at its listed
-position. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
-directly on every register, and holds the clock gates open. ``scan_en`` selects the scan input of every register.
+position. For release 1.2 it runs on the netlist of the ECO database with the ECO's chain table. ``test_mode``
+bypasses the reset synchronizers, so the reset pins act directly on every register, and holds the clock gates
+open. ``scan_en`` selects the scan input of every register.
 Both must be low in function. ``test_mode`` is static within a mode, and ``scan_en`` is timed in ``shift``.
 
 The ``pclk`` registers end chain 7, behind a lockup latch that holds the last ``clk`` register's data for half a
@@ -244,20 +274,23 @@ runs are listed in the interface specification, section 4.3.
 8. Hand-off views
 =================
 
-The views below are handed to the chip team. ``make views`` builds them from the final routed database into
-``build/views``, and ``make gds`` builds the layout alone. Each parasitics file is written in a session of its own
-corner and each timing model in a session of its own mode and corner, because with several corners loaded the fast
-model would take the slow corner's delays. Each constraint file is written for one mode as the timer reads it.
+The views below are handed to the chip team. For release 1.2, ``make eco`` builds them from the ECO database into
+``build/eco/views``, with the same writers and checks. ``make views`` builds those of release 1.1 from the flow's
+final routed database into ``build/views``, and ``make gds`` builds the layout of 1.1 alone. Each parasitics file
+is written in a session of its own corner and each timing model in a session of its own mode and corner, because
+with several corners loaded the fast model would take the slow corner's delays. Each constraint file is written
+for one mode as the timer reads it.
 
 ==================================  ================================================================================
-File in ``build/views``             Contents
+File in ``build/eco/views``         Contents
 ==================================  ================================================================================
 ``dpd_adapt.gds``                   layout of the block with the cells' and macros' own layouts merged
 ``dpd_adapt.lef``                   abstract with the pins, the supply taps and the obstructions
 ``dpd_adapt.v``                     final Verilog netlist with the scan chains
 ``dpd_adapt_pins.txt``              pin order, with the index along the edge, direction, edge, layer and centre of
                                     every signal pin, then the supply taps
-``dpd_adapt_spares.txt``            spare cells, with the cell, group and centre of every spare (section 9)
+``dpd_adapt_spares.txt``            spare cells, with the cell, group and centre of every spare and the change that
+                                    uses it (section 9)
 ``dpd_adapt_capture_mask.txt``      registers that a capture cycle must mask, with their clock and the clock and
                                     register that reach them
 ``dpd_adapt_func_slow.lib``,        Liberty timing models of the ``func`` mode at the slow (1.08 V, 125 C),
@@ -284,8 +317,8 @@ The capture mask is written from the final database by a query of the timer with
 checks it with ``scripts/check_capture_mask.py``, which traces the final netlist from the registers that the
 crossings of the sign-off configuration name, with the same two pins held, and fails on any register that the mask
 and the trace do not share or that a register of the other clock reaches without a listed crossing. Registers whose
-clock pin is tied off (the spare flops of section 9) are left out. ``make check-capture-mask-bad`` shows the check
-failing on a copy of the mask with one register removed.
+clock pin is tied off (the unused spare flops of section 9) are left out. ``make check-capture-mask-bad`` shows the
+check failing on a copy of the mask with one register removed.
 
 The ``func`` models time the block in function. The ``shift`` models time scan shift and capture, with ``test_mode``
 high, ``scan_en`` free and both clock pins driven from one source (section 7). They add the clock-to-output arcs of
@@ -350,21 +383,65 @@ or about 60 groups, but the channels are long and 120 to 260 um high. The site c
 with the cover radius set to 150 um and no margin, needs 117 groups (4.5% of the placed cells' area), and at 140 um
 129 groups. The 130 um of the flow leaves room for the cells that repair adds later and takes 163.
 
-Every input of a spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so the
-flops are held in reset and every output is defined. Every output is open. The spares are kept off the scan chains
-and the clock trees, are marked dont_touch for every repair, and appear in the netlist, in LVS and in the leakage
-like any other cell. A metal-only change uses a spare as follows:
+Every input of an unused spare, the flops' clock and reset included, is tied low by a tie cell of its own group, so
+the flops are held in reset and every output is defined. Every output of an unused spare is open, and the unused
+spares are kept off the scan chains and the clock trees. Every spare is marked dont_touch for every repair and
+appears in the netlist, in LVS and in the leakage like any other cell. A metal-only change uses a spare as follows:
 
 1. Cut the spare's input pins from the group's tie net and connect them to the new nets.
 2. Connect its output to the loads of the change.
-3. For a spare flop, connect its clock pin to the nearest leaf buffer of the ``clk`` tree and its reset pin to
-   the synchronized reset of its domain. The flop then stays off the scan chains unless the change restitches one.
-4. Time the changed block again in every mode, since the new paths carry no margin of the flow's repair.
+3. For a spare flop, hold RESET_B inactive and build the reset into D. RESET_B is cut from its tie net and driven
+   high by a spare inverter of the same group whose input stays on the group's tie-low net. The synchronous reset
+   of the RTL becomes a term of the logic in front of D, taken from the domain's synchronized reset. RESET_B must
+   not be wired to the synchronized reset, because that gives an asynchronous clear, which the RTL's synchronous
+   resets do not have, and the equivalence check then fails (the design review, CR-1.3). The notes of release 1.1
+   gave that wiring, and this step replaces it.
+4. Connect a spare flop's clock pin to an ungated leaf of the ``clk`` tree that drives fewer than its limit of 8
+   sinks and has a clock arrival close to that of the registers the flop works with, or to a spare buffer that
+   becomes a new leaf. Most leaves near the capture pins drive the gated clocks of the capture stages, which stop
+   while the block is not armed, so they must not be used.
+5. Stitch a spare flop into a scan chain in metal. Its scan input comes from the register ahead of it, its output
+   goes to the scan input of the register behind it, and its scan enable is taken from a ``scan_en`` buffer net
+   with fanout to spare. Registers are moved between chains where needed, so that the chains stay balanced to
+   within one register.
+6. Time the changed block again in every mode at both corners, since the new paths carry no margin of the flow's
+   repair. Where hold falls short, a pair of spare inverters serves as delay.
+7. List every spare used in the change's edit table, from which the spare table marks it.
+
+Release 1.2 uses the 18 spares below, of groups 106, 107, 98 and 93, for change request CR-1. The three flops take
+``clk`` from the ungated leaves of section 4. A leaf whose wire uses Metal5 (``clknet_leaf_242_clk``) was not
+taken, so that the Metal5 mask stays that of release 1.1. No pair of inverters was needed as delay.
+
+=====  =========  ====================================================================================
+Group  Spare      Use in CR-1
+=====  =========  ====================================================================================
+106    ``inv0``   tie-high for RESET_B of both flops of the group, its input on the group's tie-low net
+106    ``nor0``   D of ``trigger_low``, from the pin register's D net and the inverted reset
+106    ``mux0``   D of ``trigger_edge``, from the pin register's D net and ``trigger_low``
+106    ``flop0``  ``trigger_low``
+106    ``flop1``  ``trigger_edge``
+107    ``inv0``   tie-high for RESET_B of ``flop0``, its input on the group's tie-low net
+107    ``inv1``   inverted ARM pulse
+107    ``nand0``  hold term of ``trigger_missed``
+107    ``nand1``  abandon term of ``trigger_missed``, ARM and ``accepting``
+107    ``mux0``   AND of the hold and abandon terms
+107    ``oai0``   set term of ``trigger_missed``
+107    ``aoi0``   D of ``trigger_missed``, from the terms and the inverted reset
+107    ``flop0``  ``trigger_missed``
+98     ``nand0``  TRIGGER_MISSED gated by the STATUS select
+98     ``mux0``   STATUS bit 11 into the read-data logic, beside the term of SETS_SENT bit 11
+93     ``inv0``   tie-high that takes the INFO term off read-data bit 8
+93     ``inv1``   with ``nand0``, the INFO term on read-data bit 9 (revision 2)
+93     ``nand0``  with ``inv1``, the INFO term on read-data bit 9
+=====  =========  ====================================================================================
 
 ``make views`` checks the groups with ``scripts/check_spares.py``, which reads the final database and holds it to
 the counts by cell type, the 150 um bound for every logic cell, tied inputs, open outputs, tie cells of their own
 group with 8 loads at most, no scan or clock connection and dont_touch. ``make check-spares-bad`` shows the check
-failing on copies of its inputs with one group removed and with one spare output loaded.
+failing on copies of its inputs with one group removed and with one spare output loaded. In release 1.2 the spare
+table marks the 18 spares used with the name of the change, and the check holds every other spare to these rules,
+requires each used spare to be wired, and fails when the marks and the change's edit table differ.
+``make eco-spares-bad`` shows it failing on a copy of the edit table without one of the used spares.
 
 10. Firmware sequence
 =====================
@@ -372,8 +449,10 @@ failing on copies of its inputs with one group removed and with one spare output
 After power-up the firmware brings the block up in this order:
 
 1. Hold ``presetn`` and ``rst_n`` low while both clocks start, then release them.
-2. Poll PSTATUS until CLK_RESET is 0. Accesses to ``clk`` addresses are refused until then.
-3. Read INFO for the lane count and revision.
+2. Read INFO for the lane count and the revision. INFO is answered in the ``pclk`` domain, so it can be read before
+   the ``clk`` domain leaves reset. Revision 2 is release 1.2, with the edge start and TRIGGER_MISSED. Revision 1
+   (releases 1.0 and 1.1) starts a capture on the level of ``cap_trigger`` and has no TRIGGER_MISSED.
+3. Poll PSTATUS until CLK_RESET is 0. Accesses to ``clk`` addresses are refused until then.
 4. If the march test is wanted, write COMMAND.BIST, poll STATUS until BIST_DONE is 1, and read BIST_FAIL. The test
    leaves every memory undefined.
 5. Write 1 to PSTATUS.COEF_STALE, then write all 80 words of the shadow set, then write COMMAND.COMMIT.
@@ -382,9 +461,16 @@ After power-up the firmware brings the block up in this order:
 The adaptation step that follows (capture, update, equation reads, new set, commit) is given in the interface
 specification, section 7.
 
+With a gated trigger, which stays high for a whole RF pulse, the firmware of a revision 2 block arms before the
+gate rises, or arms while the gate is high and expects the capture at the next rise, because a gate that is already
+high when ARM takes effect starts nothing. TRIGGER_MISSED at 1 shows that a rising edge has started no capture
+since the last ARM, for example a pulse that came while the block was not armed. A repeated ARM clears it without
+disarming. A block of revision 1 starts a capture at once when it is armed while the gate is high, in the middle
+of the pulse.
+
 COEF_STALE is cleared before the shadow words are written, not after. A reset of either domain during the writes
 then sets it again, the COMMIT is refused, and the firmware starts the set again. After any reset of either domain,
-the firmware repeats steps 2 and 5, because a reset of ``clk`` alone makes bank 0 active and can swap the roles of
+the firmware repeats steps 3 and 5, because a reset of ``clk`` alone makes bank 0 active and can swap the roles of
 the two banks. A transfer that completes with ``pslverr`` has changed nothing, and the firmware reads STATUS and
 PSTATUS to find the reason before it tries again.
 
@@ -397,9 +483,9 @@ The following were not checked on the final layout, or only in part:
 - The energy of the SRAMs' input pins other than the clocks, which the timer weighs by pin shares (under 1.1 mW a
   macro). The SRAM power comes from the kit's typical Liberty.
 - The inside of the kit's SRAM macros in DRC and LVS, which treat them as black boxes, and metal density.
-- 340 of 20,808 compare points of the equivalence of the netlist to the RTL, which rest on 20,000 random cycles in
-  the sign-off's RTL check (the lanes' product registers). The project's own equivalence proof covers the stitched
-  netlist of the flow, not the routed one.
+- 340 of 20,808 compare points of the equivalence of the netlist of release 1.1 to the RTL, which rest on 20,000
+  random cycles in the sign-off's RTL check (the lanes' product registers). The project's own equivalence proof
+  covers the stitched netlist of the flow, not the routed one.
 - The stuck-at coverage of scan patterns, since no pattern generator was run.
 - The BIST's fault classes beyond those the specification, section 6, lists, and the functional SRAM pins behind
   the macros' BIST multiplexers.

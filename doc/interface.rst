@@ -23,7 +23,7 @@ pclk               in     1       \-         APB clock, 50 MHz, asynchronous to 
 presetn            in     1       async      Reset of the ``pclk`` domain, active low
 cap_data           in     544     clk        Capture word of 17 IQ streams (section 2)
 cap_valid          in     1       clk        ``cap_data`` holds a sample
-cap_trigger        in     1       clk        Starts an armed capture
+cap_trigger        in     1       clk        Starts an armed capture on its rising edge
 coef_data          out    32      clk        Coefficient word
 coef_valid         out    1       clk        ``coef_data`` holds a word
 coef_first         out    1       clk        Word 0 of a set, valid with ``coef_valid``
@@ -62,11 +62,25 @@ output I       47:32              coupled output of module m, in phase
 output Q       63:48              coupled output of module m, quadrature
 =============  =================  =======================================
 
-A capture is armed by the ARM command. The first cycle in which ``cap_trigger`` is high while STATUS.ARMED is 1
-starts the capture. From that cycle on, every sample is stored, in order, until 256 samples are stored. The sample
-present at the pins in the trigger cycle is stored at address 0 when ``cap_valid`` is high in that cycle, and
-otherwise the first later sample is. Cycles with ``cap_valid`` low are skipped and do not advance the address.
-``cap_trigger`` is ignored while the capture is not armed and after the capture has started.
+A capture is armed by the ARM command and started by a rising edge of ``cap_trigger``. The trigger is sampled at
+the pins on every rising edge of ``clk``, and a rising edge is a sample of 1 that follows a sample of 0. The edge
+cycle is the cycle in which the sample of 1 is registered at the pins. ARM, DISARM and BIST take effect on the
+capture in one ``clk`` cycle within their transfer, and STATUS shows the result from the next cycle. A rising edge
+starts the capture when ARMED is 1 in the edge cycle and was already 1 in the cycle before, and no ARM, DISARM or
+BIST takes effect in the edge cycle. After an ARM with ARMED at 0, an edge in the cycle in which the ARM takes
+effect or in the next cycle, the first with ARMED at 1, therefore starts nothing. A trigger that is already high
+when ARM takes effect starts nothing either, and the next rising edge does. A gate that stays high for a whole RF
+pulse is then captured from the start of the next pulse.
+
+From the edge cycle on, every sample is stored, in order, until 256 samples are stored. The sample present at the
+pins in the edge cycle is stored at address 0 when ``cap_valid`` is high in that cycle, and otherwise the first
+later sample is. This alignment is the same as in release 1.1. Cycles with ``cap_valid`` low are skipped and do
+not advance the address. A rising edge that starts no capture, whatever the reason, sets STATUS.TRIGGER_MISSED and
+changes nothing else. The level of ``cap_trigger`` has no effect.
+
+Only samples taken after a reset of the ``clk`` domain has ended count, and the reset value of the pin register is
+not a sample. The first edge after the reset is therefore a sample of 1 that follows a sample of 0 taken after the
+reset, and a gate held high through the reset makes no edge until it has fallen and risen again.
 
 A sample is registered at the pins on a rising edge of ``clk`` and written into its SRAM on the third rising edge
 after that one, so that four edges separate the pins from the memory. The delay is the same for all 17 streams, so
@@ -134,7 +148,7 @@ and ignores writes.
 =======  =============  ======  ======  ===========================================================
 Offset   Name           Domain  Access  Fields
 =======  =============  ======  ======  ===========================================================
-0x00     INFO           pclk    R       [3:0] lane count, [15:8] revision (1)
+0x00     INFO           pclk    R       [3:0] lane count, [15:8] revision (2)
 0x04     COMMAND        clk     W       [0] ARM, [1] DISARM, [2] UPDATE, [3] COMMIT, [4] BIST,
                                         [24:16] fit mask for UPDATE
 0x08     PSTATUS        pclk    R/W1C   [0] CLK_RESET, [1] COEF_STALE (write 1 to clear),
@@ -142,7 +156,7 @@ Offset   Name           Domain  Access  Fields
 0x0C     STATUS         clk     R       [0] ARMED, [1] CAPTURING, [2] CAPTURE_VALID, [3] UPDATE_BUSY,
                                         [4] UPDATE_DONE, [5] COMMIT_PENDING, [6] STREAMING,
                                         [7] ACTIVE_BANK, [8] BIST_BUSY, [9] BIST_DONE,
-                                        [10] CONTENTS_LOST
+                                        [10] CONTENTS_LOST, [11] TRIGGER_MISSED
 0x10     BIST_FAIL      clk     R       [12:0] one bit per macro, set when its march test failed
 0x14     UPDATE_CYCLES  clk     R       [31:0] length of the last update in ``clk`` cycles
 0x18     SETS_SENT      clk     R       [15:0] sets delivered since the ``clk`` reset, wraps
@@ -159,8 +173,8 @@ COEF_STALE      1      Set by every reset of either domain and held at 1 while C
                        Cleared by writing 1.
 COMMIT_PENDING  0      In PSTATUS, 1 from the completion of an accepted COMMIT until a few
                        ``pclk`` cycles after word 79 of its set has transferred.
-ARMED           0      ARM accepted and no trigger seen yet.
-CAPTURING       0      Trigger seen and fewer than 256 samples written.
+ARMED           0      ARM accepted and no capture started yet.
+CAPTURING       0      A capture started and fewer than 256 samples written.
 CAPTURE_VALID   0      A complete capture of 256 samples is held. Cleared by ARM and BIST.
 UPDATE_BUSY     0      An update runs, until its last equation write.
 UPDATE_DONE     0      The last update wrote all its entries. Cleared by the next UPDATE and by
@@ -173,6 +187,13 @@ BIST_DONE       0      The march test has finished and BIST_FAIL is valid. Clear
                        BIST.
 CONTENTS_LOST   0      Set by BIST, which leaves every memory undefined. Cleared by the next
                        accepted COMMIT.
+TRIGGER_MISSED  0      Set by every rising edge of ``cap_trigger`` that starts no capture,
+                       whatever the reason (section 2), and by an ARM that abandons a capture
+                       which an edge started in the cycle before the ARM took effect (section 5).
+                       Cleared by every other accepted ARM, also one while ARMED is already 1.
+                       When an edge sets it in the cycle in which an ARM clears it, the set wins.
+                       DISARM, UPDATE, COMMIT and BIST leave it unchanged, and so does a refused
+                       ARM.
 ==============  =====  =========================================================================
 
 BIST_FAIL holds one bit for each macro, in the order below.
@@ -191,6 +212,10 @@ Bit      Macro
 UPDATE_CYCLES counts from the cycle in which the sequencer leaves idle to the cycle of the last equation write
 (specification, section 3.3). SETS_SENT counts a set when its word 79 transfers.
 
+INFO's revision is 2 in release 1.2, which starts a capture on the rising edge of ``cap_trigger`` and has
+TRIGGER_MISSED. Blocks of revision 1 (releases 1.0 and 1.1) start a capture on the level of ``cap_trigger``, so an
+ARM while the trigger is high starts a capture at once, and their STATUS bit 11 reads 0.
+
 4.3 Commands
 ------------
 
@@ -202,8 +227,10 @@ transfer completes. The table lists when each command is allowed.
 =========  ====================================================  =====================================================
 Command    Allowed when                                          Effect
 =========  ====================================================  =====================================================
-ARM        not CAPTURING, UPDATE_BUSY or BIST_BUSY               ARMED set and CAPTURE_VALID cleared. While ARMED is
-                                                                 already 1 nothing else changes.
+ARM        not CAPTURING, UPDATE_BUSY or BIST_BUSY               ARMED set, CAPTURE_VALID and TRIGGER_MISSED cleared.
+                                                                 While ARMED is already 1 nothing else changes,
+                                                                 except that TRIGGER_MISSED is still cleared, so that
+                                                                 the firmware can clear it without disarming.
 DISARM     not BIST_BUSY                                         ARMED and CAPTURING cleared, CAPTURE_VALID unchanged.
                                                                  A capture in progress is abandoned, and since ARM
                                                                  has cleared CAPTURE_VALID it stays 0.
@@ -257,17 +284,42 @@ depends on the order in which the two arrive, the order is free and both outcome
    * - ARM during an update or the BIST
      - Refused.
    * - ARM while already armed
-     - Accepted with no change.
-   * - ``cap_trigger`` during the ARM transfer
-     - The trigger either starts the capture or is ignored (free). A trigger after the transfer completes starts
+     - Accepted. TRIGGER_MISSED is cleared, and nothing else changes.
+   * - ``cap_trigger`` already high when ARM takes effect
+     - No capture starts and TRIGGER_MISSED is not set, because there is no edge. The next rising edge starts
        the capture.
-   * - ``cap_trigger`` during the DISARM transfer
+   * - Rising edge during an ARM transfer, with ARMED 0
+     - An edge before the cycle in which the ARM takes effect starts nothing, and TRIGGER_MISSED is 0 afterwards,
+       because the ARM clears it. Edges from that cycle on have the outcomes of the next rows. Which of these an
+       edge during the transfer meets is free. An edge after the transfer completes starts the capture.
+   * - Rising edge during an ARM transfer, with ARMED already 1
+     - An edge two or more cycles before the cycle in which the ARM takes effect starts the capture, and the ARM
+       is refused because CAPTURING is 1. An edge in the cycle before starts a capture that the ARM abandons in
+       the next cycle, so ARMED stays 1, CAPTURING is 0 and TRIGGER_MISSED is 1: the pulse of that edge is not
+       captured, and the abandoning ARM sets the flag as a missed edge would. Edges from the cycle in which the
+       ARM takes effect on have the outcomes of the next rows. Which of these an edge during the transfer meets
+       is free.
+   * - Rising edge in the cycle in which an ARM takes effect, with ARMED 0
+     - No capture starts. TRIGGER_MISSED is 1, because the set wins over the ARM's clear, and ARMED is 1 from the
+       next cycle. An edge in that next cycle also starts nothing and sets TRIGGER_MISSED. A later edge starts the
+       capture.
+   * - Rising edge in the cycle in which a repeated ARM takes effect, with ARMED already 1
+     - No capture starts, because the ARM takes priority over the start. ARMED stays 1 and TRIGGER_MISSED is 1,
+       because the set wins over the ARM's clear. The next rising edge starts the capture.
+   * - Rising edge in the cycle in which DISARM takes effect
+     - No capture starts. ARMED and CAPTURING are 0 and TRIGGER_MISSED is 1.
+   * - Rising edge during the DISARM transfer
      - The capture either does not start or starts and is abandoned (free). In both cases ARMED, CAPTURING and
-       CAPTURE_VALID are 0 when the transfer completes.
+       CAPTURE_VALID are 0 when the transfer completes. An edge that started the capture leaves TRIGGER_MISSED
+       unchanged, and one that did not sets it.
+   * - Rising edge in the cycle in which BIST takes effect
+     - No capture starts, since BIST is accepted only while the capture is not armed. The edge sets
+       TRIGGER_MISSED, which the BIST otherwise leaves unchanged.
    * - UPDATE while armed or capturing
      - Refused, so that a fit never mixes two captures.
-   * - Trigger during an update
-     - Ignored, because ARM is refused while an update runs and UPDATE is refused while the capture is armed.
+   * - Rising edge during an update
+     - Starts nothing and sets TRIGGER_MISSED, because ARM is refused while an update runs and UPDATE is refused
+       while the capture is armed.
    * - BIST start while armed, capturing, updating, committing or streaming
      - Refused.
    * - Any command while the BIST runs
@@ -279,8 +331,13 @@ depends on the order in which the two arrive, the order is free and both outcome
        or an update.
    * - ``cap_valid`` low inside a capture
      - The cycle is skipped, and the next sample takes the next address.
-   * - ``cap_trigger`` while capturing or not armed
-     - Ignored.
+   * - Rising edge while capturing
+     - The capture goes on unchanged, and the edge sets TRIGGER_MISSED.
+   * - Rising edge while not armed
+     - Starts nothing and sets TRIGGER_MISSED.
+   * - ``cap_valid`` low in the edge cycle
+     - The capture starts and TRIGGER_MISSED is not set. The first later sample with ``cap_valid`` high is stored
+       at address 0.
    * - ``coef_ready`` low
      - The word is held. No word is lost or repeated.
    * - Two APB transfers
@@ -313,8 +370,9 @@ The table lists what a reset of one domain alone does.
        effect until it ends.
      - ``pready`` is low from the cycle the reset takes effect until it ends.
    * - Capture
-     - Abandoned. ARMED, CAPTURING and CAPTURE_VALID are cleared.
-     - Continues.
+     - Abandoned. ARMED, CAPTURING, CAPTURE_VALID and TRIGGER_MISSED are cleared. A gate held high through the
+       reset makes no edge (section 2).
+     - Continues, and TRIGGER_MISSED is unchanged.
    * - Update
      - Abandoned. Entries written so far remain, and UPDATE_DONE is cleared.
      - Continues.
@@ -354,10 +412,13 @@ cannot be missed by the other domain, and no command is executed twice.
 7. Firmware sequence
 ====================
 
-A normal adaptation step is, in order:
+The firmware reads INFO before the first capture and relies on the edge start and TRIGGER_MISSED only at
+revision 2. A normal adaptation step is, in order:
 
-1. Write COMMAND.ARM, then let the amplifier controller pulse ``cap_trigger``.
-2. Poll STATUS until CAPTURE_VALID is 1.
+1. Write COMMAND.ARM, then let the amplifier controller raise ``cap_trigger``. With a gated trigger, ARM before the
+   gate rises, or ARM while it is high and expect the capture at its next rise.
+2. Poll STATUS until CAPTURE_VALID is 1. TRIGGER_MISSED at 1 shows that a rising edge has started no capture since
+   the last ARM.
 3. Write COMMAND.UPDATE with the fit mask, and poll STATUS until UPDATE_DONE is 1.
 4. Read the entries of the selected fits from the equation windows, and solve the normal equations.
 5. Write the 80 words of the shadow set, then COMMAND.COMMIT.

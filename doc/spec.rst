@@ -10,16 +10,20 @@ dpd_adapt: specification
 1. Design
 =========
 
-``dpd_adapt`` is the adaptation engine of an eight-module solid-state RF amplifier controller. On a trigger it
-captures 256 consecutive samples of the drive and coupled output of each of the eight amplifier modules and of the
-combined output. It then accumulates the normal equations of nine least-squares fits: one memory-polynomial fit
-for each module and one fit of the combiner weights. Station firmware reads the equations over APB, solves them and
-writes a new coefficient set, which the block streams to the forward path on commit. A march BIST controller tests
-the 13 SRAM macros.
+``dpd_adapt`` is the adaptation engine of an eight-module solid-state RF amplifier controller. On a rising edge of
+its trigger it captures 256 consecutive samples of the drive and coupled output of each of the eight amplifier
+modules and of the combined output. It then accumulates the normal equations of nine least-squares fits: one
+memory-polynomial fit for each module and one fit of the combiner weights. Station firmware reads the equations over
+APB, solves them and writes a new coefficient set, which the block streams to the forward path on commit. A march
+BIST controller tests the 13 SRAM macros.
 
 The block is flat, in IHP SG13G2, with 13 SRAM macros of the kit and about 32,000 standard cells. This document
 gives the function, number formats, timing and physical plan. The ports, registers and access rules are given in
 the interface specification.
+
+This document describes release 1.2. It adds change request CR-1 to release 1.1, with which a capture starts on a
+rising edge of the trigger rather than on its level, and a missed-trigger flag reports every edge that starts no
+capture. CR-1 is a metal-only ECO on the layout of 1.1 (section 13).
 
 The size parameter is the lane count ``LANES`` (3 to 5). It is 3, set from the first synthesis (section 12).
 
@@ -74,6 +78,25 @@ The 544-bit capture word, ``cap_valid`` and ``cap_trigger`` are registered at th
 register stages on edges 2 and 3, and are written into the nine capture memories on edge 4. Module m's drive and
 output go to ``cap_module[m]`` (drive in bits 31:0, output in 63:32) and the combined output to ``cap_combined``.
 Arming, triggering and gaps in ``cap_valid`` follow the interface specification, section 2.
+
+The trigger is qualified by two registers beside the trigger's pin register. ``trigger_low`` takes the inverted
+trigger, and ``trigger_edge`` takes the AND of the trigger and ``trigger_low``, so ``trigger_edge`` is 1 in the cycle
+in which the pin register holds the sample of 1 of a rising edge. Both take the trigger from the pin register's D
+net, behind that register's hold cells, so they sample the pin in the same cycle as the pin register. Both reset to
+0, so an edge needs a sample of 0 taken after the reset, and a gate held high through a reset is not an edge. A
+capture starts when the block is armed, the pin data registers hold the sample of the edge cycle and ``trigger_edge``
+is 1, unless an ARM, DISARM or BIST takes effect in the same cycle. In release 1.1 the start took the pin register
+``trigger_pin`` in place of ``trigger_edge``. The two are registered in the same cycle, so the sample stored at
+address 0 is the same. ``trigger_pin`` stays in the layout and now feeds only its scan chain, and synthesis of the
+patched RTL drops it.
+
+A third register, ``trigger_missed``, is STATUS.TRIGGER_MISSED. It resets to 0, is set by ``trigger_edge`` in every
+cycle in which no capture starts, and is otherwise cleared by an accepted ARM, so the set takes priority over the
+clear. An ARM reaches the capture port one cycle after its acceptance, so an edge in the cycle of the acceptance
+can start a capture that the ARM then abandons. An ARM that meets the capture port's ``accepting`` register at 1
+therefore sets the flag as well, and that edge is reported as missed (design review, CR-1.7). ``accepting`` is 1
+from the start of a capture until its last sample is taken, and ARM is refused while CAPTURING is 1, so only this
+ARM can meet it.
 
 3.2 Update
 ----------
@@ -256,15 +279,16 @@ read path of port A and write path of port B of the coefficient memory are not.
 =======
 
 Every register is on one of eight scan chains, balanced to within one register, swapped to scan registers after the
-floorplan and stitched by location after the first placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
-The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]`` leaves from a ``pclk`` register. No
-chain ends on the first stage of a synchronizer. A chain may end on a register without a reset, so each scan output
-leaves through an AND gate opened by ``test_mode`` and is low in function. The clock gates of the lanes, the capture
-write stages and the capture read registers are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, and
-``test_mode`` drives their test enable. ``scan_en`` is high while a pattern shifts and low in the capture cycle, and
-the ``shift`` mode times the chains, the capture paths and ``scan_en`` itself at the tester's 40 ns. The pattern
-generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a capture cycle, which the
-capture mask of the hand-off views lists.
+floorplan and stitched by location after the first placement. In release 1.2 the three registers of CR-1 are stitched
+into the chains in metal, and every chain holds 716 registers (integration notes, section 7). Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The ``pclk`` registers end chain 7, behind a lockup latch, so ``scan_out[7]``
+leaves from a ``pclk`` register. No chain ends on the first stage of a synchronizer. A chain may end on a register
+without a reset, so each scan output leaves through an AND gate opened by ``test_mode`` and is low in function. The
+clock gates of the lanes, the capture write stages and the capture read registers are ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper, and ``test_mode`` drives their test enable. ``scan_en`` is high while a pattern shifts and
+low in the capture cycle, and the ``shift`` mode times the chains, the capture paths and ``scan_en`` itself at the
+tester's 40 ns. The pattern generator must mask the registers that receive a path between ``clk`` and ``pclk`` in a
+capture cycle, which the capture mask of the hand-off views lists.
 
 8. Timing budgets
 =================
@@ -457,8 +481,9 @@ The testbench is self-checking. It compares every entry, link word and register 
 prints ``FIGURE update_cycles N`` from the UPDATE_CYCLES register, which must not exceed the bound of section 3.3.
 The run ``test=virus`` is the power workload of section 10. The other runs cover full-scale samples, the BIST, APB
 errors, link backpressure, the fit mask, each reset alone in mid-traffic with an access in the first cycle after it
-ends, and every case of the interface specification, section 5. The design review lists the run that covers each of
-its findings.
+ends, and every case of the interface specification, section 5. The run ``test=trigger`` of the testbench of
+release 1.2 covers the edge start and TRIGGER_MISSED. The design review lists the run that covers each of its
+findings.
 
 12. Size
 ========
@@ -492,14 +517,51 @@ The full-precision basis generator that the design review (DR-5) replaced would 
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit 6058876, where ``rtl/`` last changed. A later change of the RTL needs a reason from a run
-record, a review or a failing test. The outline that the starting utilization of 52% gave is frozen with the RTL.
-Its figures below come from the whole sign-off run full_6 on that RTL (layout of run R21).
+The RTL is frozen at commit c7c09d5, where ``rtl/`` last changed, and the outline that the starting utilization of
+52% gave is frozen with it. A later change of the RTL needs a reason from a run record, a review or a failing test.
+The frozen RTL and the flow's scripts build the layout of release 1.1 (run R24), and ``make`` rebuilds its routed
+database from them byte for byte. Its figures are listed below. Release 1.2 changes none of them, since its ECO
+adds, removes, moves and resizes no cell.
 
 ==========================================  =============================
-Figure (whole sign-off run full_6)          Value
+Figure (layout of run R24, release 1.1)     Value
 ==========================================  =============================
 Die                                         2,300.64 x 1,561.14 um (3.592 mm2)
 Core                                        2,260.32 x 1,508.22 um (3.409 mm2)
-Utilization of the routed design            55.5% (cells, taps and macros over the core)
+Utilization of the routed design            58.5% (cells and macros over the core, spare and tie cells
+                                            counted, fill and decap not)
 ==========================================  =============================
+
+Change request CR-1 is made as an ECO, and the freeze stands. The frozen RTL, testbench and scripts stay as they are.
+The changes of CR-1 to the RTL and the testbench are patches in ``eco/``, which ``make`` applies to a copy, and the
+netlist that synthesis makes from the patched copy is the reference of the ECO's equivalence check. The ECO is a
+script on the routed database of 1.1 that wires the change in metal from the spare cells. No cell is added, removed,
+moved or resized, the placement and every base layer are frozen, and Metal5, the top metals and their vias are not
+changed. The asynchronous reset of each spare flop used is held inactive, and the synchronous reset of the RTL is
+built into the logic in front of its D input (integration notes, section 9). The ECO has its own sign-off
+configuration with the same locked limits, a frozen table whose start is the 1.1 database, and its own targets, which
+allow no cell added, removed, moved or resized and at most 48 nets routed again. ``make signoff`` rebuilds 1.1,
+applies the ECO and signs off release 1.2, and ``make signoff-1.1`` signs off the layout of 1.1 alone.
+
+The table lists what differs in release 1.2 from release 1.1.
+
+=====================  ===================================  ===================================================
+Item                   Release 1.1                          Release 1.2
+=====================  ===================================  ===================================================
+Start of a capture     level of ``cap_trigger``             rising edge of ``cap_trigger`` (section 3.1)
+STATUS bit 11          reserved, reads 0                    TRIGGER_MISSED
+INFO revision          1                                    2
+Trigger registers      ``trigger_pin`` drives the start     ``trigger_low``, ``trigger_edge`` and
+                                                            ``trigger_missed`` on spare flops, and
+                                                            ``trigger_pin`` feeds only its scan chain
+Spare cells            every spare tied and open            18 spares wired into the change, every cell in
+                                                            its place of 1.1
+Routing                layout of run R24                    48 nets routed again (18 of them new) on Metal1
+                                                            to Metal4, every other net as in 1.1
+Masks                  every mask of run R24                only Metal1 to Metal4 and the vias between them
+                                                            can differ
+Scan chains            716 registers on chains 0 to 4,      716 registers on every chain
+                       715 on chains 5 to 7
+``clk`` tree           spare flops without a clock          the three spare flops used are sinks of three
+                                                            ungated leaves
+=====================  ===================================  ===================================================

@@ -6,7 +6,7 @@
 ECO_DIR      := $(BUILD)/eco
 ECO_CONFIG   := signoff/$(TOP)_cr1.toml
 ECO_DESIGN   := eco/design.json
-ECO_PATCHES  := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch
 ECO_RTL      := $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 ECO_TB_FILES := $(sort $(wildcard tb/*.sv) tb/README.rst)
 ECO_TB       := $(addprefix $(ECO_DIR)/,$(ECO_TB_FILES))
@@ -192,10 +192,13 @@ eco-checks: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.2: the whole sign-off run of the ECO's configuration, then the own
-# checks on the ECO database. Every part runs, and the target fails if any
-# part failed. signoff-1.1 in the Makefile keeps the run of the 1.1 layout.
+# checks on the ECO database and its views, each with the bad input it must
+# fail on. Every part runs, and the target fails if any part failed.
+# signoff-1.1 in the Makefile keeps the run of the 1.1 layout.
+ECO_OWN_CHECKS := eco-checks eco-views eco-paths eco-equiv eco-start-bad eco-mask-list-bad eco-spares-bad
+
 signoff: $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_DIR)/sources.done
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	for target in $(ECO_OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status

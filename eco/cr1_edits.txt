@@ -54,9 +54,19 @@ spare_g107_nand0          A        spare_g107_low0             u_capture_port.tr
 spare_g107_nand0          B        spare_g107_low0             eco_arm_n
 spare_g107_nand0          Y        -                           eco_missed_hold_n
 
-# trigger_missed = reset_n & (set | hold)
+# Abandon term: !(arm & accepting), an ARM that takes effect on a capture
+# started in the cycle of its acceptance. accepting in place of capturing,
+# whose net has a Metal5 wire that a reroute would change
+spare_g107_nand1          A        spare_g107_low0             _2437_
+spare_g107_nand1          B        spare_g107_low0             u_capture_port.accepting
+spare_g107_nand1          Y        -                           eco_abandon_n
+spare_g107_mux0           A1       spare_g107_low2             eco_abandon_n
+spare_g107_mux0           S        spare_g107_low2             eco_missed_hold_n
+spare_g107_mux0           X        -                           eco_missed_keep_n
+
+# trigger_missed = reset_n & (set | abandon | hold)
 spare_g107_aoi0           A1       spare_g107_low1             eco_missed_set_n
-spare_g107_aoi0           A2       spare_g107_low1             eco_missed_hold_n
+spare_g107_aoi0           A2       spare_g107_low1             eco_missed_keep_n
 spare_g107_aoi0           B1       spare_g107_low1             _2638_
 spare_g107_aoi0           Y        -                           eco_trigger_missed_d
 spare_g107_flop0          D        spare_g107_low3             eco_trigger_missed_d

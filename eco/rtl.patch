@@ -57,7 +57,7 @@ diff -ru a/rtl/capture_port.sv b/rtl/capture_port.sv
    assign accept = (accepting || start) && valid_pin;
  
    // The capture bus toggles in every cycle while a capture is rarely armed, so
-@@ -208,4 +227,22 @@
+@@ -208,4 +227,27 @@
      end
    end
  
@@ -65,15 +65,20 @@ diff -ru a/rtl/capture_port.sv b/rtl/capture_port.sv
 +  // Missed trigger
 +  // --------------------------------------------------------------------------
 +  // Every edge that starts no capture sets the flag, whatever the reason, and
-+  // wins over the clear by an accepted ARM in the same cycle.
++  // wins over the clear by an accepted ARM in the same cycle. An ARM accepted
++  // in the cycle in which an edge starts a capture reaches the capture port
++  // one cycle later and abandons that capture, so it sets the flag as well.
++  // ARM is refused while capturing, so only that ARM can meet accepting at 1.
 +  logic capture_starts;
++  logic capture_abandoned;
 +
-+  assign capture_starts = start && !(arm || disarm || capture_clear);
++  assign capture_starts    = start && !(arm || disarm || capture_clear);
++  assign capture_abandoned = arm && accepting;
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n)
 +      trigger_missed <= 1'b0;
-+    else if (trigger_edge && !capture_starts)
++    else if ((trigger_edge && !capture_starts) || capture_abandoned)
 +      trigger_missed <= 1'b1;
 +    else if (arm)
 +      trigger_missed <= 1'b0;

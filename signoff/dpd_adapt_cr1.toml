@@ -34,7 +34,7 @@ reason = "the spare flops that hold trigger_low, trigger_edge and trigger_missed
 # ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
-# No cell is added, removed, moved or resized, and only the 45 nets whose
+# No cell is added, removed, moved or resized, and only the 48 nets whose
 # pins the edit table changes are routed again
 [[goal]]
 figure = "cells_added"
@@ -54,7 +54,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 45
+max    = 48
 
 # ----------------------------------------------------------------------------
 # Timing
