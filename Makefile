@@ -705,7 +705,7 @@ ci-eco-function: eco-sources
 ci-early: $(FLOW_DIR)/06_detail_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/06_detail_place.def
 
-ci: model-check ci-function ci-eco-function flow-ci ci-early check-scan check-scan-bad check-reset-x check-reset-x-bad
+ci: model-check ci-function ci-eco-function eco-mutants eco-mutants-bad flow-ci ci-early check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 # ----------------------------------------------------------------------------
 # Release 1.2: the CR-1 ECO

@@ -195,10 +195,13 @@ eco-checks: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 # checks on the ECO database and its views, each with the bad input it must
 # fail on. Every part runs, and the target fails if any part failed.
 # signoff-1.1 in the Makefile keeps the run of the 1.1 layout.
-ECO_OWN_CHECKS := eco-checks eco-views eco-paths eco-equiv eco-start-bad eco-mask-list-bad eco-spares-bad
+ECO_OWN_CHECKS := eco-checks eco-views eco-paths eco-equiv eco-mutants eco-mutants-bad eco-start-bad \
+	eco-mask-list-bad eco-spares-bad
 
 signoff: $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_DIR)/sources.done
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	for target in $(ECO_OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
+
+include eco/mutants.mk

@@ -48,7 +48,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
                and 255 follow it without a gap.
  fitmask       Masks 0x081, 0x100 and 0x000, then 0x001, 0x010 and 0x180 on a second capture. Selected fits
                equal the model, unselected fits keep their entries, and UPDATE_CYCLES lies between
-@@ -102,13 +107,83 @@
+@@ -102,13 +107,90 @@
                word transfer, and ``presetn`` falling 1 ns after the setup edge of a PSTATUS read keeps
                ``pready`` low, so the read never completes. COEF_STALE is set, and a set is sent whole
                afterwards. Function in ``test_mode`` is not otherwise specified and is not checked.
@@ -129,6 +129,13 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +The other runs start their captures with a pulse after a low cycle, which is a rising edge, so they are unchanged.
 +Their second trigger, 40 cycles into a capture, now also sets TRIGGER_MISSED.
 +
++The capture pins (``cap_data``, ``cap_valid`` and ``cap_trigger``) now reach the block 1 ns after the bench drives
++them at a ``clk`` edge. The sign-off's zero-delay simulation of the netlist of release 1.2 clocked the pin stage's
++registers, which sit behind clock gates, after that drive, so they took each sample one cycle before the trigger
++registers and every run with a capture failed. The netlist of release 1.1 had passed with the same drive, and the
++project's own simulator passed the netlist of 1.2 with it. The delay is far shorter than the half period, so every
++sample is taken at the same edge in the RTL and in both netlists.
++
  3. Checks seen to fail
  ======================
  
@@ -143,7 +150,37 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
  
    // ==========================================================================
    // Bounds that the bench holds the design to
-@@ -551,9 +552,13 @@
+@@ -128,14 +129,26 @@
+   // Edges from a reset pin to the reset taking effect, at most
+   int           reset_edges = 3;
+ 
++  // Capture pins, 1 ns behind the bench's drive
++  // The bench drives them at clk edges. A zero-delay netlist simulation may
++  // clock the pin stage's gated registers after that drive, so the pins
++  // change 1 ns later, as they would behind a real output delay.
++  logic [543:0] cap_data_pins;
++  logic         cap_valid_pins;
++  logic         cap_trigger_pins;
++
++  assign #1 cap_data_pins    = cap_data;
++  assign #1 cap_valid_pins   = cap_valid;
++  assign #1 cap_trigger_pins = cap_trigger;
++
+   dpd_adapt dut (
+     .clk         (clk),
+     .rst_n       (rst_n),
+     .pclk        (pclk),
+     .presetn     (presetn),
+-    .cap_data    (cap_data),
+-    .cap_valid   (cap_valid),
+-    .cap_trigger (cap_trigger),
++    .cap_data    (cap_data_pins),
++    .cap_valid   (cap_valid_pins),
++    .cap_trigger (cap_trigger_pins),
+     .coef_data   (coef_data),
+     .coef_valid  (coef_valid),
+     .coef_first  (coef_first),
+@@ -551,9 +564,13 @@
      cap_data    <= '0;
    endtask
  
@@ -158,7 +195,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
  
    function automatic logic [15:0] count_tag(input int w);
      return {8'hC5, 8'(w)};
-@@ -567,14 +572,19 @@
+@@ -567,14 +584,19 @@
    endfunction
  
    task automatic drive_count();
@@ -179,7 +216,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
        cap_data    <= count_word(pin_count);
      end
      @(posedge clk);
-@@ -699,7 +709,7 @@
+@@ -699,7 +721,7 @@
      lanes = data[3:0];
      if (lanes < 3 || lanes > 5)
        fail($sformatf("INFO gives %0d lanes", lanes));
@@ -188,7 +225,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
        fail($sformatf("INFO reads 0x%08h", data));
      if (lanes < 3)
        lanes = 3;
-@@ -1138,7 +1148,7 @@
+@@ -1138,7 +1160,7 @@
      read_refused(COMBINER_FIT, "BIST runs");
      read_refused(SHADOW_SET, "BIST runs");
      read_refused(ACTIVE_SET, "BIST runs");
@@ -197,7 +234,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
      read_ok(BIST_FAIL, data);
  
      // Shadow writes are refused while the BIST owns port A. A write is judged
-@@ -1168,7 +1178,7 @@
+@@ -1168,7 +1190,7 @@
        fail($sformatf("only %0d shadow writes were tried during BIST", writes));
  
      // Result
@@ -206,7 +243,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
      expect_read(STATUS, 32'h80, 32'(active_bank) << ACTIVE_BANK, "ACTIVE_BANK after BIST");
      read_ok(BIST_FAIL, data);
      for (int m = 0; m < 13; m++)
-@@ -1193,7 +1203,7 @@
+@@ -1193,7 +1215,7 @@
      first_access(STATUS, '1, 32'h0, 1'b1, "STATUS after rst_n during BIST");
      forget_abandoned_sets();
      wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
@@ -215,7 +252,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
      expect_read(BIST_FAIL, '1, 32'h0, "BIST_FAIL after rst_n during BIST");
    endtask
  
-@@ -1279,14 +1289,16 @@
+@@ -1279,14 +1301,16 @@
      // command accepted and a transfer refused in pclk
      expect_read(16'h5888, '1, capture_data[17][223:192], "module 3 drive of sample 17");
      expect_read(16'h8320, '1, capture_data[200][543:512], "combined output of sample 200");
@@ -234,7 +271,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
  
      // Equation windows, whose contents are undefined before an update
      read_ok(EQUATIONS, data);
-@@ -1309,7 +1321,8 @@
+@@ -1309,7 +1333,8 @@
      end
      foreach (misaligned[k])
        read_refused(misaligned[k], "misaligned");
@@ -244,7 +281,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
  
      $display("FIGURE apb_wait_max %0d", master.longest_wait);
    endtask
-@@ -1451,7 +1464,7 @@
+@@ -1451,7 +1476,7 @@
      wait (!capture_active);
      wait_bit(PSTATUS, CLK_RESET, 1'b0, 2000, "CLK_RESET low");
      expect_read(PSTATUS, '1, 32'h2, "PSTATUS after rst_n");
@@ -253,7 +290,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
      command(UPDATE | (32'h1FF << 16), 1'b0, "no capture after rst_n");
  
      // During an update: the fits written so far remain
-@@ -1786,15 +1799,13 @@
+@@ -1786,15 +1811,13 @@
  
    task automatic test_collide();
      logic [31:0] data;
@@ -271,7 +308,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
  
      // While armed
      command(ARM, 1'b1, "arm when idle");
-@@ -1891,29 +1902,37 @@
+@@ -1891,29 +1914,37 @@
      command(32'h1F, 1'b0, "five commands");
      command(32'h0, 1'b0, "no command");
  
@@ -323,7 +360,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
      for (int n = 0; n < 256; n++)
        capture_data[n] = count_word(first_count + n);
      foreach (check_points[k])
-@@ -1921,6 +1940,548 @@
+@@ -1921,6 +1952,548 @@
    endtask
  
    // ==========================================================================
@@ -872,7 +909,7 @@ diff -ru a/tb/dpd_adapt_tb.sv b/tb/dpd_adapt_tb.sv
    // test=fitmask: subsets of the fits
    // ==========================================================================
  
-@@ -2035,6 +2596,7 @@
+@@ -2035,6 +2608,7 @@
        "collide":    test_collide();
        "fitmask":    test_fitmask();
        "testmode":   test_testmode();
