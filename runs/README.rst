@@ -56,6 +56,7 @@ R23g  5626056*  sign-off, part   +0.775   0.000    +0.087   0             0     
 R23   5626056   sign-off         +0.707   0.000    +0.087   0             0      803,973     `12_spares_decap`_
 R24a  d918889*  sign-off, part   +0.710   0.000    +0.103   0             0      796,716     `12_spares_decap`_
 R24   d918889   sign-off         +0.685   0.000    +0.086   0             0      822,803     `12_spares_decap`_
+R25   a02583b   ECO, sign-off    +0.685   0.000    +0.086   --            0      822,803     `14_cr1_eco`_
 ====  ========  ===============  =======  =======  =======  ============  =====  ==========  =========================
 
 A commit marked * is the working tree just before that commit, with the
@@ -94,9 +95,17 @@ checks alone. R24a ran at 6 threads. R24 is the layout of release 1.1; its
 sign-off and release runs are recorded in ``12_spares_decap`` and
 ``13_release_1_1``.
 
+R25 is release 1.2: change request CR-1 wired in metal on the routed
+database of R24, with 48 nets routed again and no cell added, removed, moved
+or resized. Its overflow column is empty because only the changed nets were
+routed, with every other wire held. Its failed attempts E1 to E4, its
+sign-off run ``full_11`` and the release run are recorded in
+``14_cr1_eco`` and ``15_release_1_2``.
+
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_9`` (R24), and sign-off's record check compares later
-runs with it. Run ``full_7`` (R22) wrote the copy of release 1.0.
+runs with it. The rows named ``dpd_adapt_cr1`` were written by
+``signoff run signoff/dpd_adapt_cr1.toml --record`` in run ``full_11`` (R25). Run ``full_7`` (R22) wrote the copy of release 1.0.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
@@ -110,3 +119,4 @@ runs with it. Run ``full_7`` (R22) wrote the copy of release 1.0.
 .. _10_signoff_pass: 10_signoff_pass.rst
 .. _11_release: 11_release.rst
 .. _12_spares_decap: 12_spares_decap.rst
+.. _14_cr1_eco: 14_cr1_eco.rst

@@ -19,3 +19,23 @@ dpd_adapt,setup_slack_ns,0.685394
 dpd_adapt,synth_cells,31026
 dpd_adapt,timed_endpoints,45938
 dpd_adapt,wire_length_um,4.2681e+06
+dpd_adapt_cr1,bench_apb_wait_max,8
+dpd_adapt_cr1,bench_bist_cycles,15517
+dpd_adapt_cr1,bench_update_cycles,40722
+dpd_adapt_cr1,bench_virus_from_ns,8370
+dpd_adapt_cr1,bench_virus_link_busy_pct,75
+dpd_adapt_cr1,bench_virus_ns,30844
+dpd_adapt_cr1,bench_virus_to_ns,39213
+dpd_adapt_cr1,cell_area_um2,822803
+dpd_adapt_cr1,core_area_um2,3.40906e+06
+dpd_adapt_cr1,die_area_um2,3.59162e+06
+dpd_adapt_cr1,excepted_endpoints,389
+dpd_adapt_cr1,exceptions,12
+dpd_adapt_cr1,hold_slack_ns,0.086325
+dpd_adapt_cr1,max_delays_ns,7.41
+dpd_adapt_cr1,period_ns,7.41
+dpd_adapt_cr1,power_mw,59.7824
+dpd_adapt_cr1,setup_slack_ns,0.685394
+dpd_adapt_cr1,synth_cells,31010
+dpd_adapt_cr1,timed_endpoints,45959
+dpd_adapt_cr1,wire_length_um,4.26969e+06
