@@ -454,6 +454,10 @@ start. The findings are listed below in the same form as above.
        the ARM takes effect must give ARMED 1, no capture and TRIGGER_MISSED 1. The run fails on the RTL patch
        without the fix.
 
+``make eco-mutants`` runs 14 mutants of the CR-1 logic against the patched testbench. The trigger run kills 13. The
+one that drops the BIST clear from the start term cannot change an output, because the clear never meets a start,
+and it is listed with that reason.
+
 The path table of ``make eco-paths`` on the ECO database gives a worst setup slack of +1.534 ns over the new paths
 (D of ``trigger_edge``, slow corner) and a worst hold slack of +0.185 ns (the scan link into ``trigger_low``, fast
 corner), over the ``func``, ``bist`` and ``shift`` modes. At the fast corner the latest clock arrival of the new

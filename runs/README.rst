@@ -98,9 +98,9 @@ sign-off and release runs are recorded in ``12_spares_decap`` and
 R25 is release 1.2: change request CR-1 wired in metal on the routed
 database of R24, with 48 nets routed again and no cell added, removed, moved
 or resized. Its overflow column is empty because only the changed nets were
-routed, with every other wire held. Its failed attempts E1 to E4, its
-sign-off run ``full_11`` and the release run are recorded in
-``14_cr1_eco`` and ``15_release_1_2``.
+routed, with every other wire held. Its failed attempts E1 to E4 and its
+sign-off run ``full_11`` are recorded in `14_cr1_eco`_, and the run of
+``make signoff`` in a fresh clone and the release run in `15_release_1_2`_.
 
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_9`` (R24), and sign-off's record check compares later
@@ -120,3 +120,4 @@ runs with it. The rows named ``dpd_adapt_cr1`` were written by
 .. _11_release: 11_release.rst
 .. _12_spares_decap: 12_spares_decap.rst
 .. _14_cr1_eco: 14_cr1_eco.rst
+.. _15_release_1_2: 15_release_1_2.rst
