@@ -10,9 +10,11 @@ BUILD       := build
 FLOW_DIR    := $(BUILD)/flow
 NETLIST     := $(FLOW_DIR)/synth.v
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
-SYNTH_SDC   := constraints/flow.sdc
+SYNTH_SDC   ?= constraints/flow.sdc
 FLOW_SDC    ?= constraints/flow.sdc
-SDC_FILES   := $(wildcard constraints/*.sdc)
+SDC_FILES   ?= $(wildcard constraints/*.sdc)
+# Folder of the layout's stage scripts and settings
+FLOW_SCRIPTS ?= flow
 PYTHON      ?= python3
 
 export FLOW_DIR THREADS
@@ -58,19 +60,20 @@ $(NETLIST): $(FLOW_DIR)/synth.stamp
 # ----------------------------------------------------------------------------
 # Each stage starts from the database of the one before, so a change reruns
 # only the stages from there on.
-STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/scale_spef.py $(PNR_HOOKS) $(SDC_FILES)
+STAGE_COMMON := $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scale_spef.py $(PNR_HOOKS) $(SDC_FILES)
 
 define run_stage
-	$(PNR_CMD) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
+	$(PNR_CMD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || (tail -20 $(FLOW_DIR)/$(1).log; exit 1)
 endef
 
 # Files that a stage sources besides the common ones
-STAGE_SOURCES_06_detail_place := flow/tie_clusters.tcl flow/spares.tcl flow/spare_sites.py
+STAGE_SOURCES_06_detail_place := $(FLOW_SCRIPTS)/tie_clusters.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_sites.py
+STAGE_SOURCES_08_clock_tree   := $(wildcard $(FLOW_SCRIPTS)/macro_branches.tcl)
 
 # Stage, stamp before it, database before it, database it writes
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: FORCE $(2)
-	$$(call stamp,flow/$(1).tcl $(STAGE_SOURCES_$(1)) $(STAGE_COMMON) $(2))
+	$$(call stamp,$(FLOW_SCRIPTS)/$(1).tcl $(STAGE_SOURCES_$(1)) $(STAGE_COMMON) $(2))
 
 $(4): $(FLOW_DIR)/$(1).stamp $(3)
 	$$(call run_stage,$(1))
@@ -90,11 +93,11 @@ $(eval $(call layout_stage,10_route_detail,$(FLOW_DIR)/09_route_global.stamp,$(F
 # OpenROAD's antenna check of the detailed route, whose pins the last
 # repairs protect
 $(FLOW_DIR)/antenna.stamp: FORCE $(FLOW_DIR)/10_route_detail.stamp
-	$(call stamp,flow/antenna_check.tcl $(FLOW_DIR)/10_route_detail.stamp)
+	$(call stamp,$(FLOW_SCRIPTS)/antenna_check.tcl $(FLOW_DIR)/10_route_detail.stamp)
 
 $(FLOW_DIR)/antenna_pins.txt: $(FLOW_DIR)/antenna.stamp $(FLOW_DIR)/10_route_detail.odb
 	ANTENNA_DEF=$(FLOW_DIR)/10_route_detail.def ANTENNA_REPORT=$(FLOW_DIR)/reports/antenna_openroad.rpt \
-	ANTENNA_PINS=$@ $(VIEW_CMD) flow/antenna_check.tcl > $(FLOW_DIR)/antenna_check.log 2>&1 \
+	ANTENNA_PINS=$@ $(VIEW_CMD) $(FLOW_SCRIPTS)/antenna_check.tcl > $(FLOW_DIR)/antenna_check.log 2>&1 \
 	|| (tail -20 $(FLOW_DIR)/antenna_check.log; rm -f $@; exit 1)
 
 $(eval $(call layout_stage,11_eco,$(FLOW_DIR)/10_route_detail.stamp,$(FLOW_DIR)/10_route_detail.odb $(FLOW_DIR)/antenna_pins.txt,$(FLOW_DIR)/11_eco.odb))
@@ -119,10 +122,10 @@ KLAYOUT ?= klayout
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/gds.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,flow/merge_gds.py $(FLOW_DIR)/12_final.stamp)
+	$(call stamp,$(FLOW_SCRIPTS)/merge_gds.py $(FLOW_DIR)/12_final.stamp)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final.odb
-	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
 	> $(FLOW_DIR)/merge_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/merge_gds.log; rm -f $@; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -167,7 +170,7 @@ CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS)
 views: $(VIEW_FILES) check-pin-order check-capture-mask check-spares
 
 $(VIEW_DIR)/views.stamp: FORCE $(VIEW_STAMP)
-	$(call stamp,flow/views.tcl $(STAGE_COMMON) $(VIEW_STAMP))
+	$(call stamp,$(FLOW_SCRIPTS)/views.tcl $(STAGE_COMMON) $(VIEW_STAMP))
 
 $(VIEW_DIR)/$(TOP).gds: $(VIEW_DB_DIR)/final.gds
 	mkdir -p $(@D)
@@ -176,7 +179,7 @@ $(VIEW_DIR)/$(TOP).gds: $(VIEW_DB_DIR)/final.gds
 # Kind, corner, mode, log
 define run_view
 	FLOW_DIR=$(VIEW_DB_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
-	$(PNR_CMD) flow/views.tcl > $(VIEW_DIR)/$(4).log 2>&1 || (tail -20 $(VIEW_DIR)/$(4).log; exit 1)
+	$(PNR_CMD) $(FLOW_SCRIPTS)/views.tcl > $(VIEW_DIR)/$(4).log 2>&1 || (tail -20 $(VIEW_DIR)/$(4).log; exit 1)
 endef
 
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(VIEW_DIR)/views.stamp $(VIEW_DB_DIR)/final.odb
@@ -303,7 +306,7 @@ $(FLOW_DIR):
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SCRIPTS)/settings.tcl \
 	--scan-def $(FLOW_DIR)/03_scan_swap.def --chains $(FLOW_DIR)/scan_chains.txt \
 	$(if $(FLOW_CELL_AREA),--cell-area $(FLOW_CELL_AREA))
 
@@ -317,6 +320,19 @@ check-floorplan-bad: $(FLOW_DIR)/06_detail_place.odb
 	! $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/tests/pin_wrong_edge.def > $(FLOW_DIR)/tests/pin_wrong_edge.log 2>&1
 	grep -q "cap_data\[5\]" $(FLOW_DIR)/tests/pin_wrong_edge.log
 	@echo "check-floorplan-bad: the moved pin fails the check as it must"
+
+# ----------------------------------------------------------------------------
+# Placed timing by path class
+# ----------------------------------------------------------------------------
+# SRAM reads, SRAM inputs, the lanes' product and sum stages and the rest, at
+# the slow corner with ideal clocks, before the tree is built
+.PHONY: timing-classes
+timing-classes: $(FLOW_DIR)/reports/timing_classes.txt
+	cat $<
+
+$(FLOW_DIR)/reports/timing_classes.txt: $(FLOW_DIR)/06_detail_place.odb scripts/timing_classes.tcl
+	CLASS_DB=$(FLOW_DIR)/06_detail_place.odb CLASS_TABLE=$@ $(PNR_CMD) scripts/timing_classes.tcl \
+	> $(FLOW_DIR)/timing_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/timing_classes.log; rm -f $@; exit 1)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the stitched netlist against the RTL
@@ -433,11 +449,18 @@ IR_HOT_MV           ?= 18
 IR_FIGURES          ?= doc/figures
 IR_WORK             := $(CHECK_DIR)/ir
 BENCH_DESIGN        ?= design.json
+# Plusargs of every own run of the testbench, such as another clk period
+BENCH_ARGS          ?=
 BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+# The pin pairs of each macro are reported, and judged where a limit is
+# given, and the macro pins are judged against a lead schedule where one is
+CLOCK_PAIR_LIMIT    ?=
+CLOCK_LEAD          ?=
 CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
-	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION)
+	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
+	$(if $(CLOCK_PAIR_LIMIT),--pair-limit $(CLOCK_PAIR_LIMIT)) $(if $(CLOCK_LEAD),--lead $(CLOCK_LEAD))
 
-.PHONY: check-clock-tree check-clock-tree-bad check-ir check-ir-bad check-ir-grid-bad
+.PHONY: check-clock-tree check-clock-tree-bad check-clock-tree-pairs-bad check-ir check-ir-bad check-ir-grid-bad
 
 $(CHECK_DIR)/clock/latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl scripts/corner_libraries.tcl
 	mkdir -p $(@D)
@@ -474,6 +497,36 @@ check-clock-tree-bad: $(CLOCK_TABLES)
 	grep -q "FAIL slow: skew" $(CHECK_DIR)/clock_bad/clock_tree.rpt
 	@echo "check-clock-tree-bad: the tightened limits and the register off the tree fail the check as they must"
 
+# Read slack of each macro when its BIST clock pin launches the read, from
+# the timed slack and the pin pair's arrivals in the BIST mode
+READ_DB   ?= $(CLOCK_DB)
+READ_SPEF ?= $(subst %,slow,$(CLOCK_SPEF))
+READ_SDC  ?= $(dir $(FLOW_SDC))bist.sdc
+
+.PHONY: bist-read-slack
+bist-read-slack: $(READ_DB) scripts/bist_read_slack.tcl
+	mkdir -p $(CHECK_DIR)/clock
+	READ_DB=$(READ_DB) READ_SPEF=$(READ_SPEF) READ_SDC=$(READ_SDC) READ_TABLE=$(CHECK_DIR)/clock/bist_read_slack.txt \
+	$(PNR_CMD) scripts/bist_read_slack.tcl > $(CHECK_DIR)/clock/bist_read_slack.log 2>&1 \
+	|| (tail -20 $(CHECK_DIR)/clock/bist_read_slack.log; exit 1)
+	cat $(CHECK_DIR)/clock/bist_read_slack.txt
+
+# A BIST clock pin moved 30 ps behind its functional pin in a copy of the
+# slow table must fail the pair limit, and a schedule of 0.1 ns the lead
+check-clock-tree-pairs-bad: $(CLOCK_TABLES)
+	mkdir -p $(CHECK_DIR)/clock_bad
+	awk '$$1 == "macro" && $$5 ~ /cap_module3[.]macro\/A_BIST_CLK$$/ { $$2 = sprintf("%.4f", $$2 + 0.030) } { print }' \
+	$(CHECK_DIR)/clock/latency_slow.txt > $(CHECK_DIR)/clock_bad/latency_slow_pair.txt
+	! $(PYTHON) scripts/check_clock_tree.py $(CHECK_DIR)/clock_bad/latency_slow_pair.txt $(CHECK_DIR)/clock/latency_fast.txt \
+	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) --pair-limit 0.020 \
+	> $(CHECK_DIR)/clock_bad/pair.rpt 2>&1
+	test "$$(grep -c '^FAIL slow: .* over 0.020 ns' $(CHECK_DIR)/clock_bad/pair.rpt)" = 1
+	grep -q "^FAIL slow: u_capture_store.cap_module3.macro A_BIST_CLK" $(CHECK_DIR)/clock_bad/pair.rpt
+	! $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --max-skew $(CLOCK_MAX_SKEW) \
+	--max-insertion $(CLOCK_MAX_INSERTION) --lead 0.1 > $(CHECK_DIR)/clock_bad/lead.rpt 2>&1
+	grep -q "^FAIL slow: .*/A_CLK lead .* scheduled 0.100 ns" $(CHECK_DIR)/clock_bad/lead.rpt
+	@echo "check-clock-tree-pairs-bad: the late BIST pin and the short schedule fail the check as they must"
+
 $(IR_WORK)/netlist.v: $(IR_DB) scripts/ir_netlist.tcl scripts/corner_libraries.tcl
 	mkdir -p $(@D)
 	IR_DB=$(IR_DB) IR_NETLIST=$@ $(PNR_CMD) scripts/ir_netlist.tcl > $(@D)/netlist.log 2>&1 \
@@ -481,7 +534,7 @@ $(IR_WORK)/netlist.v: $(IR_DB) scripts/ir_netlist.tcl scripts/corner_libraries.t
 
 # Power virus on the layout's own netlist
 $(IR_WORK)/virus.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tests/cases/virus/capture.hex
-	$(ACTIVITY_HOOK) $@ $(IR_WORK)/virus.log $(BENCH_SOURCES) $< +test=virus \
+	$(ACTIVITY_HOOK) $@ $(IR_WORK)/virus.log $(BENCH_SOURCES) $< +test=virus $(BENCH_ARGS) \
 	|| (tail -20 $(IR_WORK)/virus.log; rm -f $@; exit 1)
 
 define run_ir
@@ -506,7 +559,7 @@ BIST_SCOPE  := bist_fault_tb/bench/dut
 
 $(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tb/bist_fault_tb.sv
 	ACTIVITY_TOP=bist_fault_tb $(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) tb/bist_fault_tb.sv $< \
-	+test=bist +define+BIST_NETLIST || (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
+	+test=bist +define+BIST_NETLIST $(BENCH_ARGS) || (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
 
 # Macros of each group, as the march runs them
 BIST_GROUP1 := u_capture_store.cap_module[0-3].macro
@@ -615,7 +668,7 @@ check-ir-grid-bad: $(IR_WORK)/ir_summary.txt
 
 BIST_FAULT_DIR     ?= $(CHECK_DIR)/bist_faults
 BIST_FAULT_BENCH   := $(BENCH_SOURCES) tb/bist_fault_tb.sv
-BIST_FAULT_RUN      = $(SIM_RUN) bist_fault_tb $(1)/sources.f $(1) +test=bist
+BIST_FAULT_RUN      = $(SIM_RUN) bist_fault_tb $(1)/sources.f $(1) +test=bist $(BENCH_ARGS)
 BIST_GROUP_NETLIST ?= $(IR_WORK)/netlist.v
 BIST_FAULT_CASES   := output_stuck0_cap_module5:5 \
                       output_stuck1_cap_combined:8 \
@@ -711,6 +764,11 @@ ci: model-check ci-function ci-eco-function eco-mutants eco-mutants-bad flow-ci 
 # Release 1.2: the CR-1 ECO
 # ----------------------------------------------------------------------------
 include eco/cr1.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the 150 MHz speed grade
+# ----------------------------------------------------------------------------
+include grade150/grade.mk
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -63,6 +63,31 @@ def figures(sinks):
     }
 
 
+def pin_pairs(sinks):
+    """Each macro's BIST clock pin with the functional pin of its port, or with
+    the macro's other functional pin where that port's own is on another clock"""
+    pins = {}
+    for kind, latency, _x, _y, pin in sinks:
+        if kind != "macro" or "/" not in pin:
+            continue
+        instance, name = pin.rsplit("/", 1)
+        pins.setdefault(instance, {})[name] = latency
+    pairs = []
+    for instance, named in sorted(pins.items()):
+        for port in ("A", "B"):
+            bist = f"{port}_BIST_CLK"
+            if bist not in named:
+                continue
+            functional = f"{port}_CLK"
+            if functional not in named:
+                others = [name for name in ("A_CLK", "B_CLK") if name in named]
+                if not others:
+                    raise ValueError(f"{instance}: {bist} has no functional clock pin on this clock")
+                functional = others[0]
+            pairs.append((instance, functional, named[functional], bist, named[bist]))
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="latency tables, one a corner")
@@ -72,6 +97,10 @@ def main():
                         help="report a clock that has no limits; only an unreadable table fails")
     parser.add_argument("--corners", default="slow,fast", help="corners that must be present")
     parser.add_argument("--database", help="database that the tables must come from")
+    parser.add_argument("--pair-limit", type=float,
+                        help="ns between each macro's functional and BIST clock pins; without it they are reported")
+    parser.add_argument("--lead", type=float, help="scheduled lead of every macro clock pin, ns, at the slow corner")
+    parser.add_argument("--lead-tolerance", type=float, default=0.1, help="ns either side of the scheduled lead")
     args = parser.parse_args()
     if not args.figures_only and (args.max_skew is None or args.max_insertion is None):
         parser.error("--max-skew and --max-insertion are required unless --figures-only")
@@ -101,12 +130,32 @@ def main():
         print(f"  {'skew among registers ns':<34} {result['register_skew']:>8.3f}")
         print(f"  {'register mean latency ns':<34} {result['register_mean']:>8.3f}")
         print(f"  {'macro offset from mean ns':<34} {result['macro_offset']:>+8.3f}"
-              + ("" if args.figures_only else "   planned about -0.3"))
+              + ("" if args.figures_only or args.lead is None else f"   scheduled {-args.lead:+.3f}"))
         print(f"  latest sink   {result['latest'][1]:.3f} ns  {result['latest'][4]}")
         print(f"  earliest sink {result['first'][1]:.3f} ns  {result['first'][4]}")
-        print("  macro clock pins against the register mean (ns):")
+        judge_lead = args.lead is not None and corner == "slow"
+        print("  macro clock pins against the register mean (ns):"
+              + (f" schedule {-args.lead:+.3f}, tolerance {args.lead_tolerance:.3f}" if judge_lead else ""))
         for offset, pin in result["macro_offsets"]:
-            print(f"    {offset:+8.3f}  {pin}")
+            if judge_lead:
+                miss = offset + args.lead
+                verdict = "ok" if abs(miss) <= args.lead_tolerance else "FAIL"
+                print(f"    {offset:+8.3f}  {miss:+7.3f} {verdict:<4}  {pin}")
+                if verdict == "FAIL":
+                    failures.append(f"{corner}: {pin} lead {-offset:.3f} ns, scheduled {args.lead:.3f} ns")
+            else:
+                print(f"    {offset:+8.3f}  {pin}")
+        pair_limit = f"limit {args.pair_limit:.3f}" if args.pair_limit is not None else "no limit"
+        print(f"  BIST clock pin after functional pin (ns), {pair_limit}:")
+        worst_pair = 0.0
+        for instance, functional, functional_latency, bist, bist_latency in pin_pairs(sinks):
+            difference = bist_latency - functional_latency
+            worst_pair = max(worst_pair, abs(difference))
+            print(f"    {difference:+8.3f}  {instance} {bist} against {functional}")
+            if args.pair_limit is not None and abs(difference) > args.pair_limit:
+                failures.append(f"{corner}: {instance} {bist} {difference:+.3f} ns from {functional}, "
+                                f"over {args.pair_limit:.3f} ns")
+        print(f"  {'worst pin pair ns':<34} {worst_pair:>8.3f}   {pair_limit}")
 
         if args.figures_only:
             continue

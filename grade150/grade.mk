@@ -1,0 +1,101 @@
+# ============================================================================
+# grade.mk
+# Build targets of the 150 MHz speed grade dpd_adapt_150
+# ============================================================================
+
+# The grade is the 1.2 RTL laid out again from synthesis for clk at 6.666 ns.
+# Its constraints and layout scripts are copies of the 135 MHz ones with the
+# grade's patches applied, and every target of the Makefile runs on them in a
+# build folder of its own, so the 135 MHz build reads nothing of the grade.
+GRADE_DIR       := build/grade150
+GRADE_CONFIG    := signoff/$(TOP)_150.toml
+GRADE_DESIGN    := grade150/design.json
+GRADE_PATCHES   := grade150/constraints.patch grade150/flow.patch
+GRADE_PERIOD    := 6.666
+GRADE_SOURCES   := $(sort $(wildcard flow/*)) $(sort $(wildcard constraints/*.sdc))
+GRADE_COPY      := $(GRADE_DIR)/scripts
+GRADE_SDC_FILES := $(addprefix $(GRADE_COPY)/,$(sort $(wildcard constraints/*.sdc)))
+GRADE_FLOW_DIR  := $(GRADE_DIR)/flow
+
+GRADE_ARGS = BUILD=$(GRADE_DIR) FLOW_SCRIPTS=$(GRADE_COPY)/flow \
+	RTL_SOURCES="$(ECO_RTL)" SDC_FILES="$(GRADE_SDC_FILES)" \
+	SYNTH_SDC=$(GRADE_COPY)/constraints/flow.sdc FLOW_SDC=$(GRADE_COPY)/constraints/flow.sdc \
+	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_ARGS=+period_ns=$(GRADE_PERIOD)
+
+.PHONY: grade-sources
+
+# ----------------------------------------------------------------------------
+# Constraints and scripts of the grade
+# ----------------------------------------------------------------------------
+grade-sources: $(GRADE_COPY)/sources.done $(ECO_DIR)/sources.done
+
+$(GRADE_COPY)/sources.stamp: FORCE
+	$(call stamp,$(GRADE_SOURCES) $(GRADE_PATCHES))
+
+$(GRADE_COPY)/sources.done: $(GRADE_COPY)/sources.stamp
+	rm -rf $(GRADE_COPY)/flow $(GRADE_COPY)/constraints
+	mkdir -p $(GRADE_COPY)/flow $(GRADE_COPY)/constraints
+	cp $(sort $(wildcard flow/*)) $(GRADE_COPY)/flow/
+	cp $(sort $(wildcard constraints/*.sdc)) $(GRADE_COPY)/constraints/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_COPY) < $$patch || exit 1; done
+	touch $@
+
+$(GRADE_SDC_FILES): $(GRADE_COPY)/sources.done
+
+# ----------------------------------------------------------------------------
+# Any target of the Makefile on the grade
+# ----------------------------------------------------------------------------
+# make grade-place, grade-route, grade-views, grade-check-scan and so on
+grade-%: grade-sources
+	$(MAKE) $(GRADE_ARGS) $*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The grade's locked files, design description and testbench at 6.666 ns,
+# its flow through stitching with the equivalence proof and floorplan check,
+# and the early sign-off of its placed design
+.PHONY: ci-150
+
+ci-150: grade-sources
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(CI_OUT)_150
+	$(MAKE) $(GRADE_ARGS) flow-ci place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/06_detail_place.def --out $(CI_OUT)_150_early
+
+ci: ci-150
+
+# ----------------------------------------------------------------------------
+# Own checks on the grade's database
+# ----------------------------------------------------------------------------
+# The scan shift, reset, clock-tree and drop checks of 1.1 on the routed
+# grade, the tree against its lead schedule and pin pairs, the BIST reads and
+# power, and the hand-off views with the pin order, capture mask and spares
+GRADE_CHECK_ARGS := SCAN_STAGE=$(GRADE_FLOW_DIR)/final.odb SCAN_NETLIST=$(GRADE_FLOW_DIR)/final.v \
+	CLOCK_DB=$(GRADE_FLOW_DIR)/final.odb CLOCK_SPEF=$(GRADE_FLOW_DIR)/final_%.spef \
+	CLOCK_PAIR_LIMIT=0.020 CLOCK_LEAD=0.40 \
+	IR_DB=$(GRADE_FLOW_DIR)/final.odb IR_SPEF=$(GRADE_FLOW_DIR)/final.spef IR_FIGURES=doc/figures/grade150
+GRADE_CHECKS     := check-scan check-reset-x check-clock-tree check-clock-tree-pairs-bad bist-read-slack \
+	check-ir bist-power views timing-classes
+
+.PHONY: grade-checks signoff-1.3
+
+grade-checks: grade-sources
+	status=0; \
+	rm -rf $(GRADE_DIR)/checks; \
+	for check in $(GRADE_CHECKS); do $(MAKE) $(GRADE_ARGS) $(GRADE_CHECK_ARGS) $$check || status=1; done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run of the grade's configuration, then its own checks.
+# make signoff runs it after release 1.2 as the last of that target's parts,
+# and fails if it fails.
+signoff-1.3: grade-sources
+	$(MAKE) $(GRADE_ARGS) gds
+	status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	exit $$status
+
+ECO_OWN_CHECKS += signoff-1.3
