@@ -68,7 +68,9 @@ endef
 
 # Files that a stage sources besides the common ones
 STAGE_SOURCES_06_detail_place := $(FLOW_SCRIPTS)/tie_clusters.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_sites.py
-STAGE_SOURCES_08_clock_tree   := $(wildcard $(FLOW_SCRIPTS)/macro_branches.tcl)
+STAGE_SOURCES_04_global_place := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl)
+STAGE_SOURCES_08_clock_tree   := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl $(FLOW_SCRIPTS)/macro_branches.tcl)
+STAGE_SOURCES_11_eco          := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl $(FLOW_SCRIPTS)/macro_branches.tcl)
 
 # Stage, stamp before it, database before it, database it writes
 define layout_stage
@@ -453,12 +455,13 @@ BENCH_DESIGN        ?= design.json
 BENCH_ARGS          ?=
 BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 # The pin pairs of each macro are reported, and judged where a limit is
-# given, and the macro pins are judged against a lead schedule where one is
+# given, and the macro pins are judged against a lead schedule where the
+# flow wrote one
 CLOCK_PAIR_LIMIT    ?=
-CLOCK_LEAD          ?=
+CLOCK_SCHEDULE      ?=
 CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
 	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
-	$(if $(CLOCK_PAIR_LIMIT),--pair-limit $(CLOCK_PAIR_LIMIT)) $(if $(CLOCK_LEAD),--lead $(CLOCK_LEAD))
+	$(if $(CLOCK_PAIR_LIMIT),--pair-limit $(CLOCK_PAIR_LIMIT)) $(if $(CLOCK_SCHEDULE),--schedule $(CLOCK_SCHEDULE))
 
 .PHONY: check-clock-tree check-clock-tree-bad check-clock-tree-pairs-bad check-ir check-ir-bad check-ir-grid-bad
 

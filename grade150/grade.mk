@@ -72,7 +72,7 @@ ci: ci-150
 # power, and the hand-off views with the pin order, capture mask and spares
 GRADE_CHECK_ARGS := SCAN_STAGE=$(GRADE_FLOW_DIR)/final.odb SCAN_NETLIST=$(GRADE_FLOW_DIR)/final.v \
 	CLOCK_DB=$(GRADE_FLOW_DIR)/final.odb CLOCK_SPEF=$(GRADE_FLOW_DIR)/final_%.spef \
-	CLOCK_PAIR_LIMIT=0.020 CLOCK_LEAD=0.40 \
+	CLOCK_PAIR_LIMIT=0.020 CLOCK_SCHEDULE=$(GRADE_FLOW_DIR)/reports/macro_schedule.txt \
 	IR_DB=$(GRADE_FLOW_DIR)/final.odb IR_SPEF=$(GRADE_FLOW_DIR)/final.spef IR_FIGURES=doc/figures/grade150
 GRADE_CHECKS     := check-scan check-reset-x check-clock-tree check-clock-tree-pairs-bad bist-read-slack \
 	check-ir bist-power views timing-classes
@@ -99,3 +99,48 @@ signoff-1.3: grade-sources
 	exit $$status
 
 ECO_OWN_CHECKS += signoff-1.3
+
+# ----------------------------------------------------------------------------
+# Trigger runs of the grade's netlists
+# ----------------------------------------------------------------------------
+# The trigger run of the locked testbench cannot align its sweep at 6.666 ns
+# (signoff/pending), so the grade's synthesized and final netlists run it at
+# 7.41 ns, where it aligns. The bad input is the run at the grade's period,
+# which must fail on the alignment alone.
+GRADE_TRIGGER := $(GRADE_DIR)/checks/trigger
+GRADE_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
+
+.PHONY: grade-trigger grade-trigger-bad
+
+grade-trigger: grade-sources
+	rm -rf $(GRADE_TRIGGER) && mkdir -p $(GRADE_TRIGGER)
+	status=0; \
+	for netlist in synth final; do \
+	  printf '%s\n' $(GRADE_FLOW_DIR)/$$netlist.v $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER)/$$netlist.f; \
+	  $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER)/$$netlist.f $(GRADE_TRIGGER) +test=trigger +period_ns=7.41 \
+	    > $(GRADE_TRIGGER)/$$netlist.log 2>&1; \
+	  if tail -1 $(GRADE_TRIGGER)/$$netlist.log | grep -qx 'BENCH PASS'; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "trigger run at 7.41 ns on $$netlist.v: $$result"; \
+	done; \
+	exit $$status
+
+grade-trigger-bad: grade-sources
+	mkdir -p $(GRADE_TRIGGER)
+	printf '%s\n' $(GRADE_FLOW_DIR)/synth.v $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER)/bad.f
+	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER)/bad.f $(GRADE_TRIGGER) +test=trigger +period_ns=$(GRADE_PERIOD) \
+	  > $(GRADE_TRIGGER)/bad.log 2>&1
+	grep -q 'ERROR .*: no pclk edge at the phase of the sweep' $(GRADE_TRIGGER)/bad.log
+	test "$$(grep '^ERROR' $(GRADE_TRIGGER)/bad.log | grep -vc 'no pclk edge at the phase of the sweep')" = 0
+	@echo "grade-trigger-bad: the run at 6.666 ns fails on the sweep's alignment alone"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The routed grade with the two upper signal layers over the cells
+.PHONY: grade-picture
+grade-picture: doc/figures/grade150_routed.png
+
+doc/figures/grade150_routed.png: $(GRADE_FLOW_DIR)/final.def flow/picture.tcl
+	mkdir -p doc/figures
+	PICTURE_DEF=$(GRADE_FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=4.2 PICTURE_LAYERS="Metal4 Metal5" \
+	$(VIEW_CMD) flow/picture.tcl > $(GRADE_DIR)/picture.log 2>&1 || (tail -20 $(GRADE_DIR)/picture.log; exit 1)

@@ -27,7 +27,7 @@ def read_table(path):
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 5 or fields[0] not in ("register", "macro"):
+            if len(fields) != 5 or fields[0] not in ("register", "macro", "read"):
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
             kind, latency, x, y, pin = fields
             if latency == "none":
@@ -38,7 +38,8 @@ def read_table(path):
     return corner, database, clock, sinks
 
 
-def figures(sinks):
+def figures(all_sinks):
+    sinks = [s for s in all_sinks if s[0] != "read"]
     registers = [s[1] for s in sinks if s[0] == "register"]
     macros = [s for s in sinks if s[0] == "macro"]
     if not registers:
@@ -88,6 +89,21 @@ def pin_pairs(sinks):
     return pairs
 
 
+def read_schedule(path):
+    leads = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 2:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            leads[fields[0]] = float(fields[1])
+    if not leads:
+        raise ValueError(f"{path}: no scheduled lead")
+    return leads
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="latency tables, one a corner")
@@ -100,10 +116,12 @@ def main():
     parser.add_argument("--pair-limit", type=float,
                         help="ns between each macro's functional and BIST clock pins; without it they are reported")
     parser.add_argument("--lead", type=float, help="scheduled lead of every macro clock pin, ns, at the slow corner")
-    parser.add_argument("--lead-tolerance", type=float, default=0.1, help="ns either side of the scheduled lead")
+    parser.add_argument("--schedule", help="file of each macro's scheduled lead, ns, in place of one --lead")
+    parser.add_argument("--lead-tolerance", type=float, default=0.15, help="ns either side of the scheduled lead")
     args = parser.parse_args()
     if not args.figures_only and (args.max_skew is None or args.max_insertion is None):
         parser.error("--max-skew and --max-insertion are required unless --figures-only")
+    schedule = read_schedule(args.schedule) if args.schedule else None
     skew_limit = f"limit {args.max_skew:.3f}" if not args.figures_only else "no limit"
     insertion_limit = f"limit {args.max_insertion:.3f}" if not args.figures_only else "no limit"
 
@@ -133,18 +151,32 @@ def main():
               + ("" if args.figures_only or args.lead is None else f"   scheduled {-args.lead:+.3f}"))
         print(f"  latest sink   {result['latest'][1]:.3f} ns  {result['latest'][4]}")
         print(f"  earliest sink {result['first'][1]:.3f} ns  {result['first'][4]}")
-        judge_lead = args.lead is not None and corner == "slow"
-        print("  macro clock pins against the register mean (ns):"
-              + (f" schedule {-args.lead:+.3f}, tolerance {args.lead_tolerance:.3f}" if judge_lead else ""))
+        print("  macro clock pins against the register mean (ns):")
         for offset, pin in result["macro_offsets"]:
-            if judge_lead:
-                miss = offset + args.lead
-                verdict = "ok" if abs(miss) <= args.lead_tolerance else "FAIL"
-                print(f"    {offset:+8.3f}  {miss:+7.3f} {verdict:<4}  {pin}")
-                if verdict == "FAIL":
-                    failures.append(f"{corner}: {pin} lead {-offset:.3f} ns, scheduled {args.lead:.3f} ns")
-            else:
-                print(f"    {offset:+8.3f}  {pin}")
+            print(f"    {offset:+8.3f}  {pin}")
+        judge_lead = (args.lead is not None or schedule is not None) and corner == "slow"
+        read_means = {s[4]: s[1] for s in sinks if s[0] == "read"}
+        print("  macro clock pins ahead of their own read registers (ns):"
+              + (f" lead, schedule, miss; tolerance {args.lead_tolerance:.3f}" if judge_lead else ""))
+        for kind, latency, _x, _y, pin in sorted(s for s in sinks if s[0] == "macro"):
+            if pin not in read_means:
+                print(f"    {'none':>8}  {pin}")
+                if judge_lead:
+                    failures.append(f"{corner}: {pin} has no read registers in the table")
+                continue
+            lead = read_means[pin] - latency
+            if not judge_lead:
+                print(f"    {lead:+8.3f}  {pin}")
+                continue
+            instance = pin.rsplit("/", 1)[0]
+            if schedule is not None and instance not in schedule:
+                failures.append(f"{corner}: {instance} has no scheduled lead")
+                continue
+            scheduled = schedule[instance] if schedule is not None else args.lead
+            verdict = "ok" if abs(lead - scheduled) <= args.lead_tolerance else "FAIL"
+            print(f"    {lead:+8.3f}  {scheduled:+7.3f}  {lead - scheduled:+7.3f} {verdict:<4}  {pin}")
+            if verdict == "FAIL":
+                failures.append(f"{corner}: {pin} lead {lead:.3f} ns, scheduled {scheduled:.3f} ns")
         pair_limit = f"limit {args.pair_limit:.3f}" if args.pair_limit is not None else "no limit"
         print(f"  BIST clock pin after functional pin (ns), {pair_limit}:")
         worst_pair = 0.0

@@ -111,5 +111,41 @@ foreach sink $sinks {
     puts $table [format "%-8s %-10s %9.2f %9.2f %s" $kind $latency \
         [expr {double($x) / $dbu_per_um}] [expr {double($y) / $dbu_per_um}] [get_full_name $pin]]
 }
+
+# Mean latency of the registers that each macro's read data pins drive, on a
+# line of kind read for each of its clock pins
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set latencies {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
+                set clock_pin [get_pins "[$register getName]/CLK"]
+                set latency [sink_latency $clock_pin]
+                if {$latency ne "" && [has_clock $clock_pin $clock_name]} {
+                    lappend latencies $latency
+                }
+            }
+        }
+    }
+    if {[llength $latencies] == 0} {
+        continue
+    }
+    set read_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    lassign [$inst getLocation] x y
+    foreach sink $sinks {
+        lassign $sink kind pin
+        if {$kind eq "macro" && [sta::sta_to_db_inst [get_cells -of_objects $pin]] eq $inst} {
+            puts $table [format "%-8s %-10.4f %9.2f %9.2f %s" read $read_mean \
+                [expr {double($x) / $dbu_per_um}] [expr {double($y) / $dbu_per_um}] [get_full_name $pin]]
+        }
+    }
+}
 close $table
 puts "clock $clock_name corner $corner: [llength $sinks] sinks, $missing without arrival, table $table_file"

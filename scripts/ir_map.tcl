@@ -34,6 +34,40 @@ set dbu_per_um [$block getDbUnitsPerMicron]
 read_sdc $sdc_file
 source $rc_script
 
+# The platform's RC script sets every via to a tenth of the cut resistance
+# that the technology LEF gives, and the grid's stacks would be solved at
+# that, so each cut layer takes the LEF's figure again.
+proc lef_cut_resistance {lef_file} {
+    set cuts {}
+    set layer ""
+    set is_cut 0
+    set lef [open $lef_file]
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set is_cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set is_cut 1
+        } elseif {$is_cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+            set layer ""
+            set is_cut 0
+        }
+    }
+    close $lef
+    if {[dict size $cuts] == 0} {
+        error "no cut layer with a resistance in $lef_file"
+    }
+    return $cuts
+}
+
+dict for {layer ohms} [lef_cut_resistance $tech_lef] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "cut layer $layer: $ohms ohm"
+}
+
 # Before the tree the clock port drives every sink, and a propagated clock
 # would see that net's slew at every register, so clocks stay ideal.
 set clock_net [[$block findBTerm clk] getNet]
