@@ -506,13 +506,27 @@ READ_DB   ?= $(CLOCK_DB)
 READ_SPEF ?= $(subst %,slow,$(CLOCK_SPEF))
 READ_SDC  ?= $(dir $(FLOW_SDC))bist.sdc
 
-.PHONY: bist-read-slack
+.PHONY: bist-read-slack bist-read-slack-bad
 bist-read-slack: $(READ_DB) scripts/bist_read_slack.tcl
 	mkdir -p $(CHECK_DIR)/clock
-	READ_DB=$(READ_DB) READ_SPEF=$(READ_SPEF) READ_SDC=$(READ_SDC) READ_TABLE=$(CHECK_DIR)/clock/bist_read_slack.txt \
-	$(PNR_CMD) scripts/bist_read_slack.tcl > $(CHECK_DIR)/clock/bist_read_slack.log 2>&1 \
-	|| (tail -20 $(CHECK_DIR)/clock/bist_read_slack.log; exit 1)
-	cat $(CHECK_DIR)/clock/bist_read_slack.txt
+	status=0; \
+	for corner in slow fast; do \
+	  READ_DB=$(READ_DB) READ_SPEF=$(subst slow,$$corner,$(READ_SPEF)) READ_SDC=$(READ_SDC) READ_CORNER=$$corner \
+	  READ_TABLE=$(CHECK_DIR)/clock/bist_read_slack_$$corner.txt \
+	  $(PNR_CMD) scripts/bist_read_slack.tcl > $(CHECK_DIR)/clock/bist_read_slack_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/clock/bist_read_slack_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# Every BIST clock pin moved 2 ns behind its functional pin must fail the
+# setup of the reads
+bist-read-slack-bad: $(READ_DB) scripts/bist_read_slack.tcl
+	mkdir -p $(CHECK_DIR)/clock_bad
+	! READ_DB=$(READ_DB) READ_SPEF=$(READ_SPEF) READ_SDC=$(READ_SDC) READ_CORNER=slow READ_BIST_SHIFT=2.0 \
+	  READ_TABLE=$(CHECK_DIR)/clock_bad/bist_read_slack.txt \
+	  $(PNR_CMD) scripts/bist_read_slack.tcl > $(CHECK_DIR)/clock_bad/bist_read_slack.log 2>&1
+	grep -q "^# worst estimated BIST read setup slack -.*: FAIL" $(CHECK_DIR)/clock_bad/bist_read_slack.txt
+	@echo "bist-read-slack-bad: BIST clock pins 2 ns late fail the read check as they must"
 
 # A BIST clock pin moved 30 ps behind its functional pin in a copy of the
 # slow table must fail the pair limit, and a schedule of 0.1 ns the lead
