@@ -463,3 +463,99 @@ The path table of ``make eco-paths`` on the ECO database gives a worst setup sla
 corner), over the ``func``, ``bist`` and ``shift`` modes. At the fast corner the latest clock arrival of the new
 registers is 0.988 to 0.995 ns, against 0.987 ns at the pin register. The router reports no DRC error and no
 antenna violation on the 48 nets routed again.
+
+6. Speed grade (release 1.3)
+============================
+
+A reading of the plan of the 150 MHz grade as first written, made against the requirements, the grade's locked
+limits and the kit's SRAM and cell Liberty, found the three cases SG-1 to SG-3 and the lesser points below, and the
+plan was corrected for each (plan, section 12.2). The grade's own runs found three more (SG-4 to SG-6). The runs
+named are those of the closure record (``runs/17_grade150_closure.rst``), and G12 is the layout of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - Release 1.1 measured 0.459 ns of skew over the registers and macro clock pins together, with a mean macro
+       lead of 0.293 ns. The first wording raised the lead to 0.5 ns and judged the registers and the macro pins
+       apart, so a tree that passed it could reach about 0.8 ns against the requirements' 0.6 ns, and nothing
+       measured the required figure.
+     - high
+     - The own check keeps 0.6 ns over every ``clk`` register and macro clock pin together. Every read data pin
+       drives its read register at the pin. The macro pins leave the clock while the tree is built, and each
+       macro's pins are then hung on a tree net above its read registers, scheduled 0.30 ns ahead of their mean
+       arrival, or less where a pin would arrive more than 0.55 ns before the latest register. The plan's 0.4 ns
+       gave 0.682 ns of skew (G7), because the registers spread over 0.28 ns once extracted.
+     - ``make grade-check-clock-tree`` on G12: skew 0.461 ns slow and 0.215 ns fast, insertion 2.116 ns, every
+       macro pin within 0.15 ns of its schedule (largest miss 0.082 ns); the schedule of 0.1 ns in ``make
+       check-clock-tree-pairs-bad`` fails
+   * - SG-2
+     - At placement the lanes' product and sum stages had the same slack, +0.65 to +0.69 ns at 7.41 ns, so at
+       6.666 ns both would be short by about 0.07 ns, and moving logic between them would only move the
+       shortfall.
+     - medium
+     - The fallback moves logic into a neighbouring stage with slack, or adds a third lane stage with the product
+       in carry-save form, as a patch that the locked testbench must pass, if placed timing is not within about 3%
+       of the period. Synthesis at the grade's clock made the fallback unneeded, and no RTL change was made.
+     - The trial (``runs/16_grade150_trial.rst``): products +0.389 ns and sums +0.499 ns at placement in G1,
+       +0.484 and +0.554 ns in G12; sign-off of G12 reads its worst setup path, +0.295 ns, into the basis
+       generator, not in a lane
+   * - SG-3
+     - The macros' Liberty times read data only from the functional clock pin, while BIST_EN hands the macro to
+       its BIST clock pin. A BIST pin 0.2 ns after its functional pin turns a read shown at +0.13 ns into -0.07 ns
+       at the slow corner, with nothing to see it.
+     - medium
+     - Both clock pins of each macro sit on the one net at the end of its branch, and the own check holds their
+       arrivals within 20 ps, on the grade's database and, as figures, on 1.2's. On the two-port macro, whose
+       A_CLK is on ``pclk``, A_BIST_CLK is held to B_CLK.
+     - ``make grade-check-clock-tree``: 0 ps on every macro at both corners; the BIST pin moved 30 ps late in
+       ``make check-clock-tree-pairs-bad`` fails. BIST reads of the grade keep +0.718 ns of setup and +1.648 ns
+       of hold (``make bist-read-slack``, which fails with the BIST pins moved 2 ns late in ``make
+       bist-read-slack-bad``). On 1.2's database the pairs differ by up to 73 ps (the BIST pin of
+       ``cap_module1`` early) and the BIST pins of ``cap_module7`` and ``equation_combiner`` arrive 44 and 26 ps
+       late, an open finding of 1.2, whose BIST reads then keep +1.519 ns of setup and +1.626 ns of hold
+   * - SG-4
+     - The trigger run of the locked testbench waits for a ``pclk`` edge 0.3 to 0.55 ns after a ``clk`` edge and
+       gives up after 2,000 ``pclk`` cycles. At 6.666 ns against 20 ns the phase moves by 2 ps a ``pclk`` cycle,
+       so such an edge comes once in 3,333 cycles, and the run fails on the RTL and both netlists of the grade
+       with no fault of the design.
+     - medium
+     - None in the testbench, which is locked for this job. The run stays in every check of the grade and is
+       listed as open in ``signoff/pending`` for the bench, gate simulation, coverage and mutants, so the grade
+       is not signed off. The grade's netlists run it at 7.41 ns, where the sweep aligns.
+     - ``make grade-trigger`` (synthesized and final netlists pass at 7.41 ns) and ``make grade-trigger-bad``
+       (fails at 6.666 ns on the alignment alone)
+   * - SG-5
+     - The platform's RC script sets every via to a tenth of the cut resistance of the technology LEF, and the
+       database keeps it for extraction. The flow's extraction then read about half of sign-off's resistance, and a
+       pin on a 400 um Metal5 net passed the 0.66 ns limit in the flow at 0.627 ns and failed it at sign-off at
+       0.738 ns (G4).
+     - medium
+     - The grade's flow sets the LEF's cut resistance wherever it reads its constraints and before each
+       extraction, and its extraction then matches sign-off's within 0.4%. Release 1.1 and 1.2 keep the flow as
+       it was, so that they rebuild byte for byte. Their sign-off figures come from sign-off's own extraction,
+       while their own clock-tree checks read the flow's.
+     - G5 and later: electrical passes at sign-off; the median ratio of the two extractions over 44,485 nets
+       is 1.004
+   * - SG-6
+     - The timing-driven placer put 183 of the 768 read registers up to 235 um from their read data pins and
+       added buffers on those nets, so that a read of ``cap_module0`` reached its register through a 0.319 pF
+       wire at +0.045 ns (G5).
+     - medium
+     - Every read register is put at its pin and held there while the rest is placed, and the legalizer puts it
+       in the nearest free site.
+     - The trial: SRAM reads +0.577 ns at placement in G12 against +0.257 ns in G1; sign-off of G12, where the
+       reads are no longer the limit
+
+The lesser points of the same reading are covered as follows. A 5,000-cycle window cannot hold a whole BIST run, so
+the BIST power run covers each macro group's window, and the heaviest group, the east capture column with the
+combined memory, is compared with the virus (``make bist-power`` on the grade). The port budgets stay in
+nanoseconds, and after uncertainty the capture inputs leave 3.15 ns and the link outputs 2.75 ns (sign-off's sdc
+and slack checks of the grade). The tree keeps its depth (fanout 8 over 5,610 sinks, 2.3 mm from the clock pin), so
+the derate on the read paths is given back by the shared branches, not by a shallower tree.

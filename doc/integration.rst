@@ -474,7 +474,33 @@ the firmware repeats steps 3 and 5, because a reset of ``clk`` alone makes bank 
 the two banks. A transfer that completes with ``pslverr`` has changed nothing, and the firmware reads STATUS and
 PSTATUS to find the reason before it tries again.
 
-11. Not checked
+11. The 150 MHz grade
+=====================
+
+The grade ``dpd_adapt_150`` takes the place of the 135 MHz block in the same slot. Its ports, pin shapes, pin order,
+outline and supply taps are those of release 1.2, sign-off's frozen check holds them to the 1.2 database, and the
+function, registers and INFO revision 2 are the same, so sections 1 to 10 serve both grades with the differences in
+the table below. Its views are built by ``make grade-views`` in ``build/grade150/views``.
+
+=========================================  ====================================  ====================================
+Item                                       Release 1.2                           Release 1.3, dpd_adapt_150
+=========================================  ====================================  ====================================
+``clk`` period in ``func`` and ``bist``    7.41 ns                               6.666 ns
+``pclk`` and ``shift``                     20 ns and 40 ns                       the same
+Capture input budget, link output budget   3.3 ns and 3.7 ns                     the same
+Data transition limit                      0.74 ns                               0.66 ns
+Update length                              40,722 cycles, 301.7 us               40,722 cycles, 271.5 us
+``clk`` insertion delay, slow and fast     2.343 and 0.998 ns (1.1)              2.116 and 0.902 ns
+Virus power (typical corner)               103.3 mW                              114.5 mW
+TopMetal1 and TopMetal2 straps             2.2 um                                4.0 um, taps in the same places
+=========================================  ====================================  ====================================
+
+The grade's macro clock pins each hang on a tree net above the macro's read registers, 0.22 to 0.34 ns ahead of
+them, and both clock pins of a macro share one net. The chip's ``clk`` tree sees the grade's insertion delay from
+its timing models. The firmware sequence of section 10 is unchanged. Firmware that counts time in ``clk`` cycles
+needs no change; one that waits a fixed time for an update can wait 271.5 us in place of 301.7 us.
+
+12. Not checked
 ===============
 
 The following were not checked on the final layout, or only in part:

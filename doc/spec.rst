@@ -565,3 +565,12 @@ Scan chains            716 registers on chains 0 to 4,      716 registers on eve
 ``clk`` tree           spare flops without a clock          the three spare flops used are sinks of three
                                                             ungated leaves
 =====================  ===================================  ===================================================
+
+Release 1.3, the 150 MHz grade ``dpd_adapt_150``, is built from the RTL of release 1.2 (``rtl/`` with the ECO's RTL
+patch) with no change of its own. A change would have needed a reason from a placed or routed report, and would
+have been a patch of the grade applied after the ECO's, keeping every cycle count and interface behaviour that the
+locked testbench checks. None was needed: at placement at 6.666 ns the lanes' product stage kept +0.389 ns and the
+sum stage +0.499 ns, above the 3% of the period below which a stage would have been moved or split (the placement
+trial of the grade in the run records, and the design review, SG-2). The grade's constraints and layout scripts are the
+135 MHz ones with the grade's patches in ``grade150/``, and the update takes the same 40,722 cycles, 271.5 us at
+6.666 ns.

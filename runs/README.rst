@@ -102,10 +102,51 @@ routed, with every other wire held. Its failed attempts E1 to E4 and its
 sign-off run ``full_11`` are recorded in `14_cr1_eco`_, and the run of
 ``make signoff`` in a fresh clone and the release run in `15_release_1_2`_.
 
+The runs of the 150 MHz grade ``dpd_adapt_150`` (release 1.3) are in the
+table below. Each went from synthesis at 6.666 ns, or from placement, to the
+stage named, in the grade's copy of the flow (``make grade-route
+grade-gds``) at 8 threads. G1 to G11 ran in working trees on top of commit
+19fc2b0 (marked +), each with the settings its record gives; commit d66c5f6
+holds the flow of G12. The timing figures of the runs marked "sign-off" or
+"sign-off, part" are sign-off's, at the slow corner for setup and over both
+corners for hold; those marked "final" are the flow's own. A dash marks a
+figure that was not recorded.
+
+====  ========  ===============  =======  =======  ============  =====  ==========  =========================
+Run   Commit    Stage reached    WNS ns   Hold ns  Overflow      DRC    Cell um2    Record
+====  ========  ===============  =======  =======  ============  =====  ==========  =========================
+G1    19fc2b0+  global route     --       --       1             --     --          `16_grade150_trial`_
+G2    19fc2b0+  clock tree       --       --       2             --     --          `17_grade150_closure`_
+G3    19fc2b0+  global route     --       --       3             --     --          `17_grade150_closure`_
+G4    19fc2b0+  sign-off, part   +0.273   +0.071   --            --     820,007     `17_grade150_closure`_
+G5    19fc2b0+  sign-off, part   +0.045   +0.089   --            --     842,083     `17_grade150_closure`_
+G6    19fc2b0+  final            -0.017   --       --            --     --          `17_grade150_closure`_
+G7    19fc2b0+  sign-off, part   +0.567   +0.106   --            --     817,576     `17_grade150_closure`_
+G8    19fc2b0+  clock tree       --       --       --            --     --          `17_grade150_closure`_
+G9    19fc2b0+  sign-off         +0.476   +0.104   --            --     830,979     `17_grade150_closure`_
+G10   19fc2b0+  sign-off, part   +0.005   --       --            --     --          `17_grade150_closure`_
+G11   19fc2b0+  sign-off, part   +0.294   +0.091   --            --     --          `17_grade150_closure`_
+G12   d66c5f6   sign-off         +0.295   +0.091   0             0      820,091     `17_grade150_closure`_
+====  ========  ===============  =======  =======  ============  =====  ==========  =========================
+
+G1's overflow is that of the global route behind the tree, and G2's stage
+stopped on an estimated skew of 0.863 ns. G8 was stopped in the tree stage.
+G9's whole run ``full_g1`` and G12's whole run ``full_g3`` gave SIGNOFF OPEN
+with only the trigger items of ``signoff/pending`` open (`18_release_1_3`_).
+A first whole run of G12, ``full_g2``, was cut off by a stop of the machine
+before its DRC check ended, and left no record. G12's overflow and router
+violations are those of the rebuild of commit d66c5f6 in
+``build/grade150/flow/reports`` (``route_global.rpt``, ``eco.rpt``), whose
+``final.def`` gave the same flow figures as G12 (setup -0.262 ns on the
+flow's constraints, hold +0.092 ns, 820,091 um2, 58.4% utilization).
+
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_9`` (R24), and sign-off's record check compares later
 runs with it. The rows named ``dpd_adapt_cr1`` were written by
-``signoff run signoff/dpd_adapt_cr1.toml --record`` in run ``full_11`` (R25). Run ``full_7`` (R22) wrote the copy of release 1.0.
+``signoff run signoff/dpd_adapt_cr1.toml --record`` in run ``full_11`` (R25),
+and those named ``dpd_adapt_150`` by ``signoff run
+signoff/dpd_adapt_150.toml --record`` in run ``full_g3`` (G12). Run
+``full_7`` (R22) wrote the copy of release 1.0.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
@@ -121,3 +162,6 @@ runs with it. The rows named ``dpd_adapt_cr1`` were written by
 .. _12_spares_decap: 12_spares_decap.rst
 .. _14_cr1_eco: 14_cr1_eco.rst
 .. _15_release_1_2: 15_release_1_2.rst
+.. _16_grade150_trial: 16_grade150_trial.rst
+.. _17_grade150_closure: 17_grade150_closure.rst
+.. _18_release_1_3: 18_release_1_3.rst
