@@ -519,7 +519,7 @@ named are those of the closure record (``runs/17_grade150_closure.rst``), and G1
        of hold (``make bist-read-slack``, which fails with the BIST pins moved 2 ns late in ``make
        bist-read-slack-bad``). On 1.2's database the pairs differ by up to 73 ps (the BIST pin of
        ``cap_module1`` early) and the BIST pins of ``cap_module7`` and ``equation_combiner`` arrive 44 and 26 ps
-       late, an open finding of 1.2, whose BIST reads then keep +1.519 ns of setup and +1.626 ns of hold
+       late, an open finding of 1.2, where those macros' BIST reads keep +1.519 ns of setup and +1.626 ns of hold
    * - SG-4
      - The trigger run of the locked testbench waits for a ``pclk`` edge 0.3 to 0.55 ns after a ``clk`` edge and
        gives up after 2,000 ``pclk`` cycles. At 6.666 ns against 20 ns the phase moves by 2 ps a ``pclk`` cycle,
