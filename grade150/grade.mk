@@ -105,37 +105,61 @@ signoff-1.3: grade-sources
 ECO_OWN_CHECKS += signoff-1.3
 
 # ----------------------------------------------------------------------------
-# Trigger runs of the grade's netlists
+# Trigger runs of the grade
 # ----------------------------------------------------------------------------
-# The trigger run of the locked testbench cannot align its sweep at 6.666 ns
-# (signoff/pending), so the grade's synthesized and final netlists run it at
-# 7.41 ns, where it aligns. The bad input is the run at the grade's period,
-# which must fail on the alignment alone.
-GRADE_TRIGGER := $(GRADE_DIR)/checks/trigger
-GRADE_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
+# The trigger run of the 1.2 testbench on the grade's synthesized and final
+# netlists at the grade's period, and on the RTL at 10.000 ns, where clk and
+# pclk keep a fixed phase
+GRADE_TRIGGER      := $(GRADE_DIR)/checks/trigger
+GRADE_FIXED_PERIOD := 10.000
+GRADE_RTL          := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+GRADE_BENCH        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
+GRADE_TRIGGER_RUNS := synth:$(GRADE_PERIOD) final:$(GRADE_PERIOD) rtl:$(GRADE_FIXED_PERIOD)
 
 .PHONY: grade-trigger grade-trigger-bad
 
 grade-trigger: grade-sources
 	rm -rf $(GRADE_TRIGGER) && mkdir -p $(GRADE_TRIGGER)
-	status=0; \
+	printf '%s\n' $(GRADE_RTL) $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER)/rtl.f
 	for netlist in synth final; do \
 	  printf '%s\n' $(GRADE_FLOW_DIR)/$$netlist.v $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER)/$$netlist.f; \
-	  $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER)/$$netlist.f $(GRADE_TRIGGER) +test=trigger +period_ns=7.41 \
-	    > $(GRADE_TRIGGER)/$$netlist.log 2>&1; \
-	  if tail -1 $(GRADE_TRIGGER)/$$netlist.log | grep -qx 'BENCH PASS'; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "trigger run at 7.41 ns on $$netlist.v: $$result"; \
+	done
+	status=0; \
+	for run in $(GRADE_TRIGGER_RUNS); do \
+	  design=$${run%%:*}; \
+	  period=$${run#*:}; \
+	  $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER)/$$design.f $(GRADE_TRIGGER) +test=trigger +period_ns=$$period \
+	    > $(GRADE_TRIGGER)/$$design.log 2>&1; \
+	  if tail -1 $(GRADE_TRIGGER)/$$design.log | grep -qx 'BENCH PASS'; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "trigger run at $$period ns on $$design: $$result"; \
 	done; \
 	exit $$status
 
+# The sweep's premise fails with the phase forced to 50 ps, where the aligned
+# rise is too close to clk, and at 6.700 ns with the phase forced to 425 ps,
+# where a later rise drifts too close. Periods off the 2 ps grid, and those
+# at which no phase keeps the premise, are refused.
+GRADE_TRIGGER_BAD := $(GRADE_TRIGGER)/bad
+
 grade-trigger-bad: grade-sources
-	mkdir -p $(GRADE_TRIGGER)
-	printf '%s\n' $(GRADE_FLOW_DIR)/synth.v $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER)/bad.f
-	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER)/bad.f $(GRADE_TRIGGER) +test=trigger +period_ns=$(GRADE_PERIOD) \
-	  > $(GRADE_TRIGGER)/bad.log 2>&1
-	grep -q 'ERROR .*: no pclk edge at the phase of the sweep' $(GRADE_TRIGGER)/bad.log
-	test "$$(grep '^ERROR' $(GRADE_TRIGGER)/bad.log | grep -vc 'no pclk edge at the phase of the sweep')" = 0
-	@echo "grade-trigger-bad: the run at 6.666 ns fails on the sweep's alignment alone"
+	rm -rf $(GRADE_TRIGGER_BAD) && mkdir -p $(GRADE_TRIGGER_BAD)
+	printf '%s\n' $(GRADE_RTL) $(GRADE_BENCH) $(SIM_MODELS) > $(GRADE_TRIGGER_BAD)/rtl.f
+	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER_BAD)/rtl.f $(GRADE_TRIGGER_BAD) +test=trigger +period_ns=$(GRADE_PERIOD) \
+	  +sweep_phase_ps=50 > $(GRADE_TRIGGER_BAD)/phase_50.log 2>&1
+	grep -q '^ERROR .*: premise of the sweep broken, the pclk rise 0 cycles after' $(GRADE_TRIGGER_BAD)/phase_50.log
+	test "$$(grep '^ERROR' $(GRADE_TRIGGER_BAD)/phase_50.log | grep -v ': premise of the sweep broken' \
+	  | grep -vc ': no pclk edge at the phase of the sweep')" = 0
+	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER_BAD)/rtl.f $(GRADE_TRIGGER_BAD) +test=trigger +period_ns=6.700 \
+	  +sweep_phase_ps=425 > $(GRADE_TRIGGER_BAD)/drift.log 2>&1
+	grep -q '^ERROR .*: premise of the sweep broken, the pclk rise [1-9][0-9]* cycles after' $(GRADE_TRIGGER_BAD)/drift.log
+	test "$$(grep '^ERROR' $(GRADE_TRIGGER_BAD)/drift.log | grep -vc ': premise of the sweep broken')" = 0
+	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER_BAD)/rtl.f $(GRADE_TRIGGER_BAD) +test=trigger +period_ns=6.6667 \
+	  > $(GRADE_TRIGGER_BAD)/off_grid.log 2>&1
+	grep -q '^ERROR .*: clk period 6.6667 ns refused, ' $(GRADE_TRIGGER_BAD)/off_grid.log
+	! $(SIM_RUN) dpd_adapt_tb $(GRADE_TRIGGER_BAD)/rtl.f $(GRADE_TRIGGER_BAD) +test=trigger +period_ns=6.700 \
+	  > $(GRADE_TRIGGER_BAD)/no_phase.log 2>&1
+	grep -q '^ERROR .*: clk period 6.700 ns refused, no sweep phase' $(GRADE_TRIGGER_BAD)/no_phase.log
+	@echo "grade-trigger-bad: the sweep's premise fails at a forced phase, and off-grid and unusable periods are refused"
 
 # ----------------------------------------------------------------------------
 # Picture
