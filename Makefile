@@ -566,10 +566,11 @@ check-ir: $(IR_WORK)/virus.vcd scripts/ir_map.tcl
 	$(IR_REPORT) $(IR_WORK) --figures $(IR_FIGURES) > $(IR_WORK)/ir.rpt || (cat $(IR_WORK)/ir.rpt; exit 1)
 	cat $(IR_WORK)/ir.rpt
 
-# Power and drop of the BIST run on the same layout, at its own power, beside
-# the virus's (the design review, DR-14): over the whole run, and over the
-# window of each macro group, which the BIST wrapper bench prints from the
-# macros' BIST_EN pins. It judges only the drop limit.
+# Power and drop of the BIST run on the same layout (the design review, DR-14
+# and SG-7): over the whole run, and over the window of each macro group,
+# which the BIST wrapper bench prints from the macros' BIST_EN pins. Each
+# window runs at full rate, so it is solved at the virus's scale of its own
+# power against the same drop limit.
 BIST_WORK   := $(CHECK_DIR)/ir_bist
 BIST_GROUPS := 1 2 3
 BIST_SCOPE  := bist_fault_tb/bench/dut
@@ -586,7 +587,7 @@ BIST_GROUP3 := u_equation_store.* u_coefficient_store.*
 # Window, folder
 define run_bist_ir
 	mkdir -p $(2)
-	IR_DB=$(IR_DB) IR_VCD=$(BIST_WORK)/bist.vcd IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(2) IR_SCALE=1.0 \
+	IR_DB=$(IR_DB) IR_VCD=$(BIST_WORK)/bist.vcd IR_SIM_LOG=$(BIST_WORK)/bist.log IR_DIR=$(2) IR_SCALE=$(IR_SCALE) \
 	IR_WORKLOAD=bist IR_WINDOW=$(1) IR_VCD_SCOPE=$(BIST_SCOPE) IR_SPEF=$(IR_SPEF) \
 	$(PNR_CMD) scripts/ir_map.tcl > $(2)/ir_map.log 2>&1 || (tail -20 $(2)/ir_map.log; exit 1)
 	$(IR_REPORT) $(2) --figures $(2) > $(2)/ir.rpt || (cat $(2)/ir.rpt; exit 1)
@@ -608,6 +609,27 @@ bist-power: $(BIST_WORK)/ir.rpt $(foreach group,$(BIST_GROUPS),$(BIST_WORK)/grou
 	  $(foreach group,$(BIST_GROUPS),--window $(BIST_WORK)/group$(group) "$(BIST_GROUP$(group))") \
 	  > $(BIST_WORK)/idle.rpt || (cat $(BIST_WORK)/idle.rpt; exit 1)
 	cat $(BIST_WORK)/idle.rpt
+
+# The grade's layout without its spine straps must fail the drop of the BIST
+# group that runs the equation memories, beside equation_module0
+BIST_BAD       := $(CHECK_DIR)/ir_bist_bad
+BIST_BAD_GROUP := 3
+
+.PHONY: bist-power-bad
+bist-power-bad: $(BIST_WORK)/bist.vcd
+	rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	IR_DB=$(IR_DB) IR_BAD_DB=$(BIST_BAD)/no_spine_straps.odb SPINE_SETTINGS=$(FLOW_SCRIPTS)/settings.tcl \
+	$(PNR_CMD) tests/cases/no_spine_straps.tcl > $(BIST_BAD)/no_spine_straps.log 2>&1 \
+	|| (tail -20 $(BIST_BAD)/no_spine_straps.log; exit 1)
+	IR_DB=$(BIST_BAD)/no_spine_straps.odb IR_VCD=$(BIST_WORK)/bist.vcd IR_SIM_LOG=$(BIST_WORK)/bist.log \
+	IR_DIR=$(BIST_BAD) IR_SCALE=$(IR_SCALE) IR_WORKLOAD=bist IR_WINDOW=bist_group$(BIST_BAD_GROUP) \
+	IR_VCD_SCOPE=$(BIST_SCOPE) IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(BIST_BAD)/ir_map.log 2>&1 \
+	|| (tail -20 $(BIST_BAD)/ir_map.log; exit 1)
+	! $(IR_REPORT) $(BIST_BAD) > $(BIST_BAD)/ir.rpt 2>&1
+	grep -q "^FAIL VSS: worst drop" $(BIST_BAD)/ir.rpt
+	sed -n '/^Rail VSS/,/^Hot/p' $(BIST_BAD)/ir.rpt | grep -A1 "drop mV  *x um" | grep -q "equation_module0"
+	grep -E "worst drop mV|^FAIL" $(BIST_BAD)/ir.rpt
+	@echo "bist-power-bad: without the spine straps the group $(BIST_BAD_GROUP) drop fails beside equation_module0"
 
 # The power method on cases with a known answer: each window of the virus
 # and of the BIST run must draw the mean of its two halves within 1%, and the

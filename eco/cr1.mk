@@ -188,6 +188,13 @@ eco-checks: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(ECO_CHECK_ARGS) || status=1; done; \
 	exit $$status
 
+# Drop of the BIST run on the ECO database, each macro group's window at the
+# virus's scale of its own power (the design review, SG-7), after eco-checks,
+# whose drop run writes the layout's netlist
+.PHONY: eco-bist-power
+eco-bist-power: $(ECO_DIR)/final.odb
+	$(MAKE) bist-power $(ECO_CHECK_ARGS)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -195,7 +202,7 @@ eco-checks: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 # checks on the ECO database and its views, each with the bad input it must
 # fail on. Every part runs, and the target fails if any part failed.
 # signoff-1.1 in the Makefile keeps the run of the 1.1 layout.
-ECO_OWN_CHECKS := eco-checks eco-views eco-paths eco-equiv eco-mutants eco-mutants-bad eco-start-bad \
+ECO_OWN_CHECKS := eco-checks eco-bist-power eco-views eco-paths eco-equiv eco-mutants eco-mutants-bad eco-start-bad \
 	eco-mask-list-bad eco-spares-bad
 
 signoff: $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_DIR)/sources.done

@@ -75,7 +75,7 @@ GRADE_CHECK_ARGS := SCAN_STAGE=$(GRADE_FLOW_DIR)/final.odb SCAN_NETLIST=$(GRADE_
 	CLOCK_PAIR_LIMIT=0.020 CLOCK_SCHEDULE=$(GRADE_FLOW_DIR)/reports/macro_schedule.txt \
 	IR_DB=$(GRADE_FLOW_DIR)/final.odb IR_SPEF=$(GRADE_FLOW_DIR)/final.spef IR_FIGURES=doc/figures/grade150
 GRADE_CHECKS     := check-scan check-reset-x check-clock-tree check-clock-tree-pairs-bad bist-read-slack bist-read-slack-bad \
-	check-ir bist-power views timing-classes
+	check-ir bist-power bist-power-bad views timing-classes
 
 .PHONY: grade-checks signoff-1.3
 
