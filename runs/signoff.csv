@@ -26,19 +26,19 @@ dpd_adapt_150,bench_virus_from_ns,8303
 dpd_adapt_150,bench_virus_link_busy_pct,74
 dpd_adapt_150,bench_virus_ns,28271
 dpd_adapt_150,bench_virus_to_ns,36573
-dpd_adapt_150,cell_area_um2,820091
+dpd_adapt_150,cell_area_um2,825626
 dpd_adapt_150,core_area_um2,3.40906e+06
 dpd_adapt_150,die_area_um2,3.59162e+06
 dpd_adapt_150,excepted_endpoints,393
 dpd_adapt_150,exceptions,12
-dpd_adapt_150,hold_slack_ns,0.091349
+dpd_adapt_150,hold_slack_ns,0.099872
 dpd_adapt_150,max_delays_ns,6.666
 dpd_adapt_150,period_ns,6.666
-dpd_adapt_150,power_mw,62.699
-dpd_adapt_150,setup_slack_ns,0.294979
+dpd_adapt_150,power_mw,62.429
+dpd_adapt_150,setup_slack_ns,0.479672
 dpd_adapt_150,synth_cells,31442
 dpd_adapt_150,timed_endpoints,45954
-dpd_adapt_150,wire_length_um,4.16093e+06
+dpd_adapt_150,wire_length_um,4.21734e+06
 dpd_adapt_cr1,bench_apb_wait_max,8
 dpd_adapt_cr1,bench_bist_cycles,15517
 dpd_adapt_cr1,bench_update_cycles,40722
