@@ -469,8 +469,8 @@ antenna violation on the 48 nets routed again.
 
 A reading of the plan of the 150 MHz grade as first written, made against the requirements, the grade's locked
 limits and the kit's SRAM and cell Liberty, found the three cases SG-1 to SG-3 and the lesser points below, and the
-plan was corrected for each (plan, section 12.2). The grade's own runs found three more (SG-4 to SG-6). The runs
-named are those of the closure record (``runs/17_grade150_closure.rst``), and G12 is the layout of the release.
+plan was corrected for each (plan, section 12.2). The grade's own runs found four more (SG-4 to SG-7). The runs
+named are those of the closure record (``runs/17_grade150_closure.rst``), and G14 is the layout of the release.
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +492,8 @@ named are those of the closure record (``runs/17_grade150_closure.rst``), and G1
        macro's pins are then hung on a tree net above its read registers, scheduled 0.30 ns ahead of their mean
        arrival, or less where a pin would arrive more than 0.55 ns before the latest register. The plan's 0.4 ns
        gave 0.682 ns of skew (G7), because the registers spread over 0.28 ns once extracted.
-     - ``make grade-check-clock-tree`` on G12: skew 0.461 ns slow and 0.215 ns fast, insertion 2.116 ns, every
-       macro pin within 0.15 ns of its schedule (largest miss 0.082 ns); the schedule of 0.1 ns in ``make
+     - ``make grade-check-clock-tree`` on G14: skew 0.588 ns slow and 0.242 ns fast, insertion 2.196 ns, every
+       macro pin within 0.15 ns of its schedule (largest miss 0.043 ns); the schedule of 0.1 ns in ``make
        check-clock-tree-pairs-bad`` fails
    * - SG-2
      - At placement the lanes' product and sum stages had the same slack, +0.65 to +0.69 ns at 7.41 ns, so at
@@ -504,8 +504,8 @@ named are those of the closure record (``runs/17_grade150_closure.rst``), and G1
        in carry-save form, as a patch that the locked testbench must pass, if placed timing is not within about 3%
        of the period. Synthesis at the grade's clock made the fallback unneeded, and no RTL change was made.
      - The trial (``runs/16_grade150_trial.rst``): products +0.389 ns and sums +0.499 ns at placement in G1,
-       +0.484 and +0.554 ns in G12; sign-off of G12 reads its worst setup path, +0.295 ns, into the basis
-       generator, not in a lane
+       +0.484 and +0.554 ns in G12, +0.491 and +0.516 ns in G14; sign-off of G14 reads its worst setup path,
+       +0.480 ns, at the input ``coef_ready``, not in a lane
    * - SG-3
      - The macros' Liberty times read data only from the functional clock pin, while BIST_EN hands the macro to
        its BIST clock pin. A BIST pin 0.2 ns after its functional pin turns a read shown at +0.13 ns into -0.07 ns
@@ -515,22 +515,29 @@ named are those of the closure record (``runs/17_grade150_closure.rst``), and G1
        arrivals within 20 ps, on the grade's database and, as figures, on 1.2's. On the two-port macro, whose
        A_CLK is on ``pclk``, A_BIST_CLK is held to B_CLK.
      - ``make grade-check-clock-tree``: 0 ps on every macro at both corners; the BIST pin moved 30 ps late in
-       ``make check-clock-tree-pairs-bad`` fails. BIST reads of the grade keep +0.718 ns of setup and +1.648 ns
+       ``make check-clock-tree-pairs-bad`` fails. BIST reads of the grade keep +0.619 ns of setup and +1.609 ns
        of hold (``make bist-read-slack``, which fails with the BIST pins moved 2 ns late in ``make
        bist-read-slack-bad``). On 1.2's database the pairs differ by up to 73 ps (the BIST pin of
        ``cap_module1`` early) and the BIST pins of ``cap_module7`` and ``equation_combiner`` arrive 44 and 26 ps
        late, an open finding of 1.2, where those macros' BIST reads keep +1.519 ns of setup and +1.626 ns of hold
    * - SG-4
-     - The trigger run of the locked testbench waits for a ``pclk`` edge 0.3 to 0.55 ns after a ``clk`` edge and
-       gives up after 2,000 ``pclk`` cycles. At 6.666 ns against 20 ns the phase moves by 2 ps a ``pclk`` cycle,
-       so such an edge comes once in 3,333 cycles, and the run fails on the RTL and both netlists of the grade
-       with no fault of the design.
-     - medium
-     - None in the testbench, which is locked for this job. The run stays in every check of the grade and is
-       listed as open in ``signoff/pending`` for the bench, gate simulation, coverage and mutants, so the grade
-       is not signed off. The grade's netlists run it at 7.41 ns, where the sweep aligns.
-     - ``make grade-trigger`` (synthesized and final netlists pass at 7.41 ns) and ``make grade-trigger-bad``
-       (fails at 6.666 ns on the alignment alone)
+     - The trigger run of 1.2's testbench waited for a ``pclk`` edge 0.3 to 0.55 ns after a ``clk`` edge and gave
+       up after 2,000 ``pclk`` cycles. At 6.666 ns against 20 ns the phase moves by 2 ps a ``pclk`` cycle, so such
+       an edge comes once in 3,333 cycles, and the run failed on the RTL and both netlists of the grade with no
+       fault of the design. At a period that divides 20 ns the phase never moves.
+     - high
+     - The ECO's test patch now sets the sweep's phase. At an idle ``pclk`` rise it lengthens the next low phase
+       of ``pclk`` by the whole picoseconds that put the following rise at the chosen phase after a ``clk`` rise,
+       so the sweep is aligned two ``pclk`` cycles after it asks. The phase is the one nearest 0.425 ns in 0.3 to
+       0.55 ns at which the aligned rise and the 20 after it keep 0.15 ns from every ``clk`` rise, and the bench
+       checks that premise on the real edges of every aligned transfer. The run takes periods of 5.000 to 10.000
+       ns in whole steps of 2 ps at which such a phase exists and refuses any other. Only the sweep changed, and
+       its printed outcomes at 7.41 ns equal those of the patch of 1.2 line for line.
+     - ``make grade-trigger``: the grade's synthesized and final netlists pass at 6.666 ns and the RTL at 10.000
+       ns. ``make grade-trigger-bad``: the premise check fails with the phase forced to 50 ps at 6.666 ns and to
+       425 ps at 6.700 ns, and 6.6667 and 6.700 ns are refused. The grade's bench, gate simulation, coverage and
+       mutants pass at 6.666 ns in ``full_g4``, and 1.2's bench, coverage and mutants and ``make eco-mutants`` pass
+       at 7.41 ns
    * - SG-5
      - The platform's RC script sets every via to a tenth of the cut resistance of the technology LEF, and the
        database keeps it for extraction. The flow's extraction then read about half of sign-off's resistance, and a
@@ -550,8 +557,25 @@ named are those of the closure record (``runs/17_grade150_closure.rst``), and G1
      - medium
      - Every read register is put at its pin and held there while the rest is placed, and the legalizer puts it
        in the nearest free site.
-     - The trial: SRAM reads +0.577 ns at placement in G12 against +0.257 ns in G1; sign-off of G12, where the
-       reads are no longer the limit
+     - The trial: SRAM reads +0.577 ns at placement in G12 and +0.575 ns in G14 against +0.257 ns in G1;
+       sign-off of G14, where the reads are no longer the limit
+   * - SG-7
+     - The plan judged the BIST against the virus by total power and solved each macro group's window at its own
+       power. Group 3, the equation and coefficient memories and the lightest group (57.11 mW), dropped 23.81 mV
+       on VSS beside ``equation_module0`` on G12, 29.80 mV at the 1.25 times that the virus is judged at, where
+       the virus gave 19.80 mV.
+     - medium
+     - ``make bist-power`` now solves every group's window at 1.25 times its own power against 24 mV per rail.
+       The spine's Metal1 rails beside the equation and coefficient memories end at the macro halos, so each was
+       fed by the one-cut stacks of two grid straps alone, about 80 ohm each, and the march's data buffers sit in
+       the rows at the top edge of ``equation_module0``. Two TopMetal1 pairs halfway between the grid's pairs give
+       each of those rails two more stacks (G13). The capture spine keeps its rails as they were. With the same
+       straps over the whole spine the tree stage built a mean macro lead of 0.079 ns against the 0.30 ns planned
+       and stopped (G16), and the cause was not traced.
+     - ``make bist-power`` on G12: FAIL, 29.80 mV VSS. On G14: every group and the whole run under 24 mV at 1.25
+       times (worst 23.00 mV VSS, group 1), group 3 19.70 mV VDD and 17.80 mV VSS. ``make bist-power-bad``: G14
+       with its spine straps taken out fails group 3 beside ``equation_module0``. 1.2's database (``make
+       eco-bist-power``): worst 23.22 mV VDD, group 3, under the limit
 
 The lesser points of the same reading are covered as follows. A 5,000-cycle window cannot hold a whole BIST run, so
 the BIST power run covers each macro group's window, and the heaviest group, the east capture column with the

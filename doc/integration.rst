@@ -490,12 +490,14 @@ Item                                       Release 1.2                          
 Capture input budget, link output budget   3.3 ns and 3.7 ns                     the same
 Data transition limit                      0.74 ns                               0.66 ns
 Update length                              40,722 cycles, 301.7 us               40,722 cycles, 271.5 us
-``clk`` insertion delay, slow and fast     2.343 and 0.998 ns (1.1)              2.116 and 0.902 ns
-Virus power (typical corner)               103.3 mW                              114.5 mW
+``clk`` insertion delay, slow and fast     2.343 and 0.998 ns (1.1)              2.196 and 0.934 ns
+Virus power (typical corner)               103.3 mW                              114.4 mW
 TopMetal1 and TopMetal2 straps             2.2 um                                4.0 um, taps in the same places
+Spine straps beside the equation memories  none                                  two TopMetal1 pairs, 130 to 440 um
+Worst BIST drop at 1.25 times its power    23.22 mV VDD (group 3)                23.00 mV VSS (group 1)
 =========================================  ====================================  ====================================
 
-The grade's macro clock pins each hang on a tree net above the macro's read registers, 0.22 to 0.34 ns ahead of
+The grade's macro clock pins each hang on a tree net above the macro's read registers, 0.28 to 0.34 ns ahead of
 them, and both clock pins of a macro share one net. The chip's ``clk`` tree sees the grade's insertion delay from
 its timing models. The firmware sequence of section 10 is unchanged. Firmware that counts time in ``clk`` cycles
 needs no change; one that waits a fixed time for an update can wait 271.5 us in place of 301.7 us.

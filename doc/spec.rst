@@ -471,7 +471,9 @@ are also solved at 1.25 times the virus currents. The limit is measured from the
 own drop ahead of them (integration notes, section 6).
 
 A march write takes 63 pJ on a 256x64 macro against 50 pJ for a read. The BIST therefore runs the macros in three
-groups of at most five (section 6), which keeps its memory current under the virus's.
+groups of at most five (section 6), which keeps its memory current under the virus's. Each group's window runs the block at
+full rate, so its drop is judged at 1.25 times its own power against the same 24 mV per rail, as the virus's is,
+because a lighter window can load one part of the grid more than the virus does.
 
 11. Verification
 ================

@@ -47,17 +47,18 @@ derate, and a reading of the read data nets showed why: the timing-driven placer
 registers up to 200 um from their pins, and had added buffers on those read data nets (run G5 of the closure
 record, ``runs/17_grade150_closure.rst``, found one such read at +0.045 ns after routing). The closure therefore
 puts every read register at its read data pin and holds it there while the rest is placed (the grade's
-``flow/sram_reads.tcl``). The placement of the released grade, run G12, read the same way, is in the table below.
+``flow/sram_reads.tcl``). The placements of G12 and of the released grade, run G14, read the same way, are in the
+table below, with the worst path of G14.
 
-===============  ==============  ==============================================================================
-Class            G12, 6.666 ns   Worst path
-===============  ==============  ==============================================================================
-SRAM reads       +0.577          ``coefficients`` B_DOUT[22] to ``u_coefficient_store.read_register[22]``
-SRAM inputs      +2.230          ``u_capture_port.capture_write`` to ``cap_module4`` A_ADDR[7]
-Lane products    +0.484          ``operand_a[28]`` to ``lane[1]`` ``product_ii[22]``
-Lane sums        +0.554          ``lane[1]`` ``product_ii[1]`` to ``sum_i[23]``
-Everything else  +0.539          ``u_basis_generator.m4_5[2]`` to ``product_i_m4_6[11]``
-===============  ==============  ==============================================================================
+===============  ==============  ==============  ======================================================================
+Class            G12, 6.666 ns   G14, 6.666 ns   Worst path of G14
+===============  ==============  ==============  ======================================================================
+SRAM reads       +0.577          +0.575          ``coefficients`` B_DOUT[5] to ``u_coefficient_store.read_register[5]``
+SRAM inputs      +2.230          +2.156          ``u_march_bist.capture_bist_wen`` to ``cap_module4`` A_BIST_WEN
+Lane products    +0.484          +0.491          ``operand_a[50]`` to ``lane[2]`` ``product_ii[22]``
+Lane sums        +0.554          +0.516          ``lane[0]`` ``product_iq[0]`` to ``sum_q[23]``
+Everything else  +0.539          +0.539          ``u_basis_generator.xq_1[3]`` to ``square_q_2[20]``
+===============  ==============  ==============  ======================================================================
 
 With every DOUT at its register, the reads gained 0.32 ns at placement. The other classes came out 0.06 to 0.33 ns
 higher. The estimates of this run also carry the cut resistance of the technology LEF (closure record, run G5), so

@@ -13,7 +13,7 @@ Release 1.3: closure of the 150 MHz grade
 Each run below went from synthesis or placement to the stage named, in the grade's copy of the flow at 8 threads
 (``make grade-route grade-gds``). Sign-off figures come from ``signoff run signoff/dpd_adapt_150.toml --only
 slack,electrical,clocks`` on the run's ``final.def``; the skew is that of ``make grade-check-clock-tree`` over every
-``clk`` register and macro clock pin, on the flow's extraction. Run G12 is the layout of the release.
+``clk`` register and macro clock pin, on the flow's extraction. Run G14 is the layout of the release.
 
 ====  ====================================  ==========================================================================
 Run   Result                                Cause and fix
@@ -82,8 +82,23 @@ G11   setup +0.294, hold +0.091 ns;         The TopMetal1 and TopMetal2 straps, 
                                             ns ahead of its read registers, against 0.247 ns scheduled.
 G12   setup +0.295, hold +0.091 ns;         The last repairs now read each macro's lead on the extracted tree and
       skew 0.461 ns; drop 19.8 mV           mend one that is more than 0.075 ns off its schedule with a buffer at the
-                                            end of its chain; the coefficient memory's chain gained one. G12 is the
-                                            layout of the release.
+                                            end of its chain; the coefficient memory's chain gained one. G12 was
+                                            the layout of the first release record.
+G13   setup +0.039 ns (flow);               Two TopMetal1 pairs were added halfway between the grid's pairs over
+      skew 0.637 ns; three leads off        the spine's short rails beside the equation and coefficient memories
+                                            (SG-7, ``ir_grade150``). The routed tree put the coefficient memory's
+                                            pins 0.402 ns ahead of schedule, and the one buffer of the mend left
+                                            0.246 ns, so the own clock check failed.
+G14   setup +0.480, hold +0.100 ns;         The mend adds as many buffers as the miss needs, at 0.15 ns each (one
+      skew 0.588 ns; drop 20.3 mV;          gave 0.156 ns). Three buffers brought the coefficient memory's lead
+      BIST groups 23.0 mV at most           within schedule. G14 is the layout of the release.
+G15   stage stopped (lead 0.036 ns)         The spine straps over the whole spine, 130 to 1,420 um, to clear the
+                                            group-1 spot beside ``cap_module2``, and 0.50 ns for the tree's
+                                            skew reserve. The tree stage could build a mean macro lead of only
+                                            0.036 ns against the 0.30 ns planned. It was dropped.
+G16   stage stopped (lead 0.079 ns)         The whole-spine straps alone, with the reserve of 0.55 ns: mean lead
+                                            0.079 ns. The straps beside the capture memories were dropped and the
+                                            cause was not traced.
 ====  ====================================  ==========================================================================
 
 2. Figures
@@ -101,6 +116,7 @@ G5     +0.045        +0.089       +0.045         +0.090        1,159       842,0
 G7     +0.567        +0.106       +0.064         +0.108        1,152       817,576     0.682
 G9     +0.476        +0.104       +0.059         +0.103        1,396       830,979     0.516
 G12    +0.295        +0.091       -0.262         +0.092        1,278       820,091     0.461
+G14    +0.480        +0.100       +0.039         +0.100        1,244       825,075     0.588
 =====  ============  ===========  =============  ============  ==========  ==========  ===========
 
 In G12 the setup slack is limited by a path into the basis generator (``u_capture_store.select_data[52]`` to
@@ -110,26 +126,37 @@ the worst class at 135 MHz, are no longer the limit. The flow's own worst setup 
 ``test_mode``, which the flow's constraints leave free and every sign-off mode holds at 0. The grid of G12 differs
 from that of G9, so its placement and tree differ too, and its slack is 0.18 ns lower.
 
+In G14 the setup slack is limited by the input budget of ``coef_ready`` into ``u_coefficient_link.commit_pending``
+(+0.480 ns at the slow corner in ``func`` and ``bist``), and hold by the march's ``capture_bist_wdata[21]`` into
+``u_march_bist.group[0]`` (+0.100 ns at the fast corner). The spine straps changed the grid, so G14's placement and
+tree differ from G12's. At placement the SRAM reads keep +0.575 ns, the lanes' products +0.491 ns and sums +0.516
+ns (``make grade-timing-classes``).
+
 3. Clock tree
 =============
 
-The tree of G12 is built without the macro clock pins. Each macro's pins are then hung on one tree net above its
+The tree of G14 is built without the macro clock pins. Each macro's pins are then hung on one tree net above its
 read registers through one to four buffers (``flow/macro_branches.tcl`` of the grade), and its scheduled lead is
 0.30 ns ahead of the mean arrival of those registers, or less where the pins would otherwise arrive more than 0.55 ns
 before the latest register. ``build/grade150/flow/reports/macro_schedule.txt`` holds the schedule (0.247 to 0.300
 ns), the last repairs mend a lead that the routed tree moved, and ``make grade-check-clock-tree`` judges each pin
-against the schedule within 0.15 ns. The table gives the figures of the check on the extracted tree of G12.
+against the schedule within 0.15 ns. The table gives the figures of the check on the extracted tree of G14.
 
 ==============================================  ==============  ==============  ======================
 Figure                                          Slow            Fast            Limit
 ==============================================  ==============  ==============  ======================
-Skew, registers and macro clock pins together   0.461 ns        0.215 ns        0.6 ns
-Insertion delay                                 2.116 ns        0.902 ns        3.0 ns
-Skew among the registers                        0.231 ns        0.118 ns        --
-Macro leads ahead of their read registers       0.218 to 0.340  --              schedule +-0.15 ns
-Largest miss of the schedule                    0.082 ns        --              0.15 ns
+Skew, registers and macro clock pins together   0.588 ns        0.242 ns        0.6 ns
+Insertion delay                                 2.196 ns        0.934 ns        3.0 ns
+Skew among the registers                        0.369 ns        0.147 ns        --
+Macro leads ahead of their read registers       0.278 to 0.343  --              schedule +-0.15 ns
+Largest miss of the schedule                    0.043 ns        --              0.15 ns
 Worst pin pair (functional and BIST pin)        0.000 ns        0.000 ns        0.020 ns
 ==============================================  ==============  ==============  ======================
+
+The skew of G14 is 0.13 ns above G12's and 12 ps under the limit. Its latest sinks are read registers at the
+bottom edge of ``equation_combiner`` (``u_equation_store.read[2]``, 2.196 ns), and its earliest the clock pins of
+``cap_module4`` (1.608 ns), whose lead keeps its schedule. The tree's skew reserve stays at 0.55 ns. G15, which
+also took it to 0.50 ns, stopped at the tree stage.
 
 Both clock pins of every macro sit on the one net at the end of its chain, so the pair differs by nothing. On the
 two-port macro, whose A_CLK is on ``pclk``, A_BIST_CLK shares the net of B_CLK and B_BIST_CLK.

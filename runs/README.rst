@@ -107,7 +107,7 @@ table below. Each went from synthesis at 6.666 ns, or from placement, to the
 stage named, in the grade's copy of the flow (``make grade-route
 grade-gds``) at 8 threads. G1 to G11 ran in working trees on top of commit
 19fc2b0 (marked +), each with the settings its record gives; commit d66c5f6
-holds the flow of G12. The timing figures of the runs marked "sign-off" or
+holds the flow of G12 and commit 938694c that of G14. The timing figures of the runs marked "sign-off" or
 "sign-off, part" are sign-off's, at the slow corner for setup and over both
 corners for hold; those marked "final" are the flow's own. A dash marks a
 figure that was not recorded.
@@ -127,6 +127,10 @@ G9    19fc2b0+  sign-off         +0.476   +0.104   --            --     830,979 
 G10   19fc2b0+  sign-off, part   +0.005   --       --            --     --          `17_grade150_closure`_
 G11   19fc2b0+  sign-off, part   +0.294   +0.091   --            --     --          `17_grade150_closure`_
 G12   d66c5f6   sign-off         +0.295   +0.091   0             0      820,091     `17_grade150_closure`_
+G13   00f5e98+  final            +0.039   +0.100   0             0      --          `17_grade150_closure`_
+G14   938694c   sign-off         +0.480   +0.100   0             0      825,075     `17_grade150_closure`_
+G15   938694c+  clock tree       --       --       --            --     --          `17_grade150_closure`_
+G16   938694c+  clock tree       --       --       --            --     --          `17_grade150_closure`_
 ====  ========  ===============  =======  =======  ============  =====  ==========  =========================
 
 G1's overflow is that of the global route behind the tree, and G2's stage
@@ -139,13 +143,17 @@ violations are those of the rebuild of commit d66c5f6 in
 ``build/grade150/flow/reports`` (``route_global.rpt``, ``eco.rpt``), whose
 ``final.def`` gave the same flow figures as G12 (setup -0.262 ns on the
 flow's constraints, hold +0.092 ns, 820,091 um2, 58.4% utilization).
+G13 to G16 ran in the working tree, G13 with the spine straps alone and
+G15 and G16 with them over the whole spine, and G15 and G16 stopped in the
+tree stage. G14's whole run ``full_g4`` gave SIGNOFF PASS with 30 checks,
+and it is the layout of release 1.3.
 
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_9`` (R24), and sign-off's record check compares later
 runs with it. The rows named ``dpd_adapt_cr1`` were written by
 ``signoff run signoff/dpd_adapt_cr1.toml --record`` in run ``full_11`` (R25),
 and those named ``dpd_adapt_150`` by ``signoff run
-signoff/dpd_adapt_150.toml --record`` in run ``full_g3`` (G12). Run
+signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14). Run
 ``full_7`` (R22) wrote the copy of release 1.0.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
