@@ -113,8 +113,28 @@ grade-trigger-bad`` printed::
 4. The clean checkout
 =====================
 
-``make signoff`` in a fresh clone of commit c140dc1 with an empty build folder had not ended when this record was
-written, and no result of it is claimed here.
+``make signoff`` in a fresh clone of commit c140dc1 with an empty build folder ran from 18:24 to 20:05, 101 minutes
+beside the release run and CI on the same machine, and ended with exit status 0. It rebuilt 1.1, whose
+``build/flow/final.def`` is byte for byte that of run R24 (SHA-256 1bde775a7bf7fc31...), applied the ECO, whose
+``final.def`` (b6ace8ef80d735dc...) and ``final.v`` are byte for byte those of R25, and gave for 1.2::
+
+  SIGNOFF PASS dpd_adapt_cr1: 31 passed; not applicable: rebuilt, levels, faults
+
+with every own check of 1.2 passing, ``make eco-bist-power`` among them (worst 23.22 mV, group 3). It then built
+the grade, whose ``final.def`` (a7120f10bb9f4327...), ``final.odb`` and ``final.v`` are byte for byte those of the
+build that ``full_g4`` judged, and ran ``make signoff-1.3``::
+
+  PASS  frozen       4 of 4 items passed, 190 s
+  PASS  drc          3 of 3 items passed, 1773 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dpd_adapt_150: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared every figure with the rows that ``full_g4`` wrote and found them equal. The own checks,
+the trigger runs and their bad cases, and the BIST read check of the 1.2 database that followed all passed with the
+figures of section 3. Every view that it wrote into ``build/grade150/views`` is byte for byte that of the table
+below except the GDS, which holds the date of its writing.
+
+CI (``bash .ci/run`` with an empty home folder) passed in a fresh clone of commit c140dc1 in 11 min 8 s.
 
 5. Views
 ========
