@@ -16,14 +16,21 @@ set tool_options(clock_tree) {-max_skew 0.25 -latency_as_skew}
 # Global route
 # ----------------------------------------------------------------------------
 # laypnr's global route ends without an error when the overflow is only over
-# the adjusted capacity, and gives it in GRT-9010, so the count is read from
-# the log of the call.
+# the adjusted capacity, and gives it in GRT-9010. With -allow_congestion it
+# also ends on overflow beyond the real tracks, and then gives only GRT-0115
+# and the overflow in the last column of the Total line of its final
+# congestion report. The count is the larger of the two, and a log without
+# that report is an error rather than a zero.
 proc route_overflow {log} {
-    set found [regexp -all -inline {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks} $log]
-    if {[llength $found] == 0} {
-        return 0
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+    if {[llength $totals] == 0} {
+        error "the global route's log holds no final congestion report"
     }
-    return [lindex $found end]
+    set overflow [lindex $totals end]
+    foreach {line tracks} [regexp -all -inline {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks} $log] {
+        set overflow [expr {max($overflow, $tracks)}]
+    }
+    return $overflow
 }
 
 # ----------------------------------------------------------------------------
