@@ -249,10 +249,18 @@ def read_rows(path):
 def read_settings(path):
     settings = {}
     with open(path) as text:
-        for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        content = text.read()
+    for line in content.splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    plans = re.findall(r"^set macro_plan \{\n(.*?)^\}", content, re.M | re.S)
+    if plans:
+        words = plans[-1].split()
+        if len(words) % 5:
+            raise ValueError("macro_plan in %s is not in fives" % path)
+        orients = {"R0": "N", "MX": "FS"}
+        settings["macro_plan"] = [(words[i], words[i + 1], orients[words[i + 4]]) for i in range(0, len(words), 5)]
     return settings
 
 
@@ -300,7 +308,7 @@ def find_macro(components, leaf, master):
             if component["master"] == master and pattern.search(name)]
 
 
-def check_utilization(result, scan_def, sizes, cell_area_floor):
+def check_utilization(result, scan_def, sizes, cell_area_floor, settings):
     units, _ = read_header(scan_def)
     components = read_components(scan_def)
     cell_area = 0.0
@@ -320,14 +328,42 @@ def check_utilization(result, scan_def, sizes, cell_area_floor):
     site_height = sizes.get("CoreSite", (0.48, 3.78))[1]
     core_area = (xs1 - xs0) / units * ((ys1 - ys0) / units + site_height)
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    result.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+    target = 100.0 * float(settings.get("target_utilization", TARGET_UTILIZATION / 100.0))
+    result.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
                   "%.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.0f"
-                  % (utilization, cell_area, macro_area, core_area, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+                  % (utilization, cell_area, macro_area, core_area, target, UTILIZATION_TOLERANCE))
+
+    # A frozen core must be the one placed, on the site and row grid
+    frozen = settings.get("frozen_core", "").split()
+    if len(frozen) == 2:
+        width = (xs1 - xs0) / units
+        height = (ys1 - ys0) / units + site_height
+        site_width = sizes.get("CoreSite", (0.48, 3.78))[0]
+        aligned = all(abs(value / pitch - round(value / pitch)) < 1e-6
+                      for value, pitch in ((width, site_width), (height, site_height)))
+        result.expect(abs(width - float(frozen[0])) < 0.005 and abs(height - float(frozen[1])) < 0.005 and aligned,
+                      "frozen core", "rows span %.2f x %.2f um, frozen %s x %s um, %s the site and row grid"
+                      % (width, height, frozen[0], frozen[1], "on" if aligned else "off"))
+
+
+def check_outline(result, die, units, settings):
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    aspect = width / height
+    bounds = settings.get("aspect_range", "").split()
+    if len(bounds) == 2:
+        low, high = float(bounds[0]), float(bounds[1])
+        result.expect(low <= aspect <= high, "aspect ratio",
+                      "die %.2f x %.2f um (%.0f um2), aspect ratio %.3f, range %.1f to %.1f"
+                      % (width, height, width * height, aspect, low, high))
+    else:
+        result.expect(True, "aspect ratio", "die %.2f x %.2f um (%.0f um2), aspect ratio %.3f, no range set"
+                      % (width, height, width * height, aspect))
 
 
 def check_macros(result, components, units, settings, sizes):
     halo = float(settings.get("macro_halo", "0")) * units
-    for leaf, master, orient in MACRO_PLAN:
+    for leaf, master, orient in settings.get("macro_plan", MACRO_PLAN):
         found = find_macro(components, leaf, master)
         if len(found) != 1:
             result.expect(False, "macro " + leaf, "%d instances of %s match" % (len(found), master))
@@ -526,7 +562,8 @@ def main():
     components = read_components(args.def_file)
     pins = read_pins(args.def_file)
 
-    check_utilization(result, args.scan_def, sizes, args.cell_area)
+    check_utilization(result, args.scan_def, sizes, args.cell_area, settings)
+    check_outline(result, die, units, settings)
     check_macros(result, components, units, settings, sizes)
     check_keepouts(result, components, units, sizes, read_blockages(args.def_file))
     check_pins(result, pins, die)

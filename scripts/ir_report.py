@@ -263,7 +263,7 @@ def fill_gaps(grid):
     return values
 
 
-def write_png(path, image):
+def write_png(path, image, software="scripts/ir_report.py"):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
     def chunk(kind, data):
@@ -272,7 +272,7 @@ def write_png(path, image):
     with open(path, "wb") as png:
         png.write(b"\x89PNG\r\n\x1a\n")
         png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"tEXt", b"Software\0scripts/ir_report.py"))
+        png.write(chunk(b"tEXt", b"Software\0" + software.encode()))
         png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         png.write(chunk(b"IEND", b""))
 
