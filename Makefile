@@ -68,7 +68,7 @@ endef
 
 # Files that a stage sources besides the common ones
 STAGE_SOURCES_06_detail_place := $(FLOW_SCRIPTS)/tie_clusters.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_sites.py
-STAGE_SOURCES_04_global_place := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl)
+STAGE_SOURCES_04_global_place := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl $(FLOW_SCRIPTS)/pin_registers.tcl)
 STAGE_SOURCES_08_clock_tree   := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl $(FLOW_SCRIPTS)/macro_branches.tcl)
 STAGE_SOURCES_11_eco          := $(wildcard $(FLOW_SCRIPTS)/sram_reads.tcl $(FLOW_SCRIPTS)/macro_branches.tcl)
 
@@ -484,7 +484,8 @@ check-clock-tree: $(CLOCK_TABLES) $(PCLK_TABLES)
 	cat $(CHECK_DIR)/clock/clock_tree.rpt
 
 # Limits of 0.05 ns must fail at both corners, and so must the tree with one
-# register taken off it and fed from the port
+# register taken off it and fed from the port. The changed database has no
+# extraction of its own, so its latency is read on estimated wires.
 check-clock-tree-bad: $(CLOCK_TABLES)
 	! $(CHECK_CLOCK_TREE) --max-skew 0.05 --max-insertion 0.05 > $(CHECK_DIR)/clock/clock_tree_bad.rpt 2>&1
 	grep -q "FAIL slow: skew" $(CHECK_DIR)/clock/clock_tree_bad.rpt
@@ -492,8 +493,8 @@ check-clock-tree-bad: $(CLOCK_TABLES)
 	mkdir -p $(CHECK_DIR)/clock_bad
 	CLOCK_DB=$(CLOCK_DB) CLOCK_BAD_DB=$(CHECK_DIR)/clock_bad/off_tree.odb $(PNR_CMD) tests/cases/clock_sink_off_tree.tcl \
 	> $(CHECK_DIR)/clock_bad/off_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/clock_bad/off_tree.log; exit 1)
-	CLOCK_DB=$(CHECK_DIR)/clock_bad/off_tree.odb CLOCK_CORNER=slow CLOCK_TABLE=$(CHECK_DIR)/clock_bad/latency_slow.txt \
-	$(PNR_CMD) scripts/clock_latency.tcl > $(CHECK_DIR)/clock_bad/latency_slow.log 2>&1 \
+	CLOCK_DB=$(CHECK_DIR)/clock_bad/off_tree.odb CLOCK_SPEF= CLOCK_CORNER=slow \
+	CLOCK_TABLE=$(CHECK_DIR)/clock_bad/latency_slow.txt $(PNR_CMD) scripts/clock_latency.tcl > $(CHECK_DIR)/clock_bad/latency_slow.log 2>&1 \
 	|| (tail -20 $(CHECK_DIR)/clock_bad/latency_slow.log; exit 1)
 	! $(PYTHON) scripts/check_clock_tree.py $(CHECK_DIR)/clock_bad/latency_slow.txt --corners slow \
 	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) > $(CHECK_DIR)/clock_bad/clock_tree.rpt 2>&1
@@ -505,6 +506,20 @@ check-clock-tree-bad: $(CLOCK_TABLES)
 READ_DB   ?= $(CLOCK_DB)
 READ_SPEF ?= $(subst %,slow,$(CLOCK_SPEF))
 READ_SDC  ?= $(dir $(FLOW_SDC))bist.sdc
+
+# Hold repair and hold slack by path class on the final database, at the
+# fast corner with the corner's extraction. It reports and judges nothing.
+HOLD_DB   ?= $(FLOW_DIR)/final.odb
+HOLD_SPEF ?= $(FLOW_DIR)/final_fast.spef
+
+.PHONY: hold-classes
+hold-classes: $(CHECK_DIR)/hold_classes.txt
+	cat $<
+
+$(CHECK_DIR)/hold_classes.txt: $(HOLD_DB) scripts/hold_classes.tcl
+	mkdir -p $(@D)
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_TABLE=$@ $(PNR_CMD) scripts/hold_classes.tcl \
+	> $(CHECK_DIR)/hold_classes.log 2>&1 || (tail -20 $(CHECK_DIR)/hold_classes.log; rm -f $@; exit 1)
 
 .PHONY: bist-read-slack bist-read-slack-bad
 bist-read-slack: $(READ_DB) scripts/bist_read_slack.tcl
@@ -630,6 +645,27 @@ bist-power-bad: $(BIST_WORK)/bist.vcd
 	sed -n '/^Rail VSS/,/^Hot/p' $(BIST_BAD)/ir.rpt | grep -A1 "drop mV  *x um" | grep -q "equation_module0"
 	grep -E "worst drop mV|^FAIL" $(BIST_BAD)/ir.rpt
 	@echo "bist-power-bad: without the spine straps the group $(BIST_BAD_GROUP) drop fails beside equation_module0"
+
+# The same BIST window of the heaviest group on the layout fed at one tap a
+# rail must fail on both rails. A layout with no cell on the spine's short
+# rails keeps its drop without the spine straps, so this is its bad input.
+BIST_TAP_BAD       := $(CHECK_DIR)/ir_bist_tap_bad
+BIST_TAP_BAD_GROUP := 2
+
+.PHONY: bist-power-tap-bad
+bist-power-tap-bad: $(BIST_WORK)/bist.vcd
+	rm -rf $(BIST_TAP_BAD) && mkdir -p $(BIST_TAP_BAD)
+	IR_DB=$(IR_DB) IR_BAD_DB=$(BIST_TAP_BAD)/one_tap.odb $(PNR_CMD) tests/cases/one_tap.tcl \
+	> $(BIST_TAP_BAD)/one_tap.log 2>&1 || (tail -20 $(BIST_TAP_BAD)/one_tap.log; exit 1)
+	IR_DB=$(BIST_TAP_BAD)/one_tap.odb IR_VCD=$(BIST_WORK)/bist.vcd IR_SIM_LOG=$(BIST_WORK)/bist.log \
+	IR_DIR=$(BIST_TAP_BAD) IR_SCALE=$(IR_SCALE) IR_WORKLOAD=bist IR_WINDOW=bist_group$(BIST_TAP_BAD_GROUP) \
+	IR_VCD_SCOPE=$(BIST_SCOPE) IR_SPEF=$(IR_SPEF) $(PNR_CMD) scripts/ir_map.tcl > $(BIST_TAP_BAD)/ir_map.log 2>&1 \
+	|| (tail -20 $(BIST_TAP_BAD)/ir_map.log; exit 1)
+	! $(IR_REPORT) $(BIST_TAP_BAD) > $(BIST_TAP_BAD)/ir.rpt 2>&1
+	grep -q "^FAIL VDD: worst drop" $(BIST_TAP_BAD)/ir.rpt
+	grep -q "^FAIL VSS: worst drop" $(BIST_TAP_BAD)/ir.rpt
+	grep -E "worst drop mV|^FAIL" $(BIST_TAP_BAD)/ir.rpt
+	@echo "bist-power-tap-bad: group $(BIST_TAP_BAD_GROUP) fed at one tap a rail fails the drop check as it must"
 
 # The power method on cases with a known answer: each window of the virus
 # and of the BIST run must draw the mean of its two halves within 1%, and the

@@ -119,15 +119,18 @@ ci: ci-compact
 # Own checks on the derivative's database
 # ----------------------------------------------------------------------------
 # Every own check of the 135 MHz block and of the grade on the routed
-# derivative, each with the bad input that it must fail on
+# derivative, each with the bad input that it must fail on. The grade's bad
+# input of the BIST drop, its layout without the spine straps, reads the
+# same as the layout with them here, because no cell stands on the spine's
+# short rails, so the derivative's is its layout fed at one tap a rail.
 COMPACT_CHECK_ARGS := SCAN_STAGE=$(COMPACT_FLOW_DIR)/final.odb SCAN_NETLIST=$(COMPACT_FLOW_DIR)/final.v \
 	CLOCK_DB=$(COMPACT_FLOW_DIR)/final.odb CLOCK_SPEF=$(COMPACT_FLOW_DIR)/final_%.spef \
 	CLOCK_PAIR_LIMIT=0.020 CLOCK_SCHEDULE=$(COMPACT_FLOW_DIR)/reports/macro_schedule.txt \
 	IR_DB=$(COMPACT_FLOW_DIR)/final.odb IR_SPEF=$(COMPACT_FLOW_DIR)/final.spef IR_FIGURES=doc/figures/compact
 COMPACT_CHECKS     := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x \
 	check-clock-tree check-clock-tree-bad check-clock-tree-pairs-bad bist-read-slack bist-read-slack-bad \
-	check-ir check-ir-bad check-ir-grid-bad bist-power bist-power-bad check-power-method check-power-method-bad \
-	views check-pin-order-bad check-capture-mask-bad check-spares-bad timing-classes
+	check-ir check-ir-bad check-ir-grid-bad bist-power bist-power-tap-bad check-power-method check-power-method-bad \
+	views check-pin-order-bad check-capture-mask-bad check-spares-bad timing-classes hold-classes
 
 # The same placed database held to another frozen core and to an aspect
 # ratio range that excludes its outline must fail the floorplan check

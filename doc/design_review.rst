@@ -583,3 +583,70 @@ combined memory, is compared with the virus (``make bist-power`` on the grade). 
 nanoseconds, and after uncertainty the capture inputs leave 3.15 ns and the link outputs 2.75 ns (sign-off's sdc
 and slack checks of the grade). The tree keeps its depth (fanout 8 over 5,610 sinks, 2.3 mm from the clock pin), so
 the derate on the read paths is given back by the shared branches, not by a shallower tree.
+
+7. Compact outline (release 1.4)
+================================
+
+A reading of the plan of the compact outline as first written, made against the requirements, the specification's
+floorplan section, the records of the global route's overflow, the drop and the grade's closure, and the SRAM LEFs,
+found the four cases below. The first wording set the outline by a starting utilization of 60% (about 2,103 x
+1,402 um of core, a die of at most 3,130,000 um2). The plan was corrected for each (plan, section 12.3). The runs
+named are the floorplan trials t1 to t12 (``runs/19_compact_trials.rst``) and the closure runs C1 to C6
+(``runs/20_compact_closure.rst``); C6 is the layout of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CO-1
+     - At 2,103.36 um the two macro columns and the spine leave 374.4 um east of them, and ``cap_combined`` is
+       416.64 um wide, so it overlaps ``cap_module5``. Fitting it with its halos closes the north-south passage
+       across R2 from about 255 to about 98 um, for about 600 nets.
+     - high
+     - The width follows the macro plan. The compact plan (plan B) moves ``cap_combined`` to R6, east of the
+       coefficient memory, facing north into the east logic column, so the whole column is open across R1 and R2.
+       Each trial's floorplan check holds the macros apart with their halos. 1.2's plan (plan A) can only narrow its
+       corridor: at 2,240.16 um its passage is 254.6 um (t1).
+     - Trials t1 to t12, floorplan check (49 checks each) and route use of the passage: in C6's outline 159.7 +
+       451.5 um between the macros, Metal4 used at 0.451 at the busiest height after the tree (t12), against 0.767
+       in 1.2
+   * - CO-2
+     - The rows take 790.9 um of the 1,402.4 um core, leaving 611.5 um of channel for 2,432 nets, 24% above the
+       usable tracks by the specification's count, and about the density at which 1.2's placement overflowed.
+     - high
+     - The outline was chosen from trials placed and routed globally before and after the tree. The channel heights
+       come from the global route's peak use of Metal3 and Metal5 across each channel in 1.2 (CH2 the busiest, at
+       0.906), and N0 was then sized for its cells as well (C4). The locked goal is at most 3,300,000 um2.
+     - t1 to t12: overflow before and after the tree and the use of each channel; t8 and t12 route with none.
+       Release outline 3,248,251 um2, channels' Metal5 peak use across their height 0.723 to 0.870 after the tree
+       (t12). The aim of about 3.13 mm2 was not reached (t9, t10 stopped in the tree stage; t2, t5, t11 overflowed)
+   * - CO-3
+     - With the LEF's via resistance, 1.2 drops 19.3 mV for the virus, 18.63 mV for BIST group 2 and 23.22 mV for
+       group 3 at 1.25 times. Denser logic raises the local current by up to about 31%.
+     - medium
+     - The grid starts from the grade's (4.0 um TopMetal1 and TopMetal2 straps, spine straps beside the equation
+       memories), and every trial and closure run is solved for the virus and each BIST group. The spine is closed
+       to cells across every pair of macro rows, where its rails are short (C1's groups 1 and 2 failed there at
+       27.80 and 28.12 mV), and the TopMetal2 straps, which carry no signal, are 8.0 um wide (C6). No local strap
+       was added in a channel.
+     - ``make compact-checks`` on C6: ``check-ir`` and ``bist-power`` at 1.25 times, with the LEF's via
+       resistance, figures in ``runs/ir_compact.rst``; ``bist-power-bad`` fails without the spine straps
+   * - CO-4
+     - A core sized by the utilization rule moves with the netlist: 602,000 um2 of cells would give a die over the
+       goal, while two netlists of the same RTL have differed by 0.2%.
+     - medium
+     - The chosen outline is frozen in the derivative's settings as a core on the site and row grid, 2,180.16 x
+       1,409.94 um (4,542 sites, 373 rows), and the floorplan check reports the starting utilization (57.6%) and
+       the aspect ratio (1.518) against it.
+     - ``make compact-check-floorplan`` (frozen core, aspect ratio 1.4 to 1.6, utilization within a point);
+       ``make check-floorplan-outline-bad`` fails on another core and a range without the outline
+
+The lesser points of the same reading are covered as follows. The grid of 1.1 has no Metal5 straps over logic, so
+narrowing them frees nothing, and the plan no longer offers it. CH2 keeps at least the 181 um that the 87 APB pins
+take at 2.1 um (216.6 um as placed). The north pins keep the order and edges of 1.2, at the pitch that each column
+gives, which sign-off's frozen check holds against the 1.2 database.

@@ -451,6 +451,49 @@ cells, are shown below with the same orientation. Both are drawn by ``make pictu
 .. image:: figures/routed.png
    :width: 600
 
+9.3 Compact outline of release 1.4
+----------------------------------
+
+Release 1.4, ``dpd_adapt_compact``, is the block of release 1.2 in a smaller outline. Its ports, pin edges and pin
+order, macros and their orientations by row, modes, scan structure, layers, spare and decap rules and supply taps
+follow sections 9.1, 9.2 and 10, with the differences below. The outline was chosen from placed and globally routed
+trials (the run records, the floorplan trials t1 to t11), not from the utilization rule, and is frozen in the
+derivative's settings as a core on the site and row grid.
+
+==========================================  ===============================  ===============================
+Figure                                      Release 1.2                      Release 1.4
+==========================================  ===============================  ===============================
+Core                                        2,260.32 x 1,508.22 um           2,180.16 x 1,409.94 um
+Die                                         2,300.64 x 1,561.14 um           2,220.48 x 1,462.86 um
+Die area                                    3,591,621 um2                    3,248,251 um2 (9.6% less)
+Aspect ratio of the die                     1.474                            1.518
+Starting utilization                        51.9%                            57.6% of the frozen core
+Channels N0, CB, CH2, S0                    126.2, 264.1, 207.6, 119.5 um    110.4, 230.1, 216.7, 61.9 um
+Passage across R1 and R2, between macros    159.7 + 115.0 um                 159.7 + 451.5 um
+==========================================  ===============================  ===============================
+
+The width of 1.2's core is set by its two macro columns, the spine and ``cap_combined`` with the corridor beside it
+in R2's east slot, because that corridor is the east half of the north-south passage across R1 and R2. The compact
+plan moves ``cap_combined`` to R6, east of the coefficient memory and flush with the core's east edge, in MX, so
+that its pins face north into the east logic column. The whole east logic column is then open across R1 and R2,
+and the core narrows by 80 um while the passage widens. The combined write bus runs down that column from the pin
+registers to R6, and the memory's read registers sit at its pins.
+
+The heights of CB, CH2 and S0 come from the global route's peak use of Metal3 and Metal5 across each channel in
+release 1.2, at about the headroom of its busiest channel (CH2, 0.906 after the tree). CH2 keeps room for the 87 APB
+pins at 2.1 um. N0 is sized for its cells as well: it holds the capture pin registers, the write stages and R1's read
+registers, about 125,000 um2 in both releases, at about half of its rows' area. The rows and their strap gaps keep
+their 790.9 um.
+
+The compact floorplan adds three rules. The capture pin registers are placed under their pins in the eight top
+rows of N0 before global placement and held there while the rest is placed, so that every capture input is a short
+wire (section 8). The spine is closed to cells across every pair of macro rows and their halos, where its rails are
+cut short by the halos on both sides and fed only from the straps that cross it. A gap narrower than 120 um between
+two macros of one row is closed to cells. The taps stand at the heights of N0 and CB on the west and east edges and
+at the middle of the south edge, as in 1.2, moved with the outline. The grid starts from that of release 1.3, with TopMetal1
+straps 4.0 um wide and two TopMetal1 pairs over the spine beside the equation memories, and its TopMetal2 straps,
+which carry no signal, are 8.0 um wide.
+
 10. Power grid
 ==============
 

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =======================================
-Release 1.4: floorplan trials, t1 to t11
+Release 1.4: floorplan trials, t1 to t12
 =======================================
 
 1. What release 1.2 uses
@@ -77,15 +77,22 @@ t6     B     2,180.16 x        3,181,104     1.550   2        2, 0, 0     +0.452
              1,379.70          (11.4%)
 t7     B     2,160.48 x        3,152,910     1.536   2        --          +0.352    --             rejected
              1,379.70          (12.2%)
-t8     B     2,180.16 x        3,181,104     1.550   0        0, 0, 0     +0.447    21.82 / 18.20  **frozen**
-             1,379.70          (11.4%)
+t8     B     2,180.16 x        3,181,104     1.550   0        0, 0, 0     +0.447    21.82 / 18.20  frozen, then N0
+             1,379.70          (11.4%)                                                             too small (C4)
 t9     B     2,160.48 x        3,152,910     1.536   0        tree        +0.509    --             rejected
              1,379.70          (12.2%)                        stopped
 t10    B     2,140.32 x        3,124,029     1.522   0        tree        +0.554    --             rejected
              1,379.70          (13.0%)                        stopped
 t11    B     2,100.00 x        3,066,265     1.494   50       --          -0.214    --             rejected
              1,379.70          (14.6%)
+t12    B     2,180.16 x        3,248,251     1.518   0        0, 0, 0     +0.655    33.31 / 31.02  **frozen**
+             1,409.94          (9.6%)
 =====  ====  ================  ============  ======  =======  ==========  ========  =============  ==================
+
+Trial t12 is t8 with N0 30.24 um taller, run after the closure runs found N0 too small for its cells (C4 in the
+closure record). It has the derivative's later floorplan rules: the capture pin registers under their pins and the
+spine closed to cells across every row pair. Its virus drop before the tree sits on a lane's clock gate (33.31 mV)
+and is 20.20 mV at the next cell; its BIST groups read at most 19.01 / 15.01 mV (group 3).
 
 Every trial's floorplan check passed (49 checks, macros apart with their halos, the frozen core on the site and
 row grid, aspect ratio within 1.4 to 1.6). "--" marks a figure that was not taken: t2, t3, t5, t7 and t11 were
@@ -144,24 +151,28 @@ taken further.
 4. The frozen outline
 =====================
 
-The derivative's settings freeze t8: a core of 2,180.16 x 1,379.70 um (4,542 sites by 365 rows) in a die of
-2,220.48 x 1,432.62 um, 3,181,104 um2, 11.4% below 1.2's 3,591,621 um2 and under the goal of 3,300,000 um2, with an
-aspect ratio of 1.550. The channels are N0 80.0, CB 229.7, CH2 216.3 and S0 61.6 um (as placed, 80.2, 230.1,
-216.6 and 61.9 um). The netlist of the trials starts at 58.9% of the core (599,583 um2 of cells and 1,170,741 um2
-of macros). The aim of about 3.13 mm2 was missed: the plan routes there at placement (t10) but its tree stage did
-not complete in the two trials that reached it, and below 2,160 um the west die edge overflows.
+The derivative's settings first froze t8, the narrowest core of the trials whose global route had no overflow
+before and after the tree. Its channels had been sized from the route's use alone, and the closure runs showed that
+N0 then held its cells at 0.71 of its rows' area, too densely for the last repairs (C4). The settings now freeze
+t12: the core of t8 with N0 eight rows taller, 2,180.16 x 1,409.94 um (4,542 sites by 373 rows) in a die of
+2,220.48 x 1,462.86 um, 3,248,251 um2, 9.6% below 1.2's 3,591,621 um2 and under the goal of 3,300,000 um2, with an
+aspect ratio of 1.518. The channels are N0 110.2, CB 229.7, CH2 216.3 and S0 61.6 um (as placed 110.4, 230.1, 216.7
+and 61.9 um). The netlist starts at 57.6% of the core (599,583 um2 of cells and 1,170,741 um2 of macros). After the
+tree every channel's Metal5 peak use across its height is under 1.2's 0.906: N0 0.770, CB 0.870, CH2 0.869, S0 0.723.
+The aim of about 3.13 mm2 was missed: plan B routes there at placement (t10) but its tree stage did not complete in
+the two trials that reached it, below 2,160 um the west die edge overflows, and N0 needs its 30 um.
 
 The congestion maps of the chosen trial and of the best rejected one after the tree are
-``doc/figures/compact_trial_t8.png`` and ``doc/figures/compact_trial_t1.png``: use against capacity of Metal3 and
+``doc/figures/compact_trial_t12.png`` and ``doc/figures/compact_trial_t1.png``: use against capacity of Metal3 and
 Metal5 on the left and of Metal2 and Metal4 on the right, from blue (free) to red (full), magenta over capacity.
 The macros read full on Metal2 to Metal4, whose tracks they block.
 
-The placed timing of t8 by class at the slow corner (``make timing-classes`` on the trial): SRAM reads +1.321 ns,
-SRAM inputs +3.530 ns, lane products +0.706 ns, lane sums +0.704 ns, the rest +0.801 ns. The drops on the placed
-database read 21.82 mV (VDD) and 18.20 mV (VSS) for the virus at 1.25 times, and at most 12.90 / 14.10 mV for a
-BIST group (group 1). The virus's two worst points are the lanes' clock gate cells, which before the tree drive
-every clock pin of their lane and so draw a current that the tree later spreads over its buffers. The next point is
-17.98 mV. The final figures are in the closure and drop records.
+The placed timing of t12 by class at the slow corner (``make timing-classes`` on the trial): SRAM reads +1.321 ns,
+SRAM inputs +2.564 ns, lane products +0.716 ns, lane sums +0.707 ns, the rest +0.722 ns. That of t8 was +1.321,
++3.530, +0.706, +0.704 and +0.801 ns. On a placed database the virus's worst points are the lanes' clock gate cells,
+which before the tree drive every clock pin of their lane and so draw a current that the tree later spreads over
+its buffers (t8: 21.82 mV at a clock gate, 17.98 mV at the next cell). The final figures are in the closure and drop
+records.
 
 5. Not checked
 ==============
