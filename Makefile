@@ -151,7 +151,9 @@ VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)
 	$(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(model).lib) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
-CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py
+# The tap centres of an outline other than 1.2's come from a file
+TAP_CENTRES         ?=
+CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py $(if $(TAP_CENTRES),--tap-centres $(TAP_CENTRES))
 MACRO_MASTERS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CAPTURE_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)

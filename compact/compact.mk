@@ -20,7 +20,7 @@ COMPACT_FLOW_DIR  := $(COMPACT_DIR)/flow
 COMPACT_ARGS = BUILD=$(COMPACT_DIR) FLOW_SCRIPTS=$(COMPACT_COPY)/flow \
 	RTL_SOURCES="$(ECO_RTL)" SDC_FILES="$(COMPACT_SDC_FILES)" \
 	SYNTH_SDC=$(COMPACT_COPY)/constraints/flow.sdc FLOW_SDC=$(COMPACT_COPY)/constraints/flow.sdc \
-	BENCH_DESIGN=$(COMPACT_DESIGN)
+	BENCH_DESIGN=$(COMPACT_DESIGN) TAP_CENTRES=compact/tap_centres.txt
 
 .PHONY: compact-sources
 
@@ -138,16 +138,27 @@ COMPACT_CHECKS     := check-floorplan check-floorplan-bad check-scan check-scan-
 
 check-floorplan-outline-bad: compact-sources $(COMPACT_FLOW_DIR)/06_detail_place.odb
 	mkdir -p $(COMPACT_DIR)/tests
-	sed -e 's/^set frozen_core .*/set frozen_core         {2180.64 1379.70}/' \
+	sed -e 's/^set frozen_core .*/set frozen_core         {2180.64 1409.94}/' \
 	  -e 's/^set aspect_range .*/set aspect_range        {1.3 1.5}/' \
 	  $(COMPACT_COPY)/flow/settings.tcl > $(COMPACT_DIR)/tests/outline_settings.tcl
 	! $(PYTHON) scripts/check_floorplan.py --settings $(COMPACT_DIR)/tests/outline_settings.tcl \
 	  --scan-def $(COMPACT_FLOW_DIR)/03_scan_swap.def --chains $(COMPACT_FLOW_DIR)/scan_chains.txt \
 	  --def $(COMPACT_FLOW_DIR)/06_detail_place.def > $(COMPACT_DIR)/tests/outline.log 2>&1
-	grep -q "^FAIL  frozen core: rows span 2180.16 x 1379.70 um, frozen 2180.64 x 1379.70 um" $(COMPACT_DIR)/tests/outline.log
-	grep -q "^FAIL  aspect ratio: .* aspect ratio 1.550, range 1.3 to 1.5" $(COMPACT_DIR)/tests/outline.log
+	grep -q "^FAIL  frozen core: rows span 2180.16 x 1409.94 um, frozen 2180.64 x 1409.94 um" $(COMPACT_DIR)/tests/outline.log
+	grep -q "^FAIL  aspect ratio: .* aspect ratio 1.518, range 1.3 to 1.5" $(COMPACT_DIR)/tests/outline.log
 	test "$$(grep -c '^FAIL' $(COMPACT_DIR)/tests/outline.log)" = 2
 	@echo "check-floorplan-outline-bad: another frozen core and a range without the outline fail the check as they must"
+
+# The derivative's pin table held to the tap centres of 1.2 must fail
+.PHONY: check-pin-order-taps-bad
+
+check-pin-order-taps-bad: compact-sources
+	$(MAKE) $(COMPACT_ARGS) $(COMPACT_DIR)/views/$(TOP)_pins.txt
+	mkdir -p $(COMPACT_DIR)/tests
+	! $(PYTHON) scripts/check_pin_order.py $(COMPACT_DIR)/views/$(TOP)_pins.txt > $(COMPACT_DIR)/tests/taps_1.2.log 2>&1
+	grep -q "^FAIL  tap centres VDD: 3 of 5 taps away" $(COMPACT_DIR)/tests/taps_1.2.log
+	grep -q "^FAIL  tap centres VSS: 3 of 5 taps away" $(COMPACT_DIR)/tests/taps_1.2.log
+	@echo "check-pin-order-taps-bad: the taps held to the centres of 1.2 fail the check as they must"
 
 .PHONY: compact-checks signoff-1.4
 
@@ -156,6 +167,7 @@ compact-checks: compact-sources
 	rm -rf $(COMPACT_DIR)/checks; \
 	for check in $(COMPACT_CHECKS); do $(MAKE) $(COMPACT_ARGS) $(COMPACT_CHECK_ARGS) $$check || status=1; done; \
 	$(MAKE) check-floorplan-outline-bad || status=1; \
+	$(MAKE) check-pin-order-taps-bad || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

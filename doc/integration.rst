@@ -502,7 +502,38 @@ them, and both clock pins of a macro share one net. The chip's ``clk`` tree sees
 its timing models. The firmware sequence of section 10 is unchanged. Firmware that counts time in ``clk`` cycles
 needs no change; one that waits a fixed time for an update can wait 271.5 us in place of 301.7 us.
 
-12. Not checked
+12. The compact outline
+=======================
+
+The compact outline ``dpd_adapt_compact`` (release 1.4) is the block of release 1.2 in a smaller die. Its function,
+registers, INFO revision 2, ports, pin edges and pin order, modes, clocks and port budgets are those of release 1.2,
+and sign-off's frozen check holds its ports and pin order to the 1.2 database, so sections 1 to 10 serve it with the
+differences in the table below. Its views are built by ``make compact-views`` in ``build/compact/views``.
+
+=========================================  ====================================  ====================================
+Item                                       Release 1.2                           Release 1.4, dpd_adapt_compact
+=========================================  ====================================  ====================================
+Die                                        2,300.64 x 1,561.14 um                2,220.48 x 1,462.86 um
+North pins of modules 0 to 7               over the macro columns                the same places
+Combined output, trigger and link pins     1,759 to 2,270 um from the west       1,759 to 2,190 um, at a finer pitch
+West pins                                  centred on CB and CH2                 centred on CB and CH2, which lie
+                                                                                 lower in the smaller die
+Supply taps                                west and east at N0 and CB, south     the same rule, moved with the
+                                           middle                                outline
+``cap_combined``                           R2, east slot, R0                     R6, east of the coefficient
+                                                                                 memory, MX
+``clk`` insertion delay, slow and fast     2.343 and 0.998 ns (1.1)              2.140 and 0.993 ns
+Virus power (typical corner)               103.3 mW                              103.7 mW
+TopMetal2 straps                           2.2 um                                8.0 um, taps in the same rule
+Worst drop at 1.25 times, virus            19.30 mV VDD (LEF vias)               21.39 mV VDD
+Worst BIST drop at 1.25 times its power    23.22 mV VDD (group 3)                21.31 mV VSS (group 3)
+=========================================  ====================================  ====================================
+
+The macro clock pins hang on tree nets above each macro's read registers, 0.13 to 0.35 ns ahead of them, as in the
+grade, and both clock pins of a macro share one net. The chip reads the block's pin places, insertion delay and
+timing from its views. The firmware sequence of section 10 is unchanged.
+
+13. Not checked
 ===============
 
 The following were not checked on the final layout, or only in part:

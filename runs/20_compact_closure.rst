@@ -30,7 +30,8 @@ C4     branch bound from the 0.99 quantile of the     (+0.336)  (-0.024) (20 ove
        estimated register arrivals                                                  (FAIL)
 C5     N0 30.24 um taller (outline of trial t12)      +0.518    +0.088   0 over      0.446    23.15 / 21.40  group 3 20.90 /
                                                                                                              21.20
-C6     TopMetal2 straps 8.0 um wide                   see section 7
+C6     TopMetal2 straps 8.0 um wide                   +0.591    +0.088   0 over       0.430    21.39 / 20.08  group 3 20.50 /
+                                                                                                             21.31
 =====  =============================================  ========  =======  ==========  =======  =============  ================
 
 Figures in parentheses are the flow's own final report, for runs that were not taken to sign-off's groups.
@@ -119,3 +120,53 @@ The grid's TopMetal2 straps carry no signal, so the next run widens them from 4.
 resistance along the path from the east and west taps to the middle of the die without taking a signal track. The
 taps keep their places. A build of C5 with only that change (made from a copy of the scripts under
 ``build/compact_c6``) read 21.40 mV on VDD and 20.10 mV on VSS for the virus, 1.75 and 1.30 mV less.
+
+7. C6: the release layout
+=========================
+
+C6 is C5 with the TopMetal2 straps 8.0 um wide, built by ``make compact-gds`` from commit 09e9fc0. It routed
+with no overflow in every global route and no violation of the detailed router, and its ``final.def`` (SHA-256
+a61cd4445fa50e40...) equals that of the trial build of the same change. The flow's final report reads +0.233 ns of
+setup and +0.089 ns of hold on its own constraints, no transition miss, 51,254 cells and 64.6% utilization.
+
+Its whole sign-off run ``full_k2`` passed every check (section 8). Setup holds by +0.591 ns at the slow corner in
+``func`` and ``bist``, limited by a lane's product stage (``operand_b[25]`` to ``lane[1]`` ``product_qi[23]``), and
+hold by +0.088 ns at the fast corner in ``shift``, limited by ``presetn`` into its synchronizer's first stage
+(+0.090 ns in ``func``, a scan input of a read register). The worst transition is 0.708 ns against 0.74 ns, at a
+capture write stage.
+
+The own clock check reads 0.430 ns of skew at the slow corner (0.232 ns fast) and 2.140 ns of insertion delay
+(0.993 ns fast). Every macro's clock pins lead its read registers by 0.132 to 0.354 ns, within 0.092 ns of their
+schedule, and both pins of each macro arrive together. The last repairs mended three leads.
+
+Hold repair, read by class at the fast corner on the flow's constraints (``make compact-hold-classes``): the table
+gives the hold cells that repair added, counted by the first endpoint behind each, and the worst hold slack of
+each class. The same reading of the 1.2 database is beside it.
+
+==============  ==========  ==========  ==============  ==============
+Class           C6 cells    1.2 cells   C6 worst ns     1.2 worst ns
+==============  ==========  ==========  ==============  ==============
+SRAM inputs     2,006       2,252       +0.181          +0.165
+Capture inputs  721         822         +0.257          +0.230
+Scan inputs     623         607         +0.089          +0.103
+Registers       588         442         +0.110          +0.107
+All             3,938       4,123
+==============  ==========  ==========  ==============  ==============
+
+The denser placement did not raise the hold repair at the SRAM inputs: their wires are shorter, and the macro
+clocks lead their registers less than in 1.2 (0.22 against 0.29 ns on the mean), so 246 fewer cells hold them. The
+register class grew by 146 cells, mostly between the capture write stages, which now sit closer together in N0.
+
+8. Whole runs of C6
+===================
+
+The first whole run, ``full_k1``, passed 29 checks and failed the drop check only::
+
+    error drop/VDD: power.sources: ['TopMetal2', 5.0, 1428.36] lies on no wire of VDD
+    error drop/VSS: power.sources: ['TopMetal2', 5.0, 1443.36] lies on no wire of VSS
+
+The derivative's sign-off configuration had been copied from the grade's with 1.2's tap centres, and the taps of
+N0 moved with the outline. With the centres of the derivative's taps (from its final DEF) the drop check passed
+alone (``--only ir``), at 0.61% (7.33 mV) against 1.6%, and the whole run ``full_k2`` with ``--record`` gave
+SIGNOFF PASS with 30 checks. The own pin-order check had the same fault, 1.2's tap centres written into it, and now
+takes the derivative's from ``compact/tap_centres.txt``.

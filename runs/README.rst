@@ -148,12 +148,52 @@ G15 and G16 with them over the whole spine, and G15 and G16 stopped in the
 tree stage. G14's whole run ``full_g4`` gave SIGNOFF PASS with 30 checks,
 and it is the layout of release 1.3.
 
+The trials and runs of the compact outline ``dpd_adapt_compact`` (release 1.4)
+are in the table below. Trials t1 to t12 went from synthesis to the global
+route after the tree (``make compact-trial TRIAL=tN``) at 4 threads, and runs
+C1 to C6 to the GDS (``make compact-gds``) at 8 threads. t1 to t11 and C1 to
+C5 ran in working trees (marked +) on top of the commit named; commit 09e9fc0
+holds the flow of C6. Setup and hold are sign-off's where the run was taken
+to its groups ("sign-off, part" and "sign-off"), the flow's own where it
+reached "final", and at placement for the trials. Overflow gives the route at
+placement and, in parentheses, the three routes after the tree.
+
+====  ========  ===============  =======  =======  ================  =====  ==========  =========================
+Run   Commit    Stage reached    WNS ns   Hold ns  Overflow          DRC    Cell um2    Record
+====  ========  ===============  =======  =======  ================  =====  ==========  =========================
+t1    afed518+  global route     +0.425   --       0 (2, 1, 1)       --     --          `19_compact_trials`_
+t2    afed518+  clock tree       -0.359   --       580               --     --          `19_compact_trials`_
+t3    afed518+  clock tree       +0.234   --       636               --     --          `19_compact_trials`_
+t4    afed518+  global route     +0.469   --       3 (8, 15, 15)     --     --          `19_compact_trials`_
+t5    afed518+  clock tree       +0.285   --       653               --     --          `19_compact_trials`_
+t6    131909e+  global route     +0.452   --       2 (2, 0, 0)       --     --          `19_compact_trials`_
+t7    131909e+  clock tree       +0.352   --       2                 --     --          `19_compact_trials`_
+t8    131909e+  global route     +0.447   --       0 (0, 0, 0)       --     --          `19_compact_trials`_
+t9    131909e+  clock tree       +0.509   --       0                 --     --          `19_compact_trials`_
+t10   131909e+  clock tree       +0.554   --       0                 --     --          `19_compact_trials`_
+t11   131909e+  clock tree       -0.214   --       50                --     --          `19_compact_trials`_
+t12   09e9fc0   global route     +0.655   --       0 (0, 0, 0)       --     --          `19_compact_trials`_
+C1    131909e+  sign-off, part   +0.411   +0.085   0 (0, 0, 0)       0      808,794     `20_compact_closure`_
+C2    ee7f09c+  final            -2.232   +0.073   --                0      828,040     `20_compact_closure`_
+C3    ee7f09c+  clock tree       --       --       0                 --     --          `20_compact_closure`_
+C4    ee7f09c+  final            +0.336   -0.024   --                0      --          `20_compact_closure`_
+C5    ee7f09c+  sign-off, part   +0.518   +0.088   0 (0, 0, 0)       0      813,633     `20_compact_closure`_
+C6    09e9fc0   sign-off         +0.591   +0.088   0 (0, 0, 0)       0      816,475     `20_compact_closure`_
+====  ========  ===============  =======  =======  ================  =====  ==========  =========================
+
+The trials marked "clock tree" were stopped in that stage, or, for t9 and t10,
+stopped on its lead check. C3 stopped on the same check. C6's whole run
+``full_k2`` gave SIGNOFF PASS with 30 checks; its first whole run ``full_k1``
+failed only its drop check, whose supply points still stood at 1.2's taps.
+
 ``signoff.csv`` is generated: ``signoff run signoff/dpd_adapt.toml --record``
 wrote it in run ``full_9`` (R24), and sign-off's record check compares later
 runs with it. The rows named ``dpd_adapt_cr1`` were written by
 ``signoff run signoff/dpd_adapt_cr1.toml --record`` in run ``full_11`` (R25),
 and those named ``dpd_adapt_150`` by ``signoff run
-signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14). Run
+signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14), and those named
+``dpd_adapt_compact`` by ``signoff run signoff/dpd_adapt_compact.toml
+--record`` in run ``full_k2`` (C6). Run
 ``full_7`` (R22) wrote the copy of release 1.0.
 
 .. _01_first_synthesis: 01_first_synthesis.rst
@@ -173,3 +213,6 @@ signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14). Run
 .. _16_grade150_trial: 16_grade150_trial.rst
 .. _17_grade150_closure: 17_grade150_closure.rst
 .. _18_release_1_3: 18_release_1_3.rst
+.. _19_compact_trials: 19_compact_trials.rst
+.. _20_compact_closure: 20_compact_closure.rst
+.. _21_release_1_4: 21_release_1_4.rst

@@ -39,6 +39,26 @@ dpd_adapt_150,setup_slack_ns,0.479672
 dpd_adapt_150,synth_cells,31442
 dpd_adapt_150,timed_endpoints,45954
 dpd_adapt_150,wire_length_um,4.21734e+06
+dpd_adapt_compact,bench_apb_wait_max,8
+dpd_adapt_compact,bench_bist_cycles,15517
+dpd_adapt_compact,bench_update_cycles,40722
+dpd_adapt_compact,bench_virus_from_ns,8370
+dpd_adapt_compact,bench_virus_link_busy_pct,75
+dpd_adapt_compact,bench_virus_ns,30844
+dpd_adapt_compact,bench_virus_to_ns,39213
+dpd_adapt_compact,cell_area_um2,816475
+dpd_adapt_compact,core_area_um2,3.07389e+06
+dpd_adapt_compact,die_area_um2,3.24825e+06
+dpd_adapt_compact,excepted_endpoints,385
+dpd_adapt_compact,exceptions,12
+dpd_adapt_compact,hold_slack_ns,0.088379
+dpd_adapt_compact,max_delays_ns,7.41
+dpd_adapt_compact,period_ns,7.41
+dpd_adapt_compact,power_mw,59.9881
+dpd_adapt_compact,setup_slack_ns,0.590944
+dpd_adapt_compact,synth_cells,31010
+dpd_adapt_compact,timed_endpoints,45950
+dpd_adapt_compact,wire_length_um,4.32716e+06
 dpd_adapt_cr1,bench_apb_wait_max,8
 dpd_adapt_cr1,bench_bist_cycles,15517
 dpd_adapt_cr1,bench_update_cycles,40722

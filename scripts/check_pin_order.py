@@ -218,8 +218,22 @@ def check_west_pitch(result, rows):
                       % (len(present), len(names), len(steps), WEST_PITCH, steps[:5]))
 
 
-def check_taps(result, rows):
-    for net, centres in TAP_CENTRES.items():
+def read_tap_centres(path):
+    centres = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or words[0] not in TAP_CENTRES:
+            raise ValueError("%s:%d: line not understood: %s" % (path, number, line.strip()))
+        centres.setdefault(words[0], []).append((float(words[1]), float(words[2])))
+    if sorted(centres) != sorted(TAP_CENTRES):
+        raise ValueError("%s lists taps of %s, not of %s" % (path, sorted(centres), sorted(TAP_CENTRES)))
+    return centres
+
+
+def check_taps(result, rows, tap_centres):
+    for net, centres in tap_centres.items():
         taps = [row for row in rows if row["name"] == net]
         counts = {edge: sum(1 for row in taps if row["edge"] == edge) for edge in TAPS_PER_EDGE}
         layers = sorted({row["layer"] for row in taps})
@@ -231,7 +245,7 @@ def check_taps(result, rows):
                                 for x, y in centres)]
         result.expect(not unmatched and len(taps) == len(centres), "tap centres %s" % net,
                       "%d of %d taps away from the listed centres %s" % (len(unmatched), len(taps), unmatched))
-    others = sorted({row["name"] for row in rows if row["name"] not in TAP_CENTRES})
+    others = sorted({row["name"] for row in rows if row["name"] not in tap_centres})
     result.expect(not others, "supply nets", "taps of other nets %s" % others)
 
 
@@ -241,7 +255,9 @@ def check_taps(result, rows):
 def main():
     parser = argparse.ArgumentParser(description="Pin order check")
     parser.add_argument("table", help="pin order table of the routed block")
+    parser.add_argument("--tap-centres", help="tap centres of another outline, a net and x and y in um a line")
     args = parser.parse_args()
+    tap_centres = read_tap_centres(args.tap_centres) if args.tap_centres else TAP_CENTRES
 
     sections = read_table(args.table)
     signal = sections["signal"]
@@ -257,7 +273,7 @@ def main():
     result.expect(not other, "other edges", "%d signal pins off the north and west edges %s" % (len(other), other[:5]))
     check_layers(result, signal)
     check_west_pitch(result, signal)
-    check_taps(result, supply)
+    check_taps(result, supply, tap_centres)
 
     result.note("Not fixed by the documents, so not checked: the spacing and x positions of the north pins, and "
                 "the heights of the two west groups.")

@@ -140,9 +140,9 @@ mode     = "func"
 # Supply taps of the grid stage, at the centres of their TopMetal2 pins: two
 # on the west and two on the east edge at the heights of N0 and CB, one on the
 # south edge. They move with the floorplan.
-sources.VDD = [["TopMetal2",    5.00, 1428.36], ["TopMetal2",    5.00,  974.76],
-               ["TopMetal2", 2295.64, 1428.36], ["TopMetal2", 2295.64,  974.76],
+sources.VDD = [["TopMetal2",    5.00, 1352.76], ["TopMetal2",    5.00,  974.76],
+               ["TopMetal2", 2215.48, 1352.76], ["TopMetal2", 2215.48,  974.76],
                ["TopMetal2", 1124.66,    5.00]]
-sources.VSS = [["TopMetal2",    5.00, 1443.36], ["TopMetal2",    5.00,  989.76],
-               ["TopMetal2", 2295.64, 1443.36], ["TopMetal2", 2295.64,  989.76],
+sources.VSS = [["TopMetal2",    5.00, 1367.76], ["TopMetal2",    5.00,  989.76],
+               ["TopMetal2", 2215.48, 1367.76], ["TopMetal2", 2215.48,  989.76],
                ["TopMetal2", 1139.66,    5.00]]
