@@ -197,8 +197,12 @@ commit cad5bac while it signed off 1.2, before it reached the derivative. cad5ba
 centres, their check, the rows of ``runs/signoff.csv`` and documents, and changes no input of the builds of 1.1,
 1.2 and the grade. It rebuilt the ``final.def`` of 1.1 (1bde775a...), of the 1.2 ECO (b6ace8ef...), of the grade
 (a7120f10...) and of the derivative (a61cd4445fa50e40...) byte for byte, and gave SIGNOFF PASS with 31 checks for
-``dpd_adapt_cr1`` and for ``dpd_adapt_150``. The derivative's part, ``make signoff-1.4``, was still running when this record was committed, and its result is
-added when it ends.
+``dpd_adapt_cr1`` and for ``dpd_adapt_150``. It then built the derivative and ran ``make signoff-1.4``: SIGNOFF PASS with 31 checks for ``dpd_adapt_compact``,
+its record check finding the figures of ``full_k2``, and every own check of ``make compact-checks`` passed, each
+bad input failing as it must. The whole ``make signoff`` took 184 min 26 s and ended with no failed part. Its views
+of the derivative equal those of section 5 byte for byte, except the GDS, which holds the date of its writing. Its
+drop check read the virus at 21.40 mV on VDD and 20.10 mV on VSS, 0.01 and 0.02 mV above the working build's run on
+the same database, and every BIST group as in section 4.
 
 7. Not checked
 ==============

@@ -40,7 +40,8 @@ BIST group 3 (equation      52.45       23.22 /   16.63 /     20.90 /     20.50 
 and coefficient memories)               20.90     18.52       21.20       21.31
 ==========================  ==========  ========  ==========  ==========  ==========  ==========
 
-The virus draws 103.71 mW on C6, against 103.31 mW on 1.2, so the denser layout draws about the same, and its
+A second run of the check on C6's database, in the fresh clone of the release record, read the virus at 21.40 /
+20.10 mV, 0.01 and 0.02 mV above the figures in the table. The virus draws 103.71 mW on C6, against 103.31 mW on 1.2, so the denser layout draws about the same, and its
 heaviest BIST group draws 70.80 mW, under the virus.
 
 3. Hot spots and their fixes
