@@ -22,7 +22,8 @@ mkdir -p "$work/in"
 # Reference without the scan outputs, which only the layout drives
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 liberty=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+masters=${SRAM_MASTERS:-RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+for macro in $masters; do
     liberty+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 libs=()

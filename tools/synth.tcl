@@ -10,6 +10,9 @@ set out_dir   $::env(SYNTH_OUT)
 set threads   $::env(THREADS)
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} {
+    set macros $::env(SRAM_MASTERS)
+}
 
 file mkdir $out_dir
 set_thread_count $threads
