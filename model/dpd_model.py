@@ -4,10 +4,14 @@
 # Bit-exact reference model of dpd_adapt
 # ============================================================================
 
+import argparse
 import sys
 
 MODULES = 8
 SAMPLES = 256
+LENGTHS = (256, 512)
+WINDOW_SAMPLES = 256
+FILL_CYCLES = 64
 MODULE_ENTRIES = 54
 COMBINER_ENTRIES = 44
 COMBINER_FIT = 8
@@ -73,7 +77,7 @@ def accumulate(a_sequence, b_sequence):
     # The specification rules out overflow, so a wider sum is a model fault.
     limit = 1 << (ACCUMULATOR_BITS - 1)
     if not (-limit <= acc_i < limit and -limit <= acc_q < limit):
-        raise ValueError("accumulator out of 34-bit range")
+        raise ValueError("accumulator out of %d-bit range" % ACCUMULATOR_BITS)
     return acc_i, acc_q
 
 
@@ -244,11 +248,17 @@ def equation_apb_address(fit, entry):
     return 0xA000 + 0x200 * fit + 8 * entry
 
 
-def capture_apb_address(stream, sample):
+def capture_apb_address(stream, sample, samples=SAMPLES):
     """Stream m < 8 is module m (drive at +0, output at +4), stream 8 the combined output."""
+    if not 0 <= sample < samples:
+        raise ValueError("sample %d outside a capture of %d" % (sample, samples))
     if stream == MODULES:
         return 0x8000 + 4 * sample
-    return 0x4000 + 0x800 * stream + 8 * sample
+
+    # Samples 256 to 511 of a module lie from 0xC000 up, so that every window of 1.2 keeps its address
+    if sample < WINDOW_SAMPLES:
+        return 0x4000 + 0x800 * stream + 8 * sample
+    return 0xC000 + 0x800 * stream + 8 * (sample - WINDOW_SAMPLES)
 
 
 # ----------------------------------------------------------------------------
@@ -260,8 +270,8 @@ def fit_passes(fit, lanes):
     return -(-entries // lanes)
 
 
-def pass_schedule(lanes, fit_mask=0x1FF):
-    """One dict per pass in update order: global pass index, fit, pass of the fit, lane to entry."""
+def pass_schedule(lanes, fit_mask=0x1FF, samples=SAMPLES):
+    """One dict per pass in update order: global pass index, fit, pass of the fit, lane to entry, cycles."""
     schedule = []
     for fit in range(COMBINER_FIT + 1):
         if not (fit_mask >> fit) & 1:
@@ -273,7 +283,8 @@ def pass_schedule(lanes, fit_mask=0x1FF):
                 entry = fit_pass * lanes + lane
                 if entry < entries:
                     lanes_used[lane] = entry
-            schedule.append({"pass": len(schedule), "fit": fit, "fit_pass": fit_pass, "lanes": lanes_used})
+            schedule.append({"pass": len(schedule), "fit": fit, "fit_pass": fit_pass, "lanes": lanes_used,
+                             "cycles": samples})
     return schedule
 
 
@@ -281,12 +292,15 @@ def entry_slot(entry, lanes):
     return entry % lanes, entry // lanes
 
 
-def update_pass_cycles(lanes):
-    return (MODULES * fit_passes(0, lanes) + fit_passes(COMBINER_FIT, lanes)) * SAMPLES
+def update_pass_cycles(lanes, fit_mask=0x1FF, samples=SAMPLES):
+    return sum(item["cycles"] for item in pass_schedule(lanes, fit_mask, samples))
 
 
-def update_cycles_bound(lanes):
-    return update_pass_cycles(lanes), update_pass_cycles(lanes) + 64
+def update_cycles_bound(lanes, fit_mask=0x1FF, samples=SAMPLES):
+    cycles = update_pass_cycles(lanes, fit_mask, samples)
+    if cycles == 0:
+        return 0, 0
+    return cycles, cycles + FILL_CYCLES
 
 
 # ----------------------------------------------------------------------------
@@ -335,17 +349,21 @@ def write_hex(path, words, bits):
 
 
 def main(arguments):
-    if len(arguments) != 3 or arguments[0] not in ("entries", "terms"):
-        sys.stderr.write("usage: dpd_model.py entries|terms CAPTURE_HEX OUTPUT_HEX\n")
-        return 2
-    capture = read_hex(arguments[1], CAPTURE_BITS)
-    if len(capture) != SAMPLES:
-        sys.stderr.write("%s: expected %d lines\n" % (arguments[1], SAMPLES))
+    parser = argparse.ArgumentParser(description="Entries or operands of a capture file.")
+    parser.add_argument("mode", choices=("entries", "terms"))
+    parser.add_argument("capture")
+    parser.add_argument("output")
+    parser.add_argument("--length", type=int, choices=LENGTHS, default=SAMPLES, help="capture length in samples")
+    options = parser.parse_args(arguments)
+
+    capture = read_hex(options.capture, CAPTURE_BITS)
+    if len(capture) != options.length:
+        sys.stderr.write("%s: expected %d lines\n" % (options.capture, options.length))
         return 1
-    if arguments[0] == "entries":
-        write_hex(arguments[2], [equation_word(entry) for entry in all_entries(capture)], 64)
+    if options.mode == "entries":
+        write_hex(options.output, [equation_word(entry) for entry in all_entries(capture)], 64)
     else:
-        write_hex(arguments[2], all_terms(capture), 240)
+        write_hex(options.output, all_terms(capture), 240)
     return 0
 
 

@@ -16,7 +16,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dpd_model as model
 
 FULL_SCALE = 32768
-CASES = ("workload", "fullscale", "taps", "virus")
+CASES = {256: ("workload", "fullscale", "taps", "virus"),
+         512: ("workload", "fullscale", "taps", "virus", "bound")}
+CASE_FOLDERS = {256: os.path.join("tests", "cases"),
+                512: os.path.join("deep512", "cases")}
 
 
 # ----------------------------------------------------------------------------
@@ -66,7 +69,7 @@ def amplifier(drive, m, rng, noise):
 # Cases
 # ----------------------------------------------------------------------------
 
-def workload_streams():
+def workload_streams(samples):
     drives = []
     outputs = []
     noise = 3e-4
@@ -74,75 +77,98 @@ def workload_streams():
         rng = random.Random(1000 + m)
 
         # One sample before the capture feeds the amplifier's memory
-        drive = band_limited_drive(rng, model.SAMPLES + 1, 0.5, 0.97)
+        drive = band_limited_drive(rng, samples + 1, 0.5, 0.97)
         drives.append([to_sample(v) for v in drive[1:]])
         outputs.append(amplifier(drive, m, rng, noise))
 
     rng = random.Random(1100)
     weights = [(0.92 + 0.01 * m) * cmath.exp(1j * 0.04 * (m - 3.5)) for m in range(model.MODULES)]
     combined = []
-    for n in range(model.SAMPLES):
+    for n in range(samples):
         total = sum(weights[m] * outputs[m][n] for m in range(model.MODULES)) / math.sqrt(model.MODULES)
         combined.append(to_sample(total + complex(rng.gauss(0, noise), rng.gauss(0, noise))))
     outputs = [[to_sample(v) for v in stream] for stream in outputs]
     return drives, outputs, combined
 
 
-def fullscale_streams():
+def fullscale_streams(samples):
     cycle = [model.to_signed(word, 16) for word in list(range(0x7FF8, 0x8000)) + [0x8000]]
 
     # Stream s is module s/2's drive (s even) or output (s odd), 16 the combined output
     def stream(s):
         i_phase = s % 9
         q_phase = (2 * s + 5 + s // 9) % 9
-        return [(cycle[(n + i_phase) % 9], cycle[(n + q_phase) % 9]) for n in range(model.SAMPLES)]
+        return [(cycle[(n + i_phase) % 9], cycle[(n + q_phase) % 9]) for n in range(samples)]
 
     drives = [stream(2 * m) for m in range(model.MODULES)]
     outputs = [stream(2 * m + 1) for m in range(model.MODULES)]
     return drives, outputs, stream(16)
 
 
-def taps_streams():
+def taps_streams(samples):
     corners = [(32767, 32767), (-32768, 32767), (-32768, -32768), (32767, -32768)]
     drives = []
     outputs = []
     for m in range(model.MODULES):
         rng = random.Random(2000 + m)
-        drive = [to_sample(v) for v in band_limited_drive(rng, model.SAMPLES, 0.5, 0.97)]
+        drive = [to_sample(v) for v in band_limited_drive(rng, samples, 0.5, 0.97)]
         drive[0] = (0, 0)
         drive[1] = (0, 0)
-        drive[254] = corners[m % 4]
-        drive[255] = corners[(m + 1) % 4]
+
+        # Full scale ends every block of 256 samples, where an 8-bit sample count would wrap
+        for block in range(samples // 256):
+            drive[256 * block + 254] = corners[(m + 2 * block) % 4]
+            drive[256 * block + 255] = corners[(m + 2 * block + 1) % 4]
         drives.append(drive)
-        outputs.append([to_sample(v) for v in band_limited_drive(rng, model.SAMPLES, 0.5, 0.97)])
+        outputs.append([to_sample(v) for v in band_limited_drive(rng, samples, 0.5, 0.97)])
     rng = random.Random(2100)
-    combined = [to_sample(v) for v in band_limited_drive(rng, model.SAMPLES, 0.5, 0.97)]
+    combined = [to_sample(v) for v in band_limited_drive(rng, samples, 0.5, 0.97)]
     return drives, outputs, combined
 
 
-def virus_words():
+def bound_streams(samples):
+    # Raw values drawn from those that convert to -2048 or to 2047, so that the low bits still toggle
+    low = [model.to_signed(word, 16) for word in range(0x8000, 0x8008)]
+    high = list(range(0x7FF8, 0x8000))
+    corners = [(low, low), (high, high), (high, low), (low, high)]
+    rng = random.Random(4000)
+
+    def stream(corner):
+        i_values, q_values = corners[corner]
+        return [(rng.choice(i_values), rng.choice(q_values)) for _ in range(samples)]
+
+    drives = []
+    outputs = []
+    for m in range(model.MODULES):
+        drives.append(stream(0))
+        outputs.append(stream(m % 4))
+    return drives, outputs, stream(0)
+
+
+def virus_words(samples):
     rng = random.Random(3000)
-    return [rng.getrandbits(model.CAPTURE_BITS) for _ in range(model.SAMPLES)]
+    return [rng.getrandbits(model.CAPTURE_BITS) for _ in range(samples)]
 
 
-def capture_words(name):
+def capture_words(name, samples):
     if name == "virus":
-        return virus_words()
+        return virus_words(samples)
     drives, outputs, combined = {"workload": workload_streams,
                                  "fullscale": fullscale_streams,
-                                 "taps": taps_streams}[name]()
+                                 "taps": taps_streams,
+                                 "bound": bound_streams}[name](samples)
     return [model.pack_capture([drives[m][n] for m in range(model.MODULES)],
                                [outputs[m][n] for m in range(model.MODULES)],
                                combined[n])
-            for n in range(model.SAMPLES)]
+            for n in range(samples)]
 
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
-def case_files(name):
-    capture = capture_words(name)
+def case_files(name, samples):
+    capture = capture_words(name, samples)
     entries = model.all_entries(capture)
     files = {
         "capture.hex": "".join("%0136x\n" % word for word in capture),
@@ -157,14 +183,19 @@ def entry_range(entries):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write or check the test cases in tests/cases.")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser = argparse.ArgumentParser(description="Write or check the test cases of one capture length.")
+    parser.add_argument("--length", type=int, choices=model.LENGTHS, default=model.SAMPLES,
+                        help="capture length in samples")
+    parser.add_argument("--out", help="case folder, tests/cases at 256 samples and deep512/cases at 512")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
     arguments = parser.parse_args()
+    if arguments.out is None:
+        top = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+        arguments.out = os.path.join(top, CASE_FOLDERS[arguments.length])
 
     differences = 0
-    for name in CASES:
-        files, entries = case_files(name)
+    for name in CASES[arguments.length]:
+        files, entries = case_files(name, arguments.length)
         folder = os.path.join(arguments.out, name)
         for file_name, text in files.items():
             path = os.path.join(folder, file_name)
@@ -188,7 +219,7 @@ def main():
               % (name, module_low, module_high, combiner_low, combiner_high))
 
     if arguments.check:
-        print("%d cases, %d files differ" % (len(CASES), differences))
+        print("%d cases, %d files differ" % (len(CASES[arguments.length]), differences))
     return 1 if differences else 0
 
 

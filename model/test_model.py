@@ -26,6 +26,13 @@ def signed16(word):
     return model.to_signed(word, 16)
 
 
+def outcome(function, *arguments, **options):
+    try:
+        return function(*arguments, **options)
+    except ValueError as error:
+        return "ValueError: %s" % error
+
+
 # ----------------------------------------------------------------------------
 # Conversion to 12 bits
 # ----------------------------------------------------------------------------
@@ -209,6 +216,44 @@ check("link word 79", words[79], (0x10CF, 0, 1))
 check("link bank 0 word 79", model.link_set(memory, 0)[79], (0x104F, 0, 1))
 check("coefficient 8 of module 7", model.module_coefficient_word(7, 8), 71)
 check("weight of module 7", model.combiner_weight_word(7), 79)
+
+# ----------------------------------------------------------------------------
+# Captures of 512 samples
+# ----------------------------------------------------------------------------
+
+check("update cycles at 3 lanes, 512", model.update_cycles_bound(3, samples=512), (81408, 81472))
+check("eight module fits at 3 lanes, 512", model.update_pass_cycles(3, 0xFF, samples=512), 73728)
+check("update cycles at 4 lanes, 512", model.update_pass_cycles(4, samples=512), 62976)
+check("empty mask, 512", model.update_cycles_bound(3, 0, samples=512), (0, 0))
+schedule = model.pass_schedule(3, samples=512)
+check("passes at 3 lanes, 512", (len(schedule), schedule[144]["fit"], schedule[158]["cycles"]), (159, 8, 512))
+
+check("APB module 0 sample 255, 512", model.capture_apb_address(0, 255, samples=512), 0x47F8)
+check("APB module 0 sample 256, 512", model.capture_apb_address(0, 256, samples=512), 0xC000)
+check("APB module 3 sample 300, 512", model.capture_apb_address(3, 300, samples=512), 0xD960)
+check("APB module 7 sample 511, 512", model.capture_apb_address(7, 511, samples=512), 0xFFF8)
+check("APB combined sample 256, 512", model.capture_apb_address(8, 256, samples=512), 0x8400)
+check("APB combined sample 511, 512", model.capture_apb_address(8, 511, samples=512), 0x87FC)
+check("APB sample 256 of a 256 capture", outcome(model.capture_apb_address, 0, 256),
+      "ValueError: sample 256 outside a capture of 256")
+check("APB sample 512 of a 512 capture", outcome(model.capture_apb_address, 8, 512, samples=512),
+      "ValueError: sample 512 outside a capture of 512")
+
+# 512 products of 2^23 sum to 2^32, half the 34-bit limit of 2^33
+full = [(-2048, -2048)] * 512
+check("sum at the bound, 512", outcome(model.accumulate, full, full), (4294967296, 0))
+check("stored entry at the bound, 512", model.round_entry((4294967296, 0)), (1073741824, 0))
+check("stored word at the bound, 512", model.equation_word((1073741824, 0)), 0x0000000040000000)
+check("sum at the negative bound, 512", outcome(model.accumulate, full, [(2047, 2047)] * 512), (-4292870144, 0))
+check("sum at the Q bound, 512", outcome(model.accumulate, full, [(2047, -2048)] * 512), (1048576, 4293918720))
+check("sum of 1024 products at 2^23", outcome(model.accumulate, full * 2, full * 2),
+      "ValueError: accumulator out of 34-bit range")
+
+# A tap history runs on across sample 256
+drive = [(0, 0)] * 255 + [(1600, 0)] + [(0, 0)] * 256
+sources = model.module_sources(drive, [(0, 0)] * 512)
+check("tap b3 at n = 256", sources[256][3], (100, 0))
+check("tap b6 at n = 257", sources[257][6], (100, 0))
 
 print("%d passed, %d failed" % (results["passed"], results["failed"]))
 sys.exit(1 if results["failed"] else 0)
