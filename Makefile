@@ -16,6 +16,9 @@ SDC_FILES   ?= $(wildcard constraints/*.sdc)
 # Folder of the layout's stage scripts and settings
 FLOW_SCRIPTS ?= flow
 PYTHON      ?= python3
+# SRAM masters of the netlist, which a derivative with other memories sets
+SRAM_MASTERS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_MASTERS
 
 export FLOW_DIR THREADS
 export FLOW_NETLIST := $(NETLIST)
@@ -154,7 +157,7 @@ VIEW_FILES          := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)
 # The tap centres of an outline other than 1.2's come from a file
 TAP_CENTRES         ?=
 CHECK_PIN_ORDER     := $(PYTHON) scripts/check_pin_order.py $(if $(TAP_CENTRES),--tap-centres $(TAP_CENTRES))
-MACRO_MASTERS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_MASTERS       := $(SRAM_MASTERS)
 CAPTURE_LIBERTY     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(MACRO_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 CHECK_CAPTURE_MASK  := $(PYTHON) scripts/check_capture_mask.py --netlist $(VIEW_DB_DIR)/final.v \
@@ -356,7 +359,7 @@ CHECK_DIR     := $(BUILD)/checks
 KIT_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS    := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                 $(foreach macro,1P_256x64 1P_256x32 2P_256x32,$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+                 $(foreach macro,$(SRAM_MASTERS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
                  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_STAGE    ?= $(FLOW_DIR)/05_scan_stitch.odb
@@ -851,6 +854,11 @@ include grade150/grade.mk
 # Release 1.4: the compact outline
 # ----------------------------------------------------------------------------
 include compact/compact.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.5: the 512-sample derivative
+# ----------------------------------------------------------------------------
+include deep512/deep.mk
 
 # ----------------------------------------------------------------------------
 # Cleaning
