@@ -18,7 +18,8 @@ port, register and protocol rule in the interface specification. These notes col
 connect, time, power and test the block. They describe release 1.2, which is the routed layout of run R24
 (release 1.1) with change request CR-1 wired in metal from spare cells (specification, section 13). The ECO adds,
 removes, moves and resizes no cell and changes only Metal1 to Metal4 and the vias between them. The figures below
-come from the runs of R24 where a section does not name the ECO database.
+come from the runs of R24 where a section does not name the ECO database. Sections 11, 12 and 14 give what differs
+in the products of releases 1.3, 1.4 and 1.5.
 
 2. Pins
 =======
@@ -451,7 +452,8 @@ After power-up the firmware brings the block up in this order:
 1. Hold ``presetn`` and ``rst_n`` low while both clocks start, then release them.
 2. Read INFO for the lane count and the revision. INFO is answered in the ``pclk`` domain, so it can be read before
    the ``clk`` domain leaves reset. Revision 2 is release 1.2, with the edge start and TRIGGER_MISSED. Revision 1
-   (releases 1.0 and 1.1) starts a capture on the level of ``cap_trigger`` and has no TRIGGER_MISSED.
+   (releases 1.0 and 1.1) starts a capture on the level of ``cap_trigger`` and has no TRIGGER_MISSED. Revision 3
+   is the 512-sample derivative of release 1.5, which has the edge start and TRIGGER_MISSED (section 14).
 3. Poll PSTATUS until CLK_RESET is 0. Accesses to ``clk`` addresses are refused until then.
 4. If the march test is wanted, write COMMAND.BIST, poll STATUS until BIST_DONE is 1, and read BIST_FAIL. The test
    leaves every memory undefined.
@@ -461,7 +463,7 @@ After power-up the firmware brings the block up in this order:
 The adaptation step that follows (capture, update, equation reads, new set, commit) is given in the interface
 specification, section 7.
 
-With a gated trigger, which stays high for a whole RF pulse, the firmware of a revision 2 block arms before the
+With a gated trigger, which stays high for a whole RF pulse, the firmware of a revision 2 or 3 block arms before the
 gate rises, or arms while the gate is high and expects the capture at the next rise, because a gate that is already
 high when ARM takes effect starts nothing. TRIGGER_MISSED at 1 shows that a rising edge has started no capture
 since the last ARM, for example a pulse that came while the block was not armed. A repeated ARM clears it without
@@ -550,3 +552,78 @@ The following were not checked on the final layout, or only in part:
   the macros' BIST multiplexers.
 - The chip grid's drop ahead of the taps, and current density in the block's grid.
 - The ``bist`` mode has no timing model of its own (section 8).
+
+14. The 512-sample derivative
+=============================
+
+The derivative ``dpd_adapt_512`` (release 1.5) is the block of release 1.2 with every capture 512 samples long, held
+in deeper capture memories (specification, section 14). Its ports, pin edges and pin order, clocks, port budgets,
+modes, protocols, commands and scan structure are those of release 1.2, and sign-off's frozen check holds its ports
+and pin order to the 1.2 database. Its die is larger and its taps are placed anew, so the chip gives it a slot of its
+own. Its views are built by ``make deep-views`` in ``build/deep512/views``, with the files of section 8.
+
+14.1 Firmware
+-------------
+
+Firmware written for release 1.2 runs the derivative with the changes below. The figures that a firmware wait or
+check depends on are listed first.
+
+==========================================  ==============================  ==============================
+Figure                                      Release 1.2                     Release 1.5
+==========================================  ==============================  ==============================
+Samples in a capture                        256                             512
+Capture at one sample a cycle               256 cycles, 1.90 us             512 cycles, 3.79 us
+Full update, bound                          40,768 cycles, 302.1 us         81,472 cycles, 603.7 us
+March BIST                                  about 15,400 cycles, 114 us     about 25,630 cycles, 190 us
+Capture words read over APB, all streams    4,352                           8,704
+INFO                                        revision 2, bits 27:16 read 0   revision 3, bits 27:16 read 512
+==========================================  ==============================  ==============================
+
+Firmware must change in these points:
+
+- INFO. At bring-up (section 10, step 2) the firmware reads the revision and the capture length from INFO bits
+  27:16, where 0 means 256. Firmware that serves both products takes every length-dependent figure below from
+  that field.
+- Capture reads. Samples 0 to 255 of every module stay where they were. Samples 256 to 511 of module m are at
+  0xC000 + 0x800 m + 8(n - 256), and the combined window runs to 0x87FC (interface specification, section 8).
+  Firmware that reads captures, for example to calibrate the drive-to-output alignment, reads both module windows
+  and takes twice as long.
+- Absolute entry levels. An entry is a sum over 512 samples and is about twice that of release 1.2 for the same
+  signal. A regularisation term added to the diagonal, a threshold on a signal level or any other figure compared
+  with an entry's absolute size must be scaled by the capture length over 256 to keep its meaning. Entries
+  reach 2^30 in size against 2^29, so fixed-point arithmetic on entries needs one more bit of headroom.
+- Waits and timeouts. Every timeout on CAPTURE_VALID, UPDATE_DONE and BIST_DONE is doubled or taken from the
+  table above. UPDATE_CYCLES must be read as 32 bits, since a full update exceeds 65,535 cycles.
+
+Firmware need not change the solve, because both sides of the normal equations scale with the sample count and the
+coefficients come out the same. The entry format and the equation windows, the fit mask, the coefficient sets and
+their commit, the link, TRIGGER_MISSED, COEF_STALE, the reset handling and the order of the BIST_FAIL bits are also
+unchanged.
+
+14.2 Physical differences
+-------------------------
+
+The outline, the pin positions along the edges and the tap positions of the derivative are those of its release
+record, which gives them from the final layout together with the clock tree, the power of every window and the
+drops. The rules that set them differ from release 1.2 as listed below.
+
+==========================================  ====================================  ====================================
+Item                                        Release 1.2                           Release 1.5
+==========================================  ====================================  ====================================
+Die                                         2,300.64 x 1,561.14 um                at most 4,200,000 um2, aspect 1.4
+                                                                                  to 1.6, from the release record
+Capture macros                              256 words, 1,170,741 um2 of macros    512 words, 1,656,347 um2 of macros
+                                            in all                                in all
+East and west supply taps                   at the heights of N0 and CB           at the heights of CB and of the
+                                                                                  channel below the lowest capture row
+South supply taps                           middle of the south edge              the same
+Macro clock pins of the capture memories    early by about 0.3 ns                 at least 0.35 ns ahead of their read
+                                                                                  registers, within the 0.6 ns skew
+Windows solved for drop at 1.25 x power     virus, BIST groups                    virus (nine combiner passes),
+                                                                                  capture, BIST groups
+==========================================  ====================================  ====================================
+
+The block's own drop limit stays 24 mV per rail at 1.25 times the power of each full-rate window, measured from the
+taps, so the chip's share of the supply budget is taken as in section 6, with the largest window current that the
+release record gives. The chip reads the block's pin places, insertion delay and timing from its views. The scan
+chains keep their count and balance, and their lengths are in the derivative's chain table.

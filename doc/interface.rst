@@ -11,8 +11,9 @@ dpd_adapt: interface specification
 ========
 
 The block has two clock domains. The ``clk`` domain (135 MHz) holds the capture, update, link and BIST logic.
-The ``pclk`` domain (50 MHz) holds the APB slave and the write port of the coefficient memory. The ports are listed
-below with the clock that times them.
+The ``pclk`` domain (50 MHz) holds the APB slave and the write port of the coefficient memory. Sections 1 to 7 give
+the block of release 1.2, whose interface releases 1.3 and 1.4 share. The 512-sample derivative of release 1.5 has
+the same ports and the differences of section 8. The ports are listed below with the clock that times them.
 
 =================  =====  ======  =========  ====================================================
 Port               Dir    Width   Clock      Description
@@ -214,7 +215,8 @@ UPDATE_CYCLES counts from the cycle in which the sequencer leaves idle to the cy
 
 INFO's revision is 2 in release 1.2, which starts a capture on the rising edge of ``cap_trigger`` and has
 TRIGGER_MISSED. Blocks of revision 1 (releases 1.0 and 1.1) start a capture on the level of ``cap_trigger``, so an
-ARM while the trigger is high starts a capture at once, and their STATUS bit 11 reads 0.
+ARM while the trigger is high starts a capture at once, and their STATUS bit 11 reads 0. Revision 3 is the 512-sample
+derivative, which has the edge start and TRIGGER_MISSED of revision 2 (section 8).
 
 4.3 Commands
 ------------
@@ -413,7 +415,7 @@ cannot be missed by the other domain, and no command is executed twice.
 ====================
 
 The firmware reads INFO before the first capture and relies on the edge start and TRIGGER_MISSED only at
-revision 2. A normal adaptation step is, in order:
+revision 2 or 3. A normal adaptation step is, in order:
 
 1. Write COMMAND.ARM, then let the amplifier controller raise ``cap_trigger``. With a gated trigger, ARM before the
    gate rises, or ARM while it is high and expect the capture at its next rise.
@@ -426,3 +428,75 @@ revision 2. A normal adaptation step is, in order:
 
 After any reset, and after the BIST, the firmware waits until CLK_RESET is 0, clears COEF_STALE, and writes all 80
 shadow words before the next COMMIT.
+
+8. The 512-sample derivative
+============================
+
+The derivative ``dpd_adapt_512`` (release 1.5) captures 512 samples of every stream. Its ports, capture bus, link,
+commands, refusal rules, requests that meet, resets and firmware sequence are those of sections 1 to 7, with the
+capture length, the windows and the register fields below. Every window and register of release 1.2 keeps its
+address and meaning, so firmware of 1.2 finds samples 0 to 255 where it did.
+
+8.1 Capture
+-----------
+
+From the edge cycle on, every sample is stored, in order, until 512 samples are stored, with the alignment and the
+rules of section 2. CAPTURING stays 1 until the 512th sample has been written, and CAPTURE_VALID is set in the cycle
+in which CAPTURING falls.
+
+8.2 Address map
+---------------
+
+The map of the derivative is listed below. Each window is fully decoded, and an address outside every window is
+refused, 0x8800 just past the combined window included.
+
+=====================  ===============  ==========  ======  ====================================================
+Window                 Bytes            Domain      Access  Contents
+=====================  ===============  ==========  ======  ====================================================
+Registers              0x0000-0x001F    both        R/W     Section 8.3 and section 4.2
+Shadow set             0x0400-0x053F    pclk (W),   R/W     80 words of the shadow coefficient bank
+                                        clk (R)
+Active set             0x0600-0x073F    clk         R       80 words of the active coefficient bank
+Module captures, low   0x4000-0x7FFF    clk         R       Module m at 0x4000 + 0x800 m, sample n (0 to 255)
+                                                            at + 8n
+Combined               0x8000-0x87FF    clk         R       Sample n (0 to 511) at 0x8000 + 4n
+Equations              0xA000-0xAFFF    clk         R       Module m at 0xA000 + 0x200 m, entry e at + 8e
+Combiner fit           0xB000-0xB7FF    clk         R       Entry e at 0xB000 + 8e
+Module captures, high  0xC000-0xFFFF    clk         R       Module m at 0xC000 + 0x800 m, sample n (256 to 511)
+                                                            at + 8(n - 256)
+=====================  ===============  ==========  ======  ====================================================
+
+A module capture word holds the drive at offset 0 and the output at offset 4 in both module windows, as in section
+4.1. The high window follows on from module to module, so module m's sample 511 is followed by module m + 1's sample
+256, and module 7's last word, the output of its sample 511, is at 0xFFFC. The new capture addresses are refused in
+the same states as the others (section 4.4).
+
+8.3 Registers
+-------------
+
+The registers whose fields differ from section 4.2 are listed below. Every other register and field is as there.
+
+=======  =============  ======  ======  ===========================================================
+Offset   Name           Domain  Access  Fields
+=======  =============  ======  ======  ===========================================================
+0x00     INFO           pclk    R       [3:0] lane count (3), [15:8] revision (3),
+                                        [27:16] capture length in samples (512)
+0x0C     STATUS         clk     R       as in section 4.2, with CAPTURING and CAPTURE_VALID
+                                        counting 512 samples
+0x14     UPDATE_CYCLES  clk     R       [31:0] length of the last update in ``clk`` cycles, all 32
+                                        bits significant
+=======  =============  ======  ======  ===========================================================
+
+The status bits that change meaning are listed below.
+
+==============  =====  =========================================================================
+Bit             Reset  Meaning
+==============  =====  =========================================================================
+CAPTURING       0      A capture started and fewer than 512 samples written.
+CAPTURE_VALID   0      A complete capture of 512 samples is held. Cleared by ARM and BIST.
+==============  =====  =========================================================================
+
+In releases 1.2 to 1.4, INFO bits 27:16 read 0, which means 256 samples. Firmware that serves both takes the
+capture length from these bits and reads 0 as 256. UPDATE_CYCLES counts as in section 4.2. A full update of the
+derivative takes at most 81,472 cycles (specification, section 14.1), which needs more than 16 bits. In release 1.2
+the counter has 16 bits and bits 31:16 of UPDATE_CYCLES read 0.

@@ -25,6 +25,9 @@ This document describes release 1.2. It adds change request CR-1 to release 1.1,
 rising edge of the trigger rather than on its level, and a missed-trigger flag reports every edge that starts no
 capture. CR-1 is a metal-only ECO on the layout of 1.1 (section 13).
 
+Release 1.5 is a derivative, ``dpd_adapt_512``, which captures 512 samples in deeper capture memories. Sections 1 to
+13 give the 256-sample block, and section 14 gives what differs in the derivative.
+
 The size parameter is the lane count ``LANES`` (3 to 5). It is 3, set from the first synthesis (section 12).
 
 2. Clocks, resets and modes
@@ -619,3 +622,258 @@ sum stage +0.499 ns, above the 3% of the period below which a stage would have b
 trial of the grade in the run records, and the design review, SG-2). The grade's constraints and layout scripts are the
 135 MHz ones with the grade's patches in ``grade150/``, and the update takes the same 40,722 cycles, 271.5 us at
 6.666 ns.
+
+14. The 512-sample derivative (release 1.5)
+===========================================
+
+``dpd_adapt_512`` is the block of release 1.2, CR-1 included, with every capture 512 consecutive samples long. Stations
+with long RF pulses take each fit over twice as many samples, which halves the variance of the normal equations at
+the same trigger rate. The derivative runs at 135 MHz and holds deeper capture memories. Its ports, pin edges and
+pin order, its three lanes, the fits and their entries, the number formats, the modes, the scan structure, the layer
+use, the spare and decap rules and the five TopMetal2 taps per rail on the south, east and west edges are those of
+release 1.2, while the taps' heights follow the derivative's outline (section 14.7). The top module keeps the name
+``dpd_adapt``. The derivative is a product of its own beside releases 1.2 to 1.4, which it leaves unchanged, and
+``make`` still rebuilds those byte for byte.
+
+14.1 Capture and update length
+------------------------------
+
+A capture stores 512 samples, with the trigger rules and the alignment of section 3.1. CAPTURING stays 1 until the
+512th sample has been written, and CAPTURE_VALID is set when 512 samples are held. The capture write address, the
+sequencer's sample address, the host's capture read address and the BIST address of the capture groups are 9 bits
+wide.
+
+A pass reads the 512 stored samples, one per cycle, so an update whose mask selects M module fits and C combiner
+fits takes (M x ceil(54/L) + C x ceil(44/L)) x 512 cycles of passes. The fill, the combiner gap and the drain of
+section 3.3 add at most 64 cycles, as in release 1.2. A full update at three lanes therefore takes
+(8 x 18 + 15) x 512 = 81,408 cycles plus at most 64, so at most 81,472 cycles, which is 603.7 us at 7.41 ns. This
+bound is the derivative's sign-off goal for the update length, and the count starts and ends as in section 3.3.
+
+The cycle counter behind UPDATE_CYCLES is 32 bits wide in the derivative. In release 1.2 it has 16 bits, enough
+for a full update of 40,768 cycles, but here any update of eight or more fits would wrap it, since eight module fits
+alone take 73,728 cycles (design review, DC-4).
+
+14.2 Entry range
+----------------
+
+An entry is the sum over n = 0 .. 511 of conj(a(n)) b(n), formed as in section 4.3. Each of I and Q is a sum of
+two products of at most 2^22, so at most 2^23 in size for one sample, and an entry is at most 512 x 2^23 = 2^32 in
+size. The 34-bit accumulator holds -2^33 to 2^33 - 1 and cannot overflow. The stored entry stays
+(round(acc_I, 2), round(acc_Q, 2)), at most 2^30 in size, so the format of the entries and of the equation memories
+does not change.
+
+For the same signal, an entry over 512 samples is about twice the entry over 256. Both sides of the normal
+equations scale alike, so their solution does not change. What this means for firmware is given in the integration
+notes, section 14.
+
+14.3 Memories
+-------------
+
+The derivative holds thirteen macros, as release 1.2 does. The eight module captures and the combined capture are
+512 words deep, while the equation and coefficient memories keep their masters, because the entries and the sets do
+not grow. The instance names, the port use, the ties of section 5 and the word layouts are unchanged, and every read
+output goes straight into a register. The masters are listed below.
+
+======================================  ================================  =====  ==================  ============
+Instances                               Macro                             Count  Size (um)           Area (um2)
+======================================  ================================  =====  ==================  ============
+cap_module0..7                          RM_IHPSG13_1P_512x64_c2_bm_bist   8      784.48 x 191.34     1,200,819.2
+cap_combined                            RM_IHPSG13_1P_512x32_c2_bm_bist   1      416.64 x 191.34     79,719.9
+equation_module0..1, equation_combiner  RM_IHPSG13_1P_256x64_c2_bm_bist   3      784.48 x 118.78     279,541.6
+coefficients                            RM_IHPSG13_2P_256x32_c2_bm_bist   1      702.83 x 136.97     96,266.6
+Total                                                                     13                         1,656,347.3
+======================================  ================================  =====  ==================  ============
+
+The macro area rises from 1,170,741 um2 in release 1.2 to 1,656,347 um2, by 485,606 um2. The capture wrappers are
+``sram_1p_512x64`` and ``sram_1p_512x32``, and the 256x32 wrapper is not used. The deeper macros are slower and
+take more energy a cycle. The table below gives the kit's Liberty figures that the derivative's timing and power
+rest on.
+
+===========================================================  ==================  ================  ================
+Figure                                                       256x64              512x64            512x32
+===========================================================  ==================  ================  ================
+Read access, slow corner, at the loads seen                  5.15 to 5.29 ns     6.42 to 6.56 ns   6.38 to 6.52 ns
+Read access, fast corner                                     1.88 ns             2.35 ns           2.35 ns
+Clock-pin energy of a read and of a write, typical corner    49.6 and 63.4 pJ    68.9 and 80.0 pJ  36.0 and 42.3 pJ
+Setup at the slow corner, address, data and mask             -0.74 to -0.20 ns   the same          the same
+Setup at the slow corner, enables                            +0.31 to +0.97 ns   the same          the same
+===========================================================  ==================  ================  ================
+
+14.4 Address map and registers
+------------------------------
+
+Every window and register of release 1.2 keeps its address and meaning, so firmware of 1.2 reads samples 0 to 255
+where it did. The upper samples of the module captures take the space from 0xC000 that release 1.2 refuses, and the
+combined window grows to 512 words. The differences are listed below, and the full map is in the interface
+specification, section 8.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.2                                 Release 1.5
+==============================  ==========================================  ==========================================
+Module m, samples 0 to 255      0x4000 + 0x800 m + 8n                       the same
+Module m, samples 256 to 511    no such samples, 0xC000-0xFFFF refused      0xC000 + 0x800 m + 8(n - 256)
+Combined output                 0x8000-0x83FF, sample n at 0x8000 + 4n      0x8000-0x87FF, sample n at 0x8000 + 4n
+INFO                            revision 2, bits 27:16 read 0               revision 3, bits 27:16 read 512
+STATUS capture bits             count 256 samples                           count 512 samples
+UPDATE_CYCLES                   16 bits significant                         32 bits significant
+==============================  ==========================================  ==========================================
+
+Module 7's last word, the output of sample 511, is at 0xFFFC. Past module m's sample 511 follows module m + 1's
+sample 256, so the upper module windows leave no refused address between them. Address 0x8800, just past the
+combined window, and every address between windows stay refused.
+
+14.5 BIST
+---------
+
+The march, its backgrounds, its three groups and the order of the BIST_FAIL bits are those of section 6. The march
+addresses 512 words in group 1 (``cap_module0..3``) and in group 2 (``cap_module4..7`` and ``cap_combined``), and
+256 words in group 3 (the equation and coefficient memories). The test therefore takes
+2 x 10 x (512 + 512 + 256) = 25,600 cycles of operations, plus the group steps of section 6 at about ten cycles a
+group, so about 25,630 ``clk`` cycles (190 us).
+
+A running 512x64 macro takes about 74.5 pJ a cycle, half reads and half writes, against 56.5 pJ for a 256x64 macro.
+From the macros' typical figures alone, the two capture groups then draw about 15% more than in release 1.4. This
+is an estimate, and the groups' power is measured on the derivative's netlist (section 14.7).
+
+14.6 Timing of the deep reads
+-----------------------------
+
+The clock, uncertainty, OCV, port budgets and transition limit of section 8 apply unchanged. The path that moves is
+the read of a deep capture memory into its read register. At the clock slews and loads of a register at the pins,
+the 512x64 access at the slow corner is 6.47 to 6.50 ns (6.56 ns at the worst of the table in section 14.3), and
+the read registers are scan registers with 0.31 to 0.34 ns of setup. With no clock lead,
+7.41 - 0.22 - 0.31 - 1.05 x 6.47 = +0.09 ns remains before the unshared clock path and the wire, and -0.01 ns at
+6.56 ns. The trees of releases 1.3 and 1.4 left the 256-deep reads about +1.37 ns, and the deep access adds 1.33 ns
+after derate, so such a tree would leave about +0.04 ns (design review, DC-2).
+
+The deep reads therefore close on a scheduled macro clock lead, within the skew target of 0.6 ns over every ``clk``
+register and macro clock pin together:
+
+- The clock pins of each deep macro lead the mean clock arrival at its read registers by at least 0.35 ns after
+  derate.
+- The lead is at most 0.55 ns less the lag of the latest ``clk`` register behind the mean, which keeps 0.05 ns of
+  the skew target in hand. The registers' own spread is held to about 0.15 ns for this.
+- A macro's clock pins tap the branch one stage above its read registers, so that only the last stage is unshared.
+  Its functional and BIST clock pins are on one net and arrive within 20 ps of each other, so the BIST reads take the
+  same timing.
+
+The lead costs no setup at the address, data and mask inputs, whose setup is negative, and the enables keep their
+0.31 to 0.97 ns of setup within the period. Hold at the read registers is not at risk at the fast corner, because a
+deep macro's outputs change no sooner than 2.35 ns after its clock. The aim is a setup slack of at least 0.15 ns, 2%
+of the period, beyond the uncertainty and OCV, at the slow corner in every mode, and the release record states what
+limits it. An outline is frozen only on a trial whose deep reads show at least +0.15 ns with the scheduled leads in
+``func`` and ``bist``.
+
+14.7 Power windows
+------------------
+
+Two full-rate windows load the grid hardest in the derivative, the virus and the capture, and neither can be
+scaled from release 1.4. Both are solved for drop at 1.25 times their own power against 24 mV per rail, with the
+LEF's via resistance, as each BIST group's window has been since release 1.3. The windows are listed below.
+
+===========  ================================================  ================================================
+Window       Extent                                            Load
+===========  ================================================  ================================================
+Virus        nine combiner passes (4,608 cycles, 34.1 us)      three lanes active, all nine capture memories
+             from the first combiner pass                      read every cycle, link streaming
+Capture      the 512 write cycles of the capture               all nine capture memories written every cycle,
+                                                               pin and write stages toggling with full-scale
+                                                               data
+BIST groups  each group's window of the march (section 14.5)   one group's macros under the march
+===========  ================================================  ================================================
+
+The virus of release 1.2 runs from the trigger to the end of a combiner update. With 512-sample passes that run
+takes about 8,258 cycles, beyond the 5,000 cycles that the requirements allow, so the derivative's virus window lies
+inside the combiner accumulation. The capture and the UPDATE command come before it, and the run commits again as
+soon as each set is delivered, so that the link streams through the window (design review, DC-1). The testbench
+prints the window as ``FIGURE virus_from_ns N`` and ``FIGURE virus_to_ns N``.
+
+The capture is a window of its own (design review, DC-5). Its writes take 8 x 80.0 + 42.3 = 682 pJ a cycle at the
+macros' clock pins, against 8 x 68.9 + 36.0 = 587 pJ for the virus's reads, while the pin registers and write stages
+toggle. In the virus run the testbench prints it as ``FIGURE capture_from_ns N`` and ``FIGURE capture_to_ns N``.
+
+The powers of the virus, the capture and the BIST groups are measured on the derivative's netlist, and every window
+is solved on each placed trial and on the final database. Sign-off's limit of 1.6% per rail at the virus power
+applies as in section 10. The east and west taps stand at the heights of CB and of the channel below the lowest
+capture row, and the south taps at the middle of the south edge. The grid starts from that of release 1.4 and adds
+current only on layers and in places that carry no signal. Supply stacks are kept out of the rows of the read
+registers, because they take the read paths' tracks (design review, DC-3).
+
+14.8 Outline and macro plan
+---------------------------
+
+The die goal is at most 4,200,000 um2, and the aim is about 4.0 mm2, with an aspect ratio of 1.4 to 1.6. The goal
+is the compact die of release 1.4 plus the added macro area, 3,248,251 + 485,606 = 3,733,857 um2, and about an
+eighth more for fitting the taller rows into a rectangle of about 3:2.
+
+Each capture row is 72.56 um taller than in release 1.4. In the macro plan of 1.4 the four capture rows and R6,
+where ``cap_combined`` now stands 54.37 um taller than the coefficient memory, need a core about 1,755 um high, and
+a die of aspect 1.4 around it takes about 4.6 mm2. That plan cannot meet the goal. The plan family below stands the
+three equation memories side by side in one south row of 3 x 784.48 = 2,353.44 um, keeps the capture memories in two
+columns, and puts the coefficient memory and ``cap_combined`` in the east column beside R3 and R4. The east column
+stays open across R1 and R2 for the north-south buses. The rows of the family are listed below from north to
+south.
+
+=====  ==========================================================================================
+Row    Macros, west to east
+=====  ==========================================================================================
+R1     ``cap_module0``, spine, ``cap_module4``, open east column
+R2     ``cap_module1``, spine, ``cap_module5``, open east column
+R3     ``cap_module2``, spine, ``cap_module6``, east column holding ``coefficients`` and
+       ``cap_combined`` beside R3 and R4
+R4     ``cap_module3``, spine, ``cap_module7``
+South  ``equation_module0``, ``equation_module1``, ``equation_combiner``, side by side
+=====  ==========================================================================================
+
+Such a plan needs a core of about 2,530 x 1,500 um, about 4.14 mm2 of die at an aspect ratio of 1.6. The outline is
+chosen from placed trials of at least two macro plans that can meet the goal, such as this one and one with a
+narrower spine or other places for the east-column macros. Each plan is checked for overlaps, halos and the width
+of the north-south passage before it is routed. Each trial is placed and routed globally before and after the clock
+tree, and judged on overflow, congestion by channel and layer, the placed timing of the deep reads (section 14.6)
+and the drop of every window (section 14.7). The channel heights come from measured route use, and CH2 keeps the
+181 um that the 87 APB pins take at 2.1 um. The outline is frozen only on a trial with no overflow before and after
+the tree, and then held in the derivative's settings as a core aligned to the rows and sites.
+
+The chosen outline's figures are listed below.
+
+==========================================  ==============================  ============================================
+Figure                                      Goal or rule                    Release 1.5
+==========================================  ==============================  ============================================
+Die area                                    at most 4,200,000 um2, aim      chosen from the trials, see the run record
+                                            about 4.0 mm2
+Die and core                                aligned to the rows and sites   chosen from the trials, see the run record
+Aspect ratio of the die                     1.4 to 1.6                      chosen from the trials, see the run record
+Macro plan and row orientations             the family above                chosen from the trials, see the run record
+Channels and north-south passage            measured route use              chosen from the trials, see the run record
+Starting utilization                        reported against the core       chosen from the trials, see the run record
+Supply tap centres                          section 14.7                    chosen from the trials, see the run record
+==========================================  ==============================  ============================================
+
+14.9 Sources and verification
+-----------------------------
+
+The RTL is that of release 1.2 (``rtl/`` with the ECO's patch) with the derivative's own patch,
+``deep512/rtl.patch``, which changes only what the depth sets: the capture and sequencer counters, the memory
+wrappers, the address windows, INFO, the STATUS counts, the BIST ranges and the width of the update cycle counter.
+``make deep-sources`` applies both patches to a copy under ``build/deep512``. The reference model takes the capture
+length as a parameter, and its 256-sample output stays byte for byte that of the locked vectors. The derivative's
+512-sample cases are generated by the model into ``deep512/cases``, in the format of ``tests/cases``.
+
+The derivative's testbench is that of release 1.2 with the patch ``deep512/tb.patch``, which scales every wait and
+bound that depends on the capture length. The testbench, the ECO's test patch and the vectors of releases 1.1 and
+1.2 stay unchanged. Besides the runs of section 11, at 512 samples, it covers:
+
+- Every entry of every fit, checked bit-exactly against the model.
+- APB reads of samples 0, 255, 256 and 511 of every capture, module 7's last word at 0xFFFC among them.
+- Refused reads at 0x8800 and in the space between windows.
+- A case that drives an accumulator to its bound.
+- The update length against both its bounds, the passes times 512 and at most 64 cycles more.
+- The virus and capture windows of section 14.7, with the length of the virus window, the lanes' activity in it and
+  the link's pauses.
+- The BIST, with a planted fault in the upper half of a deep macro, so that the ninth address bit is tested.
+
+The sign-off configuration ``signoff/dpd_adapt_512.toml`` includes the locked limits of the derivative, which are
+those of release 1.1 with the goals of sections 14.1 and 14.8 (``bench_update_cycles`` at most 81,472,
+``die_area_um2`` at most 4,200,000) and a ceiling of 64,000 cells. It takes the derivative's netlist and testbench,
+lists the deep masters and has every check of the 135 MHz configuration. Its frozen table starts from the database
+of release 1.2 and keeps the ports and the pin order.
