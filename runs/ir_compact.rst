@@ -84,3 +84,50 @@ Group 3   VSS    21.31            800-940, 380-400         engine registers nort
 
 The drop is static. The decap cells' effect on the dynamic drop, current density in the grid and the chip grid's
 drop ahead of the taps were not analysed. The SRAMs' input pins other than their clocks are weighed by pin shares.
+
+5. Capture window
+=================
+
+While a capture runs, every capture memory is written at every ``clk`` edge, so the capture is solved as a window
+of its own at 1.25 times its power against 24 mV per rail, as each BIST group is (the design review, DC-5). The
+testbench of 1.2 prints no capture window, so ``scripts/capture_window.py`` takes it from the virus run's own dump:
+the rising clock edges at which a capture memory has A_MEN and A_WEN high and A_BIST_EN low. In the virus run on C6
+all nine capture memories are written at the same 256 edges, from 8,399.2 to 10,288.8 ns, about four cycles after
+the trigger, which gives the window 8,399 to 10,296 ns. The figures below come from the target ``capture-power`` of
+``deep512/power.mk``, run with the compact outline's arguments and check arguments, on C6's routed database and
+extraction and the virus dump of the check above. Make was told to hold both as they were (``-o``), so nothing of
+1.4 was rebuilt.
+
+The table compares the capture window with the virus window on C6. The power is each window's own, and the drop is
+solved at 1.25 times it. The virus figures are those of the virus check in the same build, which read 0.01 and 0.02
+mV above the table of section 2.
+
+========  ======  ========  ========  ========  ========  ================================================
+Window    Cycles  Power mW  Macros    VDD mV    VSS mV    Worst point, x and y um
+                            mW
+========  ======  ========  ========  ========  ========  ================================================
+Virus     4,262   103.71    58.87     21.40     20.10     rows south of ``cap_module3`` (596, 559)
+Capture   256     123.80    81.16     18.30     18.90     N0 north of ``cap_module4`` (1,130, 1,421 on VDD,
+                                                          1,141, 1,395 on VSS)
+========  ======  ========  ========  ========  ========  ================================================
+
+The capture draws 20 mW more than the virus. The macros draw 22.3 mW more, since a 256x64 capture memory takes 9.28
+mW for a write at every edge against 6.61 mW over the virus window, and the rest of the block draws about the same
+in both windows (42.6 and 44.8 mW), but in another place. No pass runs during the capture (the equation memories
+draw no clock-pin energy), and the capture memories are not read. The current is drawn in N0, the channel along the
+north edge, by the pin registers, the write stages and the capture port's gated clock trees: the cells above the
+upper capture row draw 19.2 mW at the window's own power, against 4.2 mW in the virus window. N0 has no tap, since
+the north edge carries the buses, so the worst points lie near the middle of that edge, about 1,100 um from the
+east and west taps at N0's height. The rows south of ``cap_module3``, the virus's hot spot, read 13.95 mV on VDD
+and 13.26 mV on VSS in the capture.
+
+1.4 meets the capture window's limit with 5.70 mV (VDD) and 5.10 mV (VSS) to spare, below the virus on both rails.
+1.4 is not changed and its sign-off figures stand. Every hot spot of the capture at 18 mV or more lies in N0: on
+both rails between x 980 and 1,320 um above y 1,380 um, with the worst 18.28 mV on VDD and 18.89 mV on VSS, and one
+on VSS above ``cap_module0`` (18.06 mV at 683, 1,425 um). The maps are ``doc/figures/compact/capture_vdd.png`` and
+``capture_vss.png``.
+
+Two bad inputs were seen to fail. The same window on C6 fed at one tap a rail (``capture-power-tap-bad``) read
+121.00 mV on VDD and 69.61 mV on VSS. The virus dump cut at 5,000 ns, before the trigger (``capture-window-bad``),
+gave no window: "no capture activity, none of the 9 capture memories is written". The split and idle checks of the
+power method were not run on the capture window.
