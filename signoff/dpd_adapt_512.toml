@@ -137,9 +137,13 @@ reason = "the scan lockup latch holds the last clk flop's data for half a cycle 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The virus window lies inside the combiner accumulation: nine passes from
+# the first, with the capture and UPDATE before it (the design review, DC-1)
 [power]
 workload = "test=virus"
 mode     = "func"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
 
 # Supply taps of the grid stage, at the centres of their TopMetal2 pins
 sources.VDD = []
