@@ -458,15 +458,22 @@ IR_WORK             := $(CHECK_DIR)/ir
 BENCH_DESIGN        ?= design.json
 # Plusargs of every own run of the testbench, such as another clk period
 BENCH_ARGS          ?=
+# The virus case and the BIST wrapper bench, which a derivative takes from
+# its own copies
+VIRUS_CASE          ?= tests/cases/virus/capture.hex
+BIST_FAULT_TB       ?= tb/bist_fault_tb.sv
 BENCH_SOURCES       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
 # The pin pairs of each macro are reported, and judged where a limit is
 # given, and the macro pins are judged against a lead schedule where the
 # flow wrote one
 CLOCK_PAIR_LIMIT    ?=
 CLOCK_SCHEDULE      ?=
+# Least lead of the deep capture memories' clock pins, where a derivative has them
+CLOCK_MIN_LEAD      ?=
 CHECK_CLOCK_TREE     = $(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES) --database $(CLOCK_DB) \
 	--max-skew $(CLOCK_MAX_SKEW) --max-insertion $(CLOCK_MAX_INSERTION) \
-	$(if $(CLOCK_PAIR_LIMIT),--pair-limit $(CLOCK_PAIR_LIMIT)) $(if $(CLOCK_SCHEDULE),--schedule $(CLOCK_SCHEDULE))
+	$(if $(CLOCK_PAIR_LIMIT),--pair-limit $(CLOCK_PAIR_LIMIT)) $(if $(CLOCK_SCHEDULE),--schedule $(CLOCK_SCHEDULE)) \
+	$(if $(CLOCK_MIN_LEAD),--min-lead $(CLOCK_MIN_LEAD))
 
 .PHONY: check-clock-tree check-clock-tree-bad check-clock-tree-pairs-bad check-ir check-ir-bad check-ir-grid-bad
 
@@ -570,7 +577,7 @@ $(IR_WORK)/netlist.v: $(IR_DB) scripts/ir_netlist.tcl scripts/corner_libraries.t
 	|| (tail -20 $(@D)/netlist.log; exit 1)
 
 # Power virus on the layout's own netlist
-$(IR_WORK)/virus.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tests/cases/virus/capture.hex
+$(IR_WORK)/virus.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) $(VIRUS_CASE)
 	$(ACTIVITY_HOOK) $@ $(IR_WORK)/virus.log $(BENCH_SOURCES) $< +test=virus $(BENCH_ARGS) \
 	|| (tail -20 $(IR_WORK)/virus.log; rm -f $@; exit 1)
 
@@ -595,8 +602,8 @@ BIST_WORK   := $(CHECK_DIR)/ir_bist
 BIST_GROUPS := 1 2 3
 BIST_SCOPE  := bist_fault_tb/bench/dut
 
-$(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) tb/bist_fault_tb.sv
-	ACTIVITY_TOP=bist_fault_tb $(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) tb/bist_fault_tb.sv $< \
+$(BIST_WORK)/bist.vcd: $(IR_WORK)/netlist.v $(BENCH_SOURCES) $(BIST_FAULT_TB)
+	ACTIVITY_TOP=bist_fault_tb $(ACTIVITY_HOOK) $@ $(BIST_WORK)/bist.log $(BENCH_SOURCES) $(BIST_FAULT_TB) $< \
 	+test=bist +define+BIST_NETLIST $(BENCH_ARGS) || (tail -20 $(BIST_WORK)/bist.log; rm -f $@; exit 1)
 
 # Macros of each group, as the march runs them
@@ -747,10 +754,10 @@ check-ir-grid-bad: $(IR_WORK)/ir_summary.txt
 .PHONY: check-bist-faults check-bist-faults-bad bist-groups
 
 BIST_FAULT_DIR     ?= $(CHECK_DIR)/bist_faults
-BIST_FAULT_BENCH   := $(BENCH_SOURCES) tb/bist_fault_tb.sv
+BIST_FAULT_BENCH   := $(BENCH_SOURCES) $(BIST_FAULT_TB)
 BIST_FAULT_RUN      = $(SIM_RUN) bist_fault_tb $(1)/sources.f $(1) +test=bist $(BENCH_ARGS)
 BIST_GROUP_NETLIST ?= $(IR_WORK)/netlist.v
-BIST_FAULT_CASES   := output_stuck0_cap_module5:5 \
+BIST_FAULT_CASES   ?= output_stuck0_cap_module5:5 \
                       output_stuck1_cap_combined:8 \
                       output_stuck0_coefficients:12 \
                       cell_stuck1_equation_module1:10 \

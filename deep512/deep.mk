@@ -17,6 +17,8 @@ DEEP_RTL        := $(addprefix $(DEEP_DIR)/,$(DEEP_RTL_FILES))
 DEEP_TB         := $(addprefix $(DEEP_DIR)/,$(ECO_TB_FILES))
 DEEP_NETLIST    := $(DEEP_DIR)/flow/synth.v
 
+include deep512/power.mk
+
 .PHONY: deep-sources
 
 # ----------------------------------------------------------------------------
@@ -65,10 +67,20 @@ DEEP_COPY         := $(DEEP_DIR)/scripts
 DEEP_SDC_FILES    := $(addprefix $(DEEP_COPY)/,$(sort $(wildcard constraints/*.sdc)))
 DEEP_FLOW_DIR     := $(DEEP_DIR)/flow
 
+# The derivative's own virus case and BIST wrapper bench
+DEEP_BENCH_ARGS = VIRUS_CASE=deep512/cases/virus/capture.hex BIST_FAULT_TB=$(DEEP_DIR)/tb/bist_fault_tb.sv \
+	BIST_FAULT_CASES="$(DEEP_BIST_FAULT_CASES)"
+# The faults of 1.2 and two in the upper half of deep macros, so that the
+# ninth address bit is tested
+DEEP_BIST_FAULT_CASES := output_stuck0_cap_module5:5 output_stuck1_cap_combined:8 output_stuck0_coefficients:12 \
+	cell_stuck1_equation_module1:10 cell_flip_cap_module2:2 coupling_down_cap_module0:0 \
+	coupling_same_bit_equation_combiner:11 coupling_same_bit_odd_equation_module0:9 \
+	cell_stuck0_cap_module6_high:6 coupling_half_cap_combined:8
+
 DEEP_ARGS = BUILD=$(DEEP_DIR) FLOW_SCRIPTS=$(DEEP_COPY)/flow \
 	RTL_SOURCES="$(DEEP_RTL)" SDC_FILES="$(DEEP_SDC_FILES)" SRAM_MASTERS="$(DEEP_MASTERS)" \
 	SYNTH_SDC=$(DEEP_COPY)/constraints/flow.sdc FLOW_SDC=$(DEEP_COPY)/constraints/flow.sdc \
-	BENCH_DESIGN=$(DEEP_DESIGN)
+	BENCH_DESIGN=$(DEEP_DESIGN) $(DEEP_BENCH_ARGS)
 
 $(DEEP_COPY)/sources.stamp: FORCE
 	$(call stamp,$(COMPACT_SOURCES) $(DEEP_FLOW_PATCHES))
@@ -108,7 +120,14 @@ DEEP_TRIAL_SDC      := $(addprefix $(DEEP_TRIAL_COPY)/,$(sort $(wildcard constra
 DEEP_TRIAL_ARGS = BUILD=$(DEEP_TRIAL_DIR) FLOW_SCRIPTS=$(DEEP_TRIAL_COPY)/flow \
 	RTL_SOURCES="$(DEEP_RTL)" SDC_FILES="$(DEEP_TRIAL_SDC)" SRAM_MASTERS="$(DEEP_MASTERS)" \
 	SYNTH_SDC=$(DEEP_TRIAL_COPY)/constraints/flow.sdc FLOW_SDC=$(DEEP_TRIAL_COPY)/constraints/flow.sdc \
-	BENCH_DESIGN=$(DEEP_DESIGN)
+	BENCH_DESIGN=$(DEEP_DESIGN) $(DEEP_BENCH_ARGS)
+
+# Placed timing takes the least lead that the tree must give a deep macro
+DEEP_PLACED_LEAD := 0.35
+
+# The derivative's plan has five macro rows, R6 being empty
+DEEP_ROUTE_USE = ROUTE_USE_DB=$(1) ROUTE_USE_OUT=$(2).txt $(PNR_CMD) scripts/route_use.tcl > $(2).log 2>&1 \
+	|| (tail -20 $(2).log; exit 1); $(PYTHON) scripts/route_use.py $(2).txt --rows 5 --map $(2).png --title "$(3)" > $(2).rpt
 
 .PHONY: deep-trial deep-trial-sources
 
@@ -132,7 +151,81 @@ deep-trial: deep-trial-sources
 	$(MAKE) $(DEEP_TRIAL_ARGS) $(DEEP_TRIAL_FLOW_DIR)/09_route_global.odb
 	status=0; \
 	$(MAKE) $(DEEP_TRIAL_ARGS) check-floorplan > $(DEEP_TRIAL_DIR)/check_floorplan.log 2>&1 || status=1; \
-	$(MAKE) $(DEEP_TRIAL_ARGS) timing-classes > $(DEEP_TRIAL_DIR)/timing_classes.log 2>&1 || status=1; \
-	$(call ROUTE_USE,$(DEEP_TRIAL_FLOW_DIR)/07_global_route.odb,$(DEEP_TRIAL_DIR)/route_use_placed,$(DEEP_TRIAL) placed) || status=1; \
-	$(call ROUTE_USE,$(DEEP_TRIAL_FLOW_DIR)/09_route_global.odb,$(DEEP_TRIAL_DIR)/route_use_tree,$(DEEP_TRIAL) after the tree) || status=1; \
+	$(MAKE) $(DEEP_TRIAL_ARGS) CLASS_MACRO_LEAD=$(DEEP_PLACED_LEAD) timing-classes > $(DEEP_TRIAL_DIR)/timing_classes.log 2>&1 \
+	  || status=1; \
+	CLASS_DB=$(DEEP_TRIAL_FLOW_DIR)/09_route_global.odb CLASS_TABLE=$(DEEP_TRIAL_DIR)/timing_classes_tree.txt \
+	  $(PNR_CMD) scripts/timing_classes.tcl > $(DEEP_TRIAL_DIR)/timing_classes_tree.log 2>&1 || status=1; \
+	$(call DEEP_ROUTE_USE,$(DEEP_TRIAL_FLOW_DIR)/07_global_route.odb,$(DEEP_TRIAL_DIR)/route_use_placed,$(DEEP_TRIAL) placed) || status=1; \
+	$(call DEEP_ROUTE_USE,$(DEEP_TRIAL_FLOW_DIR)/09_route_global.odb,$(DEEP_TRIAL_DIR)/route_use_tree,$(DEEP_TRIAL) after the tree) || status=1; \
+	$(MAKE) $(DEEP_TRIAL_ARGS) IR_FIGURES=$(DEEP_TRIAL_DIR)/figures check-ir > $(DEEP_TRIAL_DIR)/check_ir.log 2>&1 || status=1; \
+	$(MAKE) $(DEEP_TRIAL_ARGS) IR_FIGURES=$(DEEP_TRIAL_DIR)/figures capture-power > $(DEEP_TRIAL_DIR)/capture_power.log 2>&1 \
+	  || status=1; \
+	$(MAKE) $(DEEP_TRIAL_ARGS) bist-power > $(DEEP_TRIAL_DIR)/bist_power.log 2>&1 || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the derivative's database
+# ----------------------------------------------------------------------------
+# Every own check of the compact outline on the routed derivative, each with
+# the bad input that it must fail on, the clock tree with the least lead of
+# the deep macros, and the drop of the capture window
+DEEP_CHECK_ARGS := SCAN_STAGE=$(DEEP_FLOW_DIR)/final.odb SCAN_NETLIST=$(DEEP_FLOW_DIR)/final.v \
+	CLOCK_DB=$(DEEP_FLOW_DIR)/final.odb CLOCK_SPEF=$(DEEP_FLOW_DIR)/final_%.spef \
+	CLOCK_PAIR_LIMIT=0.020 CLOCK_SCHEDULE=$(DEEP_FLOW_DIR)/reports/macro_schedule.txt CLOCK_MIN_LEAD=0.35 \
+	IR_DB=$(DEEP_FLOW_DIR)/final.odb IR_SPEF=$(DEEP_FLOW_DIR)/final.spef IR_FIGURES=doc/figures/deep512
+DEEP_CHECKS     := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x \
+	check-clock-tree check-clock-tree-bad check-clock-tree-pairs-bad bist-read-slack bist-read-slack-bad \
+	check-ir check-ir-bad check-ir-grid-bad capture-power capture-power-tap-bad capture-window-bad \
+	bist-power bist-power-tap-bad check-power-method check-power-method-bad \
+	views check-pin-order-bad check-capture-mask-bad check-spares-bad timing-classes hold-classes
+
+.PHONY: deep-checks signoff-1.5
+
+deep-checks: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
+	status=0; \
+	rm -rf $(DEEP_DIR)/checks; \
+	for check in $(DEEP_CHECKS); do $(MAKE) $(DEEP_ARGS) $(DEEP_CHECK_ARGS) $$check || status=1; done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run of the derivative's configuration, then its own
+# checks. make signoff runs it after release 1.4 as the last of that
+# target's parts, and fails if it fails.
+signoff-1.5: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
+	$(MAKE) $(DEEP_ARGS) gds
+	status=0; \
+	$(SIGNOFF) run $(DEEP_CONFIG) || status=1; \
+	$(MAKE) deep-checks || status=1; \
+	exit $$status
+
+ECO_OWN_CHECKS += signoff-1.5
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The routed derivative with the two upper signal layers over the cells
+.PHONY: deep-picture
+deep-picture: doc/figures/deep512_routed.png
+
+doc/figures/deep512_routed.png: $(DEEP_FLOW_DIR)/final.def $(DEEP_COPY)/sources.done
+	mkdir -p doc/figures
+	PICTURE_DEF=$(DEEP_FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=4.2 PICTURE_LAYERS="Metal4 Metal5" \
+	$(VIEW_CMD) $(DEEP_COPY)/flow/picture.tcl > $(DEEP_DIR)/picture.log 2>&1 || (tail -20 $(DEEP_DIR)/picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The model's cases, the derivative's testbench with coverage and mutants,
+# its flow through stitching with the equivalence proof and floorplan check,
+# and the early sign-off of its placed design
+.PHONY: ci-deep
+
+ci-deep: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
+	$(MAKE) deep-model-check
+	$(SIGNOFF) run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)_deep
+	$(MAKE) $(DEEP_ARGS) flow-ci place
+	$(SIGNOFF) run $(DEEP_CONFIG) --early $(DEEP_FLOW_DIR)/06_detail_place.def --out $(CI_OUT)_deep_early
+
+ci: ci-deep

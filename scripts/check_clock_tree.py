@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 
@@ -118,6 +119,9 @@ def main():
     parser.add_argument("--lead", type=float, help="scheduled lead of every macro clock pin, ns, at the slow corner")
     parser.add_argument("--schedule", help="file of each macro's scheduled lead, ns, in place of one --lead")
     parser.add_argument("--lead-tolerance", type=float, default=0.15, help="ns either side of the scheduled lead")
+    parser.add_argument("--min-lead", type=float, help="least lead, ns at the slow corner, of the macros that follow")
+    parser.add_argument("--min-lead-pattern", default=r"u_capture_store[./]",
+                        help="regular expression of the macro pins held to --min-lead")
     args = parser.parse_args()
     if not args.figures_only and (args.max_skew is None or args.max_insertion is None):
         parser.error("--max-skew and --max-insertion are required unless --figures-only")
@@ -174,9 +178,15 @@ def main():
                 continue
             scheduled = schedule[instance] if schedule is not None else args.lead
             verdict = "ok" if abs(lead - scheduled) <= args.lead_tolerance else "FAIL"
-            print(f"    {lead:+8.3f}  {scheduled:+7.3f}  {lead - scheduled:+7.3f} {verdict:<4}  {pin}")
-            if verdict == "FAIL":
+            held = args.min_lead is not None and re.search(args.min_lead_pattern, pin)
+            if held and lead < args.min_lead:
+                verdict = "FAIL"
+            print(f"    {lead:+8.3f}  {scheduled:+7.3f}  {lead - scheduled:+7.3f} {verdict:<4}  {pin}"
+                  + (f"  least {args.min_lead:.3f}" if held else ""))
+            if verdict == "FAIL" and abs(lead - scheduled) > args.lead_tolerance:
                 failures.append(f"{corner}: {pin} lead {lead:.3f} ns, scheduled {scheduled:.3f} ns")
+            if held and lead < args.min_lead:
+                failures.append(f"{corner}: {pin} lead {lead:.3f} ns, under the least lead {args.min_lead:.3f} ns")
         pair_limit = f"limit {args.pair_limit:.3f}" if args.pair_limit is not None else "no limit"
         print(f"  BIST clock pin after functional pin (ns), {pair_limit}:")
         worst_pair = 0.0

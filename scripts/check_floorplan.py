@@ -17,6 +17,8 @@ GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
 TAP_LAYER = "TopMetal2"
 TAPS_PER_EDGE = {"west": 2, "east": 2, "south": 1, "north": 0}
 MACRO_MASTERS = {
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

@@ -43,7 +43,7 @@ def read_table(path):
 
 
 # Macro rows from north to south: macros whose heights overlap share a row
-def macro_rows(macros):
+def macro_rows(macros, count):
     rows = []
     for box in sorted(macros.values(), key=lambda box: -box[3]):
         for row in rows:
@@ -54,8 +54,8 @@ def macro_rows(macros):
                 break
         else:
             rows.append([box[0], box[1], box[2], box[3], [box]])
-    if len(rows) != 6:
-        raise SystemExit(f"{len(rows)} macro rows found, the plan has 6")
+    if len(rows) != count:
+        raise SystemExit(f"{len(rows)} macro rows found, the plan has {count}")
     return [(row[1], row[3], row[4]) for row in rows]
 
 
@@ -64,7 +64,7 @@ def channel_spans(core, rows):
         "N0": (rows[0][1], core[3]),
         "CB": (rows[2][1], rows[1][0]),
         "CH2": (rows[4][1], rows[3][0]),
-        "S0": (core[1], rows[5][0]),
+        "S0": (core[1], rows[-1][0]),
     }
 
 
@@ -146,10 +146,11 @@ def main():
     parser.add_argument("table")
     parser.add_argument("--map", help="PNG of use against capacity, both directions")
     parser.add_argument("--title", default="")
+    parser.add_argument("--rows", type=int, default=6, help="macro rows of the plan")
     args = parser.parse_args()
 
     core, macros, cells = read_table(args.table)
-    rows = macro_rows(macros)
+    rows = macro_rows(macros, args.rows)
     spans = channel_spans(core, rows)
 
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")

@@ -42,10 +42,19 @@ proc is_macro_pin {pin} {
     return [[$inst getMaster] isBlock]
 }
 
+# Reads of the 512-deep capture memories form a class of their own
+proc is_deep_pin {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    return [string match *_512x* [[$inst getMaster] getName]]
+}
+
 proc path_class {path} {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
     if {[is_macro_pin $start]} {
+        if {[is_deep_pin $start]} {
+            return deep_read
+        }
         return sram_read
     }
     if {[is_macro_pin $end]} {
@@ -62,6 +71,28 @@ proc path_class {path} {
 }
 
 set classes {sram_read sram_input lane_product lane_sum other}
+set deep_macros {}
+foreach inst [$block getInsts] {
+    if {[string match *_512x* [[$inst getMaster] getName]]} {
+        lappend deep_macros $inst
+    }
+}
+if {[llength $deep_macros] > 0} {
+    set classes [linsert $classes 0 deep_read]
+}
+
+# Before the tree, CLASS_MACRO_LEAD in ns sets the clock pins of the deep
+# macros that far ahead of the ideal clock, the lead that the tree will
+# schedule for them.
+set lead_note ""
+if {[info exists ::env(CLASS_MACRO_LEAD)] && $::env(CLASS_MACRO_LEAD) ne "" && !$::clock_tree_built} {
+    foreach inst $deep_macros {
+        foreach pin [get_pins -quiet "[$inst getName]/*CLK"] {
+            set_clock_latency [expr {-$::env(CLASS_MACRO_LEAD)}] $pin
+        }
+    }
+    set lead_note ", deep macro clock pins $::env(CLASS_MACRO_LEAD) ns ahead"
+}
 foreach class $classes {
     set worst($class) ""
     set endpoint($class) ""
@@ -90,7 +121,7 @@ foreach path $paths {
 # Table
 # ----------------------------------------------------------------------------
 set table [open $table_file w]
-puts $table "# setup slack by class, clk, slow corner, database $database, [llength $paths] endpoints read"
+puts $table "# setup slack by class, clk, slow corner, database $database, [llength $paths] endpoints read$lead_note"
 puts $table [format "%-13s %9s %9s %9s  %s" class worst_ns endpoints failing "worst path"]
 foreach class $classes {
     if {$worst($class) eq ""} {
