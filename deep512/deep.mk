@@ -68,7 +68,7 @@ DEEP_SDC_FILES    := $(addprefix $(DEEP_COPY)/,$(sort $(wildcard constraints/*.s
 DEEP_FLOW_DIR     := $(DEEP_DIR)/flow
 
 # The derivative's own virus case and BIST wrapper bench
-DEEP_BENCH_ARGS = VIRUS_CASE=deep512/cases/virus/capture.hex BIST_FAULT_TB=$(DEEP_DIR)/tb/bist_fault_tb.sv \
+DEEP_BENCH_ARGS = TAP_CENTRES=deep512/tap_centres.txt VIRUS_CASE=deep512/cases/virus/capture.hex BIST_FAULT_TB=$(DEEP_DIR)/tb/bist_fault_tb.sv \
 	BIST_FAULT_CASES="$(DEEP_BIST_FAULT_CASES)"
 # The faults of 1.2 and two in the upper half of deep macros, so that the
 # ninth address bit is tested
@@ -77,7 +77,7 @@ DEEP_BIST_FAULT_CASES := output_stuck0_cap_module5:5 output_stuck1_cap_combined:
 	coupling_same_bit_equation_combiner:11 coupling_same_bit_odd_equation_module0:9 \
 	cell_stuck0_cap_module6_high:6 coupling_half_cap_combined:8
 
-DEEP_ARGS = BUILD=$(DEEP_DIR) FLOW_SCRIPTS=$(DEEP_COPY)/flow \
+DEEP_ARGS = BUILD=$(DEEP_DIR) FLOW_SCRIPTS=$(DEEP_COPY)/flow SCRIPT_SETTINGS=$(DEEP_COPY)/flow/settings.tcl \
 	RTL_SOURCES="$(DEEP_RTL)" SDC_FILES="$(DEEP_SDC_FILES)" SRAM_MASTERS="$(DEEP_MASTERS)" \
 	SYNTH_SDC=$(DEEP_COPY)/constraints/flow.sdc FLOW_SDC=$(DEEP_COPY)/constraints/flow.sdc \
 	BENCH_DESIGN=$(DEEP_DESIGN) $(DEEP_BENCH_ARGS)
@@ -118,6 +118,7 @@ DEEP_TRIAL_COPY     := $(DEEP_TRIAL_DIR)/scripts
 DEEP_TRIAL_FLOW_DIR := $(DEEP_TRIAL_DIR)/flow
 DEEP_TRIAL_SDC      := $(addprefix $(DEEP_TRIAL_COPY)/,$(sort $(wildcard constraints/*.sdc)))
 DEEP_TRIAL_ARGS = BUILD=$(DEEP_TRIAL_DIR) FLOW_SCRIPTS=$(DEEP_TRIAL_COPY)/flow \
+	SCRIPT_SETTINGS=$(DEEP_TRIAL_COPY)/flow/settings.tcl \
 	RTL_SOURCES="$(DEEP_RTL)" SDC_FILES="$(DEEP_TRIAL_SDC)" SRAM_MASTERS="$(DEEP_MASTERS)" \
 	SYNTH_SDC=$(DEEP_TRIAL_COPY)/constraints/flow.sdc FLOW_SDC=$(DEEP_TRIAL_COPY)/constraints/flow.sdc \
 	BENCH_DESIGN=$(DEEP_DESIGN) $(DEEP_BENCH_ARGS)
@@ -153,6 +154,7 @@ deep-trial: deep-trial-sources
 	$(MAKE) $(DEEP_TRIAL_ARGS) check-floorplan > $(DEEP_TRIAL_DIR)/check_floorplan.log 2>&1 || status=1; \
 	$(MAKE) $(DEEP_TRIAL_ARGS) CLASS_MACRO_LEAD=$(DEEP_PLACED_LEAD) timing-classes > $(DEEP_TRIAL_DIR)/timing_classes.log 2>&1 \
 	  || status=1; \
+	SCRIPT_SETTINGS=$(DEEP_TRIAL_COPY)/flow/settings.tcl \
 	CLASS_DB=$(DEEP_TRIAL_FLOW_DIR)/09_route_global.odb CLASS_TABLE=$(DEEP_TRIAL_DIR)/timing_classes_tree.txt \
 	  $(PNR_CMD) scripts/timing_classes.tcl > $(DEEP_TRIAL_DIR)/timing_classes_tree.log 2>&1 || status=1; \
 	$(call DEEP_ROUTE_USE,$(DEEP_TRIAL_FLOW_DIR)/07_global_route.odb,$(DEEP_TRIAL_DIR)/route_use_placed,$(DEEP_TRIAL) placed) || status=1; \
@@ -179,12 +181,42 @@ DEEP_CHECKS     := check-floorplan check-floorplan-bad check-scan check-scan-bad
 	bist-power bist-power-tap-bad check-power-method check-power-method-bad \
 	views check-pin-order-bad check-capture-mask-bad check-spares-bad timing-classes hold-classes
 
+# The same placed database held to another frozen core and to an aspect
+# ratio range that excludes its outline must fail the floorplan check
+.PHONY: deep-floorplan-outline-bad deep-pin-order-taps-bad
+
+deep-floorplan-outline-bad: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
+	$(MAKE) $(DEEP_ARGS) $(DEEP_FLOW_DIR)/06_detail_place.odb
+	mkdir -p $(DEEP_DIR)/tests
+	sed -e 's/^set frozen_core .*/set frozen_core         {2473.92 1519.56}/' \
+	  -e 's/^set aspect_range .*/set aspect_range        {1.3 1.5}/' \
+	  $(DEEP_COPY)/flow/settings.tcl > $(DEEP_DIR)/tests/outline_settings.tcl
+	! $(PYTHON) scripts/check_floorplan.py --settings $(DEEP_DIR)/tests/outline_settings.tcl \
+	  --scan-def $(DEEP_FLOW_DIR)/03_scan_swap.def --chains $(DEEP_FLOW_DIR)/scan_chains.txt \
+	  --def $(DEEP_FLOW_DIR)/06_detail_place.def > $(DEEP_DIR)/tests/outline.log 2>&1
+	grep -q "^FAIL  frozen core: rows span 2473.44 x 1519.56 um, frozen 2473.92 x 1519.56 um" $(DEEP_DIR)/tests/outline.log
+	grep -q "^FAIL  aspect ratio: .* aspect ratio 1.599, range 1.3 to 1.5" $(DEEP_DIR)/tests/outline.log
+	test "$$(grep -c '^FAIL' $(DEEP_DIR)/tests/outline.log)" = 2
+	@echo "deep-floorplan-outline-bad: another frozen core and a range without the outline fail the check as they must"
+
+# The derivative's pin table held to the tap centres of 1.2 must fail
+deep-pin-order-taps-bad: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
+	$(MAKE) $(DEEP_ARGS) $(DEEP_DIR)/views/$(TOP)_pins.txt
+	mkdir -p $(DEEP_DIR)/tests
+	! $(PYTHON) scripts/check_pin_order.py $(DEEP_DIR)/views/$(TOP)_pins.txt > $(DEEP_DIR)/tests/taps_1.2.log 2>&1
+	grep -q "^FAIL  tap centres VDD: 5 of 5 taps away" $(DEEP_DIR)/tests/taps_1.2.log
+	grep -q "^FAIL  tap centres VSS: 5 of 5 taps away" $(DEEP_DIR)/tests/taps_1.2.log
+	@echo "deep-pin-order-taps-bad: the taps held to the centres of 1.2 fail the check as they must"
+
 .PHONY: deep-checks signoff-1.5
 
 deep-checks: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
 	status=0; \
 	rm -rf $(DEEP_DIR)/checks; \
 	for check in $(DEEP_CHECKS); do $(MAKE) $(DEEP_ARGS) $(DEEP_CHECK_ARGS) $$check || status=1; done; \
+	$(MAKE) deep-floorplan-outline-bad || status=1; \
+	$(MAKE) deep-pin-order-taps-bad || status=1; \
+	$(MAKE) deep-check-bist-faults deep-check-bist-faults-bad || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

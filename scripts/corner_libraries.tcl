@@ -3,7 +3,13 @@
 # Liberty files of one corner
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# A derivative with other memories names its own settings, whose macro
+# masters bring their Liberty
+if {[info exists ::env(SCRIPT_SETTINGS)] && $::env(SCRIPT_SETTINGS) ne ""} {
+    source $::env(SCRIPT_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 
 # The corner's files lie beside the slow ones and differ only in the corner
 # part of their names (standard cells at -40 C, SRAMs at -55 C when fast).

@@ -145,6 +145,12 @@ mode     = "func"
 from_ns  = "virus_from_ns"
 to_ns    = "virus_to_ns"
 
-# Supply taps of the grid stage, at the centres of their TopMetal2 pins
-sources.VDD = []
-sources.VSS = []
+# Supply taps of the grid stage, at the centres of their TopMetal2 pins: two
+# on the west and two on the east edge at the heights of CB and CH2, one on
+# the south edge. They move with the floorplan.
+sources.VDD = [["TopMetal2",    5.00,  899.16], ["TopMetal2",    5.00,  294.36],
+               ["TopMetal2", 2508.76,  899.16], ["TopMetal2", 2508.76,  294.36],
+               ["TopMetal2", 1275.86,    5.00]]
+sources.VSS = [["TopMetal2",    5.00,  914.16], ["TopMetal2",    5.00,  309.36],
+               ["TopMetal2", 2508.76,  914.16], ["TopMetal2", 2508.76,  309.36],
+               ["TopMetal2", 1290.86,    5.00]]

@@ -6,3 +6,4 @@
 set frozen_core         {2533.44 1557.36}
 set spine_width         160.0
 set channel_heights     {N0 110.2 CB 240.0 CH2 233.0 S0 30.0}
+set target_utilization  0.573

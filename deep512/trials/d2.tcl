@@ -10,3 +10,4 @@ set frozen_core         {2473.44 1519.56}
 set spine_width         100.0
 set channel_heights     {N0 110.2 CB 222.0 CH2 223.0 S0 20.2}
 set spine_straps        {VDD 827.56 VSS 836.56}
+set target_utilization  0.601
