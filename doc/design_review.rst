@@ -650,3 +650,85 @@ The lesser points of the same reading are covered as follows. The grid of 1.1 ha
 narrowing them frees nothing, and the plan no longer offers it. CH2 keeps at least the 181 um that the 87 APB pins
 take at 2.1 um (216.6 um as placed). The north pins keep the order and edges of 1.2, at the pitch that each column
 gives, which sign-off's frozen check holds against the 1.2 database.
+
+8. 512-sample derivative (release 1.5)
+======================================
+
+A reading of the plan of the 512-sample derivative as first written, made against the requirements, the
+specification's data flow, number formats, memories, BIST, timing and floorplan sections, the interface's address
+map and registers, the RTL of the capture store, sequencer and march controller, the records of release 1.4, and
+the kit's SRAM LEF and Liberty views, found the five cases below. The plan was corrected for each (plan, section
+12.4). The runs named are the derivative's bench (``signoff run signoff/dpd_adapt_512.toml --only bench``), the
+floorplan trials d1 to d3 (``runs/22_deep512_trials.rst``) and the closure runs (``runs/23_deep512_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DC-1
+     - The testbench of 1.2 times the virus from the trigger to UPDATE_DONE and fails above 5,000 cycles. With
+       512-sample passes that run takes about 8,258 cycles, so the bench, gate simulation, coverage and mutants
+       would fail, and the virus power would be scaled from a window the derivative cannot have.
+     - high
+     - The derivative's virus window lies inside the combiner accumulation: nine passes (4,608 cycles) from the
+       first combiner pass, with the capture and UPDATE before it and the link streaming through it. The bench
+       checks its length, the lanes' activity (combiner entries 0 to 26 against the model) and the link's pauses
+       (at most 100 cycles), and prints it for the power and drop analysis (specification, section 14.7).
+     - ``test=virus`` of the derivative's bench: window 12,779 to 46,924 ns (4,608 cycles), link busy 75%; the
+       drop of that window at 1.25 times on every trial and on the final database
+   * - DC-2
+     - At real clock slews and loads the 512x64 access at the slow corner is 6.47 to 6.50 ns and the read
+       registers have 0.31 to 0.34 ns of setup, so the deep reads keep about +0.09 ns before any unshared clock
+       path, and the trees of 1.3 and 1.4 would leave about +0.04 ns.
+     - high
+     - Each deep macro's clock pins are scheduled 0.45 ns ahead of its read registers within the skew bound, on a
+       branch above them. Where a macro's read registers sit too early in the tree for that lead, the tree stage
+       gives their leaf nets a chain of buffers of their own, and the last repairs leave a deep macro's lead
+       alone where a mend would take it under 0.40 ns. The clock-tree check holds every deep macro to a least
+       lead of 0.35 ns besides its schedule. An outline was frozen only on a trial whose deep reads keep
+       +0.15 ns or more (d2: +0.437 ns placed with 0.35 ns of lead, +0.354 ns after the tree).
+     - Trials d1 to d3 (``deep_read`` class); ``make deep-checks`` (``check-clock-tree`` with the least lead,
+       ``bist-read-slack``) and sign-off's slack on the final database
+   * - DC-3
+     - Straps with stacks to every rail over two capture rows, as in run G10, took 2.5 mV off and took the read
+       registers' tracks, bringing setup to +0.005 ns. Here the same fix would leave about 0.5 mV of margin on a
+       read path with little slack, and the lowest capture row lies 145 um farther from the taps.
+     - medium
+     - No stack was added in a read-register row. The taps stand at the heights of CB and CH2. Current was added
+       where no signal runs: a 6.0 um ring, 10.0 um TopMetal2 straps, and each TopMetal1 strap 2.0 um wider over
+       the capture rows, where no rail needs a stack. The spine straps run from the equation row up to N0 on the
+       spine's rails. A strip beside the east column's halo edge, where pdngen drops the grid strap's stacks, is
+       closed to cells after the tree, and the band between the two logic-column macros, whose rails the macro
+       grid leaves without stacks, has no rows. On L7 the virus drops 19.64 / 18.24 mV, the capture 23.71 /
+       23.62 mV and the BIST groups at most 14.52 mV.
+     - ``make deep-checks``: ``check-ir``, ``capture-power`` and ``bist-power`` at 1.25 times, LEF via
+       resistance, on every trial and on the final database (``runs/ir_deep512.rst``)
+   * - DC-4
+     - The cycle counter behind UPDATE_CYCLES is 16 bits, and a full update of the derivative takes about 81,426
+       cycles, so any update of eight or more fits wraps it and the locked goal would be read from a wrong
+       figure.
+     - medium
+     - The derivative's RTL patch widens the counter to 32 bits, as the register map gives.
+     - The bench checks every update's length against passes x 512 and 64 more; ``bench_update_cycles`` 81,426
+       (limit 81,472); a 16-bit counter fails ``test=workload`` (it reads 15,890)
+   * - DC-5
+     - While capturing, every capture memory is written every cycle, about 682 pJ a cycle in the deep macros
+       against 587 pJ for the virus's reads, and the pin and write stages toggle. In 1.2 to 1.4 the capture was
+       averaged into the virus window, and with DC-1's window it lies outside every window solved.
+     - medium
+     - The capture's 512 cycles are solved as a window of their own at 1.25 times their power against 24 mV per
+       rail, taken from the bench's FIGURE lines or from the write edges in the dump. 1.4 is measured the same
+       way and not changed: 123.80 mW, 18.30 mV on VDD and 18.90 mV on VSS, in N0.
+     - ``make capture-power`` on the derivative's final database (L7: 140.0 mW, 23.71 / 23.62 mV) and on 1.4's
+       (``runs/ir_compact.rst``, section 5); ``capture-power-tap-bad`` and ``capture-window-bad`` fail as they must
+
+The lesser points of the same reading are covered as follows. The plan of 1.4 cannot meet the goal, so both
+trial plans stand the equation memories side by side in R5. Past module m's sample 511 comes module m+1's sample
+256, so the bench reads module 7's last word at 0xFFFC and the refusal at 0x8800. The capture groups' BIST power
+rose by 16% and 15% against 1.4 (76.1 and 81.5 mW in L2), under the virus. The bench's BIST cycle window and its
+waits that scale with the capture length are scaled in the derivative's test patch.

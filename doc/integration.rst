@@ -610,8 +610,8 @@ drops. The rules that set them differ from release 1.2 as listed below.
 ==========================================  ====================================  ====================================
 Item                                        Release 1.2                           Release 1.5
 ==========================================  ====================================  ====================================
-Die                                         2,300.64 x 1,561.14 um                at most 4,200,000 um2, aspect 1.4
-                                                                                  to 1.6, from the release record
+Die                                         2,300.64 x 1,561.14 um                2,513.76 x 1,572.48 um
+                                                                                  (3,952,837 um2, aspect 1.599)
 Capture macros                              256 words, 1,170,741 um2 of macros    512 words, 1,656,347 um2 of macros
                                             in all                                in all
 East and west supply taps                   at the heights of N0 and CB           at the heights of CB and of the

@@ -834,19 +834,27 @@ and the drop of every window (section 14.7). The channel heights come from measu
 181 um that the 87 APB pins take at 2.1 um. The outline is frozen only on a trial with no overflow before and after
 the tree, and then held in the derivative's settings as a core aligned to the rows and sites.
 
-The chosen outline's figures are listed below.
+The chosen outline, that of trial d2 (plan B, a spine of 100 um), is listed below with its figures from the
+floorplan report of the release layout.
 
 ==========================================  ==============================  ============================================
 Figure                                      Goal or rule                    Release 1.5
 ==========================================  ==============================  ============================================
-Die area                                    at most 4,200,000 um2, aim      chosen from the trials, see the run record
+Die area                                    at most 4,200,000 um2, aim      3,952,837 um2
                                             about 4.0 mm2
-Die and core                                aligned to the rows and sites   chosen from the trials, see the run record
-Aspect ratio of the die                     1.4 to 1.6                      chosen from the trials, see the run record
-Macro plan and row orientations             the family above                chosen from the trials, see the run record
-Channels and north-south passage            measured route use              chosen from the trials, see the run record
-Starting utilization                        reported against the core       chosen from the trials, see the run record
-Supply tap centres                          section 14.7                    chosen from the trials, see the run record
+Die and core                                aligned to the rows and sites   die 2,513.76 x 1,572.48 um, core 2,473.44 x
+                                                                            1,519.56 um (5,153 sites, 402 rows)
+Aspect ratio of the die                     1.4 to 1.6                      1.599
+Macro plan and row orientations             the family above                R1 and R3 MX, R2 and R4 R0, R5 MX;
+                                                                            ``cap_combined`` in R3 and the coefficient
+                                                                            memory in R4 of the east logic column
+Channels and north-south passage            measured route use              N0 110.2, CB 222.0, CH2 223.0, S0 20.2 um;
+                                                                            spine 100 um and the east logic column open
+                                                                            across R1 and R2
+Starting utilization                        reported against the core       60.1%
+Supply tap centres                          section 14.7                    west and east at y 906.96 and 302.16 um
+                                                                            (VDD) and 921.96 and 317.16 um (VSS); south
+                                                                            at x 1,283.66 (VDD) and 1,298.66 um (VSS)
 ==========================================  ==============================  ============================================
 
 14.9 Sources and verification

@@ -63,9 +63,9 @@ Trial  Plan  Core um            Die um2      Aspect  Overflow  Overflow  Deep re
 =====  ====  =================  ===========  ======  ========  ========  ===========  ============  ==============
 d1     A     2,533.44 x         4,144,474    1.598   0         0         +0.444       +0.299        rejected
              1,557.36
-d2     B     2,473.44 x         3,952,876    1.599   0         0         +0.437       +0.354        chosen
+d2     B     2,473.44 x         3,952,837    1.599   0         0         +0.437       +0.354        chosen
              1,519.56
-d3     B     as d2, TopMetal1   3,952,876    1.599   0         0         +0.438       +0.289        rejected
+d3     B     as d2, TopMetal1   3,952,837    1.599   0         0         +0.438       +0.289        rejected
              6.0 um wide
 =====  ====  =================  ===========  ======  ========  ========  ===========  ============  ==============
 
@@ -90,8 +90,8 @@ heights of CB and CH2. BIST group 3 of d1 and d3 was not solved, because the tri
 
 Plan B was chosen. It routes with no overflow before and after the tree, with the busiest cut across CB and CH2
 at 0.817 and 0.790 of Metal5 after the tree and the passage across R1 and R2 at 0.467 of Metal4, its deep reads
-keep +0.354 ns after the tree, and its die is 3,952,876 um2, 4.8% under the goal and 1.2% under the aim of about
-4.0 mm2. Plan A is 191,598 um2 larger and routes as well, but its tree left the deep reads at +0.299 ns, and its
+keep +0.354 ns after the tree, and its die is 3,952,837 um2, 5.9% under the goal and 1.2% under the aim of about
+4.0 mm2. Plan A is 191,637 um2 larger and routes as well, but its tree left the deep reads at +0.299 ns, and its
 repairs after the tree left -1.542 ns at an equation write-data register, on a path from ``test_mode``, which the
 flow times with the scan budget. Trial
 d3 widened TopMetal1 to 6.0 um in plan B to carry more current to N0. The wider straps reach into the macro halos

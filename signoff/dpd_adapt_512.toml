@@ -59,6 +59,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# cap_combined of the 1.2 ECO database, which the frozen check reads as its
+# start; the derivative holds none
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # equation_module0..1 and equation_combiner
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -148,9 +153,9 @@ to_ns    = "virus_to_ns"
 # Supply taps of the grid stage, at the centres of their TopMetal2 pins: two
 # on the west and two on the east edge at the heights of CB and CH2, one on
 # the south edge. They move with the floorplan.
-sources.VDD = [["TopMetal2",    5.00,  899.16], ["TopMetal2",    5.00,  294.36],
-               ["TopMetal2", 2508.76,  899.16], ["TopMetal2", 2508.76,  294.36],
-               ["TopMetal2", 1275.86,    5.00]]
-sources.VSS = [["TopMetal2",    5.00,  914.16], ["TopMetal2",    5.00,  309.36],
-               ["TopMetal2", 2508.76,  914.16], ["TopMetal2", 2508.76,  309.36],
-               ["TopMetal2", 1290.86,    5.00]]
+sources.VDD = [["TopMetal2",    5.00,  906.96], ["TopMetal2",    5.00,  302.16],
+               ["TopMetal2", 2508.76,  906.96], ["TopMetal2", 2508.76,  302.16],
+               ["TopMetal2", 1283.66,    1.23]]
+sources.VSS = [["TopMetal2",    5.00,  921.96], ["TopMetal2",    5.00,  317.16],
+               ["TopMetal2", 2508.76,  921.96], ["TopMetal2", 2508.76,  317.16],
+               ["TopMetal2", 1298.66,    5.00]]
