@@ -196,6 +196,32 @@ signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14), and those named
 --record`` in run ``full_k2`` (C6). Run
 ``full_7`` (R22) wrote the copy of release 1.0.
 
+The trials and runs of the 512-sample derivative ``dpd_adapt_512`` (release
+1.5) are in the table below. Trials d1 to d3 went to the global route after
+the tree (``make deep-trial DEEP_TRIAL=dN``) at 4 threads, and runs L1 to L7
+and variants v1 to v3 to the final stage at 8 threads (L1 at 4). They ran in
+working trees (marked +) on top of the commit named; commit e82b1c3 holds the
+flow of L7. Setup and hold are sign-off's where the run reached its groups,
+else the flow's own after its last repairs, and for the trials the deep reads
+after the tree.
+
+====  ========  ===============  =======  =======  =========================
+Run   Commit    Stage reached    WNS ns   Hold ns  Record
+====  ========  ===============  =======  =======  =========================
+d1    8d9b393+  global route     +0.299   --       `22_deep512_trials`_
+d2    8d9b393+  global route     +0.354   --       `22_deep512_trials`_
+d3    8d9b393+  global route     +0.289   --       `22_deep512_trials`_
+L1    8d9b393+  sign-off, part   +0.203   +0.087   `23_deep512_closure`_
+L2    662a460   sign-off, part   +0.309   +0.087   `23_deep512_closure`_
+v1    662a460+  final            +0.149   +0.092   `23_deep512_closure`_
+L3    662a460+  clock tree       --       --       `23_deep512_closure`_
+L4    662a460+  clock tree       --       --       `23_deep512_closure`_
+L5    662a460+  final            -0.438   --       `23_deep512_closure`_
+L6    662a460+  sign-off, part   +0.386   +0.080   `23_deep512_closure`_
+v2    662a460+  clock tree       --       --       `23_deep512_closure`_
+L7    e82b1c3   sign-off         +0.272   +0.082   `24_release_1_5`_
+====  ========  ===============  =======  =======  =========================
+
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
 .. _03_ci_stops: 03_ci_stops.rst
@@ -216,3 +242,6 @@ signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14), and those named
 .. _19_compact_trials: 19_compact_trials.rst
 .. _20_compact_closure: 20_compact_closure.rst
 .. _21_release_1_4: 21_release_1_4.rst
+.. _22_deep512_trials: 22_deep512_trials.rst
+.. _23_deep512_closure: 23_deep512_closure.rst
+.. _24_release_1_5: 24_release_1_5.rst
