@@ -211,7 +211,7 @@ Run   Commit    Stage reached    WNS ns   Hold ns  Record
 d1    8d9b393+  global route     +0.299   --       `22_deep512_trials`_
 d2    8d9b393+  global route     +0.354   --       `22_deep512_trials`_
 d3    8d9b393+  global route     +0.289   --       `22_deep512_trials`_
-L1    8d9b393+  sign-off, part   +0.203   +0.087   `23_deep512_closure`_
+L1    8d9b393+  sign-off, part   +0.299   +0.086   `23_deep512_closure`_
 L2    662a460   sign-off, part   +0.309   +0.087   `23_deep512_closure`_
 v1    662a460+  final            +0.149   +0.092   `23_deep512_closure`_
 L3    662a460+  clock tree       --       --       `23_deep512_closure`_
