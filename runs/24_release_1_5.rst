@@ -51,9 +51,49 @@ deep macros' least lead, BIST read slack, ``check-ir``, ``capture-power``, ``bis
 views with pin order against the derivative's tap centres, capture mask and spares, and the BIST fault runs with
 two faults in the upper half of deep macros.
 
-4. Not yet run
+4. Area and power
+=================
+
+The area account of the derivative against release 1.4 is listed below, from sign-off's figures (``full_d1``,
+``full_k2``) and the flow's final reports.
+
+==============================  ======================  ======================
+Figure                          1.4 (C6)                1.5 (L7)
+==============================  ======================  ======================
+Die um                          2,220.48 x 1,462.86     2,513.76 x 1,572.48
+Die area um2                    3,248,251               3,952,837
+Core area um2                   3,073,895               3,758,540
+Macro area um2                  1,170,741               1,656,347
+Cell area um2                   816,475                 823,943
+Spare area um2                  35,011 (2,278 cells)    40,759 (2,652 cells)
+Decap area um2                  646,993                 866,672
+Starting utilization            57.6%                   60.1%
+Final utilization               64.6%                   66.0%
+Channels N0, CB, CH2, S0 um     110.2, 229.7, 216.3,    110.2, 222.0, 223.0,
+                                61.6                    20.2
+Passage across R1 and R2 um     spine 159.7, east       spine 99.7, east
+                                column 451.5            column 804.8
+==============================  ======================  ======================
+
+Sign-off's power of each configuration's power window at the typical corner is listed below. The windows differ:
+1.4's is the virus run of the 1.2 bench, the derivative's the nine combiner passes of DC-1, in which all nine
+capture memories are read every cycle.
+
+==============================  ==========  ==========
+mW                              1.4         1.5
+==============================  ==========  ==========
+power_mw                        59.99       137.75
+internal                        46.63       116.67
+switching                       13.31       21.01
+leakage                         0.053       0.069
+clock                           10.68       11.79
+sequential                      22.64       29.09
+combinational                   8.13        15.77
+macro                           18.54       81.10
+==============================  ==========  ==========
+
+5. Not yet run
 ==============
 
 The whole run with ``--record`` on the corrected configuration, the release run with the views' sizes and
-digests, the area and power account against 1.4, ``make signoff`` from a clean checkout and the tag were not
-complete when this record was written.
+digests, ``make signoff`` from a clean checkout and the tag were not complete when this record was written.
