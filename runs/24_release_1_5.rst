@@ -26,7 +26,9 @@ the configuration:
 - ``ir`` refused the VDD source of the south tap at y 5.00 um, which lies off the tap's TopMetal2 once the ring is
   6.0 um wide. The source is now at the tap's centre, y 1.23 um, as in ``deep512/tap_centres.txt``.
 
-On the corrected configuration ``fix_d1`` (``--only frozen,macros,ir``) passed all three: frozen 2 of 2, macros 19
+The whole run ``full_d2`` (``--record``) on the corrected configuration then gave SIGNOFF PASS with 30 checks,
+nothing open, and wrote the derivative's 22 figures into ``runs/signoff.csv``. Before it, ``fix_d1``
+(``--only frozen,macros,ir``) passed all three: frozen 2 of 2, macros 19
 of 19, and the drop at the virus power 1.018% (12.2 mV on VSS, limit 1.6%). The figures of ``full_d1`` are below.
 
 ==============================  ==================
@@ -95,5 +97,5 @@ macro                           18.54       81.10
 5. Not yet run
 ==============
 
-The whole run with ``--record`` on the corrected configuration, the release run with the views' sizes and
-digests, ``make signoff`` from a clean checkout and the tag were not complete when this record was written.
+The release run with the views' sizes and digests, ``make signoff`` from a clean checkout and the tag were not
+complete when this record was written.

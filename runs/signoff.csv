@@ -39,6 +39,28 @@ dpd_adapt_150,setup_slack_ns,0.479672
 dpd_adapt_150,synth_cells,31442
 dpd_adapt_150,timed_endpoints,45954
 dpd_adapt_150,wire_length_um,4.21734e+06
+dpd_adapt_512,bench_apb_wait_max,8
+dpd_adapt_512,bench_bist_cycles,25900
+dpd_adapt_512,bench_capture_from_ns,8525
+dpd_adapt_512,bench_capture_to_ns,12319
+dpd_adapt_512,bench_update_cycles,81426
+dpd_adapt_512,bench_virus_from_ns,12779
+dpd_adapt_512,bench_virus_link_busy_pct,75
+dpd_adapt_512,bench_virus_ns,34145
+dpd_adapt_512,bench_virus_to_ns,46924
+dpd_adapt_512,cell_area_um2,823943
+dpd_adapt_512,core_area_um2,3.75854e+06
+dpd_adapt_512,die_area_um2,3.95284e+06
+dpd_adapt_512,excepted_endpoints,397
+dpd_adapt_512,exceptions,12
+dpd_adapt_512,hold_slack_ns,0.082231
+dpd_adapt_512,max_delays_ns,7.41
+dpd_adapt_512,period_ns,7.41
+dpd_adapt_512,power_mw,137.749
+dpd_adapt_512,setup_slack_ns,0.272464
+dpd_adapt_512,synth_cells,31157
+dpd_adapt_512,timed_endpoints,46171
+dpd_adapt_512,wire_length_um,4.42836e+06
 dpd_adapt_compact,bench_apb_wait_max,8
 dpd_adapt_compact,bench_bist_cycles,15517
 dpd_adapt_compact,bench_update_cycles,40722
