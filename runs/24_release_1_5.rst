@@ -94,7 +94,18 @@ combinational                   8.13        15.77
 macro                           18.54       81.10
 ==============================  ==========  ==========
 
-5. Not yet run
+5. Release run and integration
+==============================
+
+A first ``signoff run signoff/dpd_adapt_512.toml --release``, started while ``full_d2`` was still writing the
+derivative's rows into ``runs/signoff.csv``, passed 30 checks and failed ``record`` alone ("runs/signoff.csv has
+no row for dpd_adapt_512"), because the rows were not yet committed. It was started again once they were.
+
+Integration (``.ci/run`` with an empty HOME, in a fresh clone of commit c5b4af5) passed in 1,376 s (22.9 min), with
+the derivative's model check, bench, coverage and mutants, its flow through placement with the equivalence proof
+and floorplan check, and the early sign-off of its placed design.
+
+6. Not yet run
 ==============
 
 The release run with the views' sizes and digests, ``make signoff`` from a clean checkout and the tag were not
