@@ -11,7 +11,7 @@ Run record: sign-off of release 1.5
 =========
 
 Release 1.5 is the layout of run L7 (``runs/23_deep512_closure.rst``), built by ``make deep-gds`` at the pinned 8
-threads. Its ``final.def`` has SHA-256 45da0f753e5616f39ff4... and equals that of variant v3 byte for byte, built
+threads. Its ``final.def`` has SHA-256 45da0f753e5616f39ff4abb0ff00b8e0c9f4fc11019e1d9d23f952e0559f53c6 and equals that of variant v3 byte for byte, built
 from the same settings in a folder of its own.
 
 2. Whole run
@@ -105,7 +105,36 @@ Integration (``.ci/run`` with an empty HOME, in a fresh clone of commit c5b4af5)
 the derivative's model check, bench, coverage and mutants, its flow through placement with the equivalence proof
 and floorplan check, and the early sign-off of its placed design.
 
-6. Not yet run
+6. Views
+========
+
+``make deep-checks`` wrote the hand-off views below from L7's final database (``final.def`` SHA-256
+45da0f753e5616f39ff4abb0ff00b8e0c9f4fc11019e1d9d23f952e0559f53c6) into ``build/deep512/views``, and its pin order,
+capture mask and spare checks passed on them.
+
+================================  ===========  ================================================================
+View                              Bytes        SHA-256
+================================  ===========  ================================================================
+``dpd_adapt.gds``                    66728438  1aadb510650416d5029a05eb663121b9a559e603d53bae9ab26d9ec5a21afbdd
+``dpd_adapt.lef``                      304412  af385fb28f5e2c1b425885873482ffd457e6fa1180bdc8140edba58670552a2f
+``dpd_adapt.v``                      10632180  719d54c6270881d72f14e214d373d8310116a4af3d7a59da1653fb48a64a89de
+``dpd_adapt_pins.txt``                  53094  2537c5ca10b5b95e69b4d054583aefef2edaad968899cdf68baee50020ea16d2
+``dpd_adapt_capture_mask.txt``           9435  64d63b464db1e39d9885b4235aa2020698ff11234cfae967dfaae3a6c3d81004
+``dpd_adapt_spares.txt``               193875  2fa4ae09e8bed8e4df846b133f12085ae5aa1fe5aee79018b51ea73a36840d6b
+``dpd_adapt_func_slow.lib``           2097388  bd133d2e9856845cc397e16700f0193be6b843a6e11561f526071edced5f9b72
+``dpd_adapt_func_typ.lib``            2101270  913de44d449f9217c7c7c4b3490f3a4f3fbca2ebc9f56ae1ea8ef1dd1c433706
+``dpd_adapt_func_fast.lib``           2090442  2a92026b2917cd429d0a28ae34103e55467567234731e735eb143337e96f2c93
+``dpd_adapt_shift_slow.lib``          2123533  5282294e52534d9e98b23f1661543ad4c36393224ed9bd5f008c324c268aaae8
+``dpd_adapt_shift_fast.lib``          2117497  42b05a55c369283305c3377f9a7fd4952520f9b11240a37633f3813f4234706b
+``dpd_adapt_slow.spef``              83551120  c4d246a407ea4af50ef71e63749ce041a49ce832bc81336ce797cf6ae54bc109
+``dpd_adapt_typ.spef``               83585041  e3f5f985c26adfc90d8fb1a6763993cdd1ae4db71f22baa5f81be3f65871e6ac
+``dpd_adapt_fast.spef``              83604213  48c7dc2a6b2f74eab9895db5a7cd81e8a845fc7c5e4f5118d9a10dafde341557
+``dpd_adapt_func.sdc``                 319291  565320e19e131959de06873e593ff33051517af23fd1270a0256813f9603cad6
+``dpd_adapt_bist.sdc``                 319361  ba8dc0286d90f636d4d3ed49f6d07834bb19d013d22dfb652d3087b1fb8739d0
+``dpd_adapt_shift.sdc``                732229  f1c3e240dd89a8eec610c4affb4513e9b762a3f5403f577317ede02538979c82
+================================  ===========  ================================================================
+
+7. Not yet run
 ==============
 
 The release run with the views' sizes and digests, ``make signoff`` from a clean checkout and the tag were not
