@@ -53,6 +53,12 @@ deep macros' least lead, BIST read slack, ``check-ir``, ``capture-power``, ``bis
 views with pin order against the derivative's tap centres, capture mask and spares, and the BIST fault runs with
 two faults in the upper half of deep macros.
 
+The worst setup path at the slow corner (+0.272 ns in ``func`` and ``bist``) runs from ``u_basis_generator.xi_3``
+to a product register of the basis generator, and the worst hold path (+0.082 ns, fast corner) from a capture
+stage register to the scan input of a read register of ``cap_module2``. The deep reads keep +0.408 ns at the slow
+corner (``cap_module7``, whose clock pins lead its read registers by 0.365 ns), from the flow's timing classes on
+L7's extraction.
+
 4. Area and power
 =================
 
@@ -99,7 +105,8 @@ macro                           18.54       81.10
 
 A first ``signoff run signoff/dpd_adapt_512.toml --release``, started while ``full_d2`` was still writing the
 derivative's rows into ``runs/signoff.csv``, passed 30 checks and failed ``record`` alone ("runs/signoff.csv has
-no row for dpd_adapt_512"), because the rows were not yet committed. It was started again once they were.
+no row for dpd_adapt_512"), because the rows were not yet committed. It was started again once they were, and ``release_512`` gave SIGNOFF PASS with 31 checks, the record's 24
+figures among them, nothing open, and the report marked release.
 
 Integration (``.ci/run`` with an empty HOME, in a fresh clone of commit c5b4af5) passed in 1,376 s (22.9 min), with
 the derivative's model check, bench, coverage and mutants, its flow through placement with the equivalence proof
@@ -137,5 +144,8 @@ View                              Bytes        SHA-256
 7. Not yet run
 ==============
 
-The release run with the views' sizes and digests, ``make signoff`` from a clean checkout and the tag were not
-complete when this record was written.
+``make signoff`` from a clean checkout with an empty build folder, which would rebuild 1.1, the 1.2 ECO, the grade
+and the compact outline byte for byte, build the derivative and sign off all four configurations with every own
+check, was not run for this release: it takes about four hours. The rebuild of the derivative alone was seen to
+be exact (variant v3 and the derivative's own build wrote the same ``final.def``), and the tool hooks' change of
+this release (``SRAM_MASTERS``) keeps the other builds' inputs as they were, but neither proves the clean run.
