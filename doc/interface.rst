@@ -113,7 +113,10 @@ The slave follows APB3 with 32-bit data. Addresses are byte addresses and must b
 or the transfer is refused. A refused transfer completes with ``pslverr`` high and changes nothing. Registers of the
 ``pclk`` domain and writes of the shadow coefficients complete without wait states. Every other address is served
 by the ``clk`` domain through the domain bridge and completes with 4 to 9 wait states, depending on the phase of
-the two clocks and on when the synchronizers resolve. Reads of write-only fields return 0.
+the two clocks and on when the synchronizers resolve. Transfers refused in the ``pclk`` domain complete without wait
+states: a misaligned or unmapped address, a write to a read-only window or register, an access to a ``clk`` address
+that starts while CLK_RESET is 1, a shadow write refused for CLK_RESET, PSTATUS.COMMIT_PENDING or the BIST, and a
+COMMIT refused for COEF_STALE or PSTATUS.COMMIT_PENDING. Reads of write-only fields return 0.
 
 4.1 Address map
 ---------------
@@ -137,8 +140,10 @@ A module capture word at offset 0 holds the drive (I in bits 15:0, Q in 31:16) a
 equation entry holds I at offset 0 and Q at offset 4, as 32-bit two's complement. Module m's entries lie in
 equation memory floor(m / 4) at word address 64 (m mod 4) + e. Words beyond the entries that a fit writes are
 mapped and hold undefined data, and so does every word that has not been written since power-up or since the
-BIST. The shadow set is written through port A of the coefficient memory on ``pclk`` and
-read through port B on ``clk``, like the active set.
+BIST, and every capture word after a capture has been abandoned. DISARM and a reset of ``clk`` drop the writes
+still in flight, and an abandoning ARM does not. CAPTURE_VALID is 0 after every abandoned capture, so no update
+reads these words. The shadow set is written through port A of the coefficient memory on ``pclk`` and read through
+port B on ``clk``, like the active set.
 
 4.2 Registers
 -------------
@@ -169,11 +174,15 @@ domain.
 ==============  =====  =========================================================================
 Bit             Reset  Meaning
 ==============  =====  =========================================================================
-CLK_RESET       1      The ``clk`` domain is in reset, as seen in ``pclk`` (section 6).
+CLK_RESET       none   The ``clk`` domain is in reset, as seen in ``pclk`` (section 6). It has no reset
+                       of its own. After a reset of ``pclk`` alone it shows the state of ``clk`` from
+                       the first cycle.
 COEF_STALE      1      Set by every reset of either domain and held at 1 while CLK_RESET is 1.
                        Cleared by writing 1.
-COMMIT_PENDING  0      In PSTATUS, 1 from the completion of an accepted COMMIT until a few
-                       ``pclk`` cycles after word 79 of its set has transferred.
+COMMIT_PENDING  none   In PSTATUS, 1 from the completion of an accepted COMMIT until at most five
+                       ``pclk`` cycles after word 79 of its set has transferred. A reset of ``clk``
+                       that abandons the set clears it, at the latest when CLK_RESET falls. After a
+                       reset of ``pclk`` alone it is 1 while a set is still in flight.
 ARMED           0      ARM accepted and no capture started yet.
 CAPTURING       0      A capture started and fewer than 256 samples written.
 CAPTURE_VALID   0      A complete capture of 256 samples is held. Cleared by ARM and BIST.
@@ -181,7 +190,7 @@ UPDATE_BUSY     0      An update runs, until its last equation write.
 UPDATE_DONE     0      The last update wrote all its entries. Cleared by the next UPDATE and by
                        BIST.
 COMMIT_PENDING  0      In STATUS, 1 from an accepted COMMIT until word 79 of its set transfers.
-STREAMING       0      The link sends a set.
+STREAMING       0      1 from before the first word of a set is offered until word 79 transfers.
 ACTIVE_BANK     0      Bank that the link sends. The other is the shadow bank.
 BIST_BUSY       0      The march test runs.
 BIST_DONE       0      The march test has finished and BIST_FAIL is valid. Cleared by the next
@@ -211,7 +220,8 @@ Bit      Macro
 =======  =====================
 
 UPDATE_CYCLES counts from the cycle in which the sequencer leaves idle to the cycle of the last equation write
-(specification, section 3.3). SETS_SENT counts a set when its word 79 transfers.
+(specification, section 3.3). While an update runs it reads the cycles counted so far, and after a reset of ``clk``
+it reads 0. SETS_SENT counts a set when its word 79 transfers.
 
 INFO's revision is 2 in release 1.2, which starts a capture on the rising edge of ``cap_trigger`` and has
 TRIGGER_MISSED. Blocks of revision 1 (releases 1.0 and 1.1) start a capture on the level of ``cap_trigger``, so an
@@ -314,6 +324,9 @@ depends on the order in which the two arrive, the order is free and both outcome
      - The capture either does not start or starts and is abandoned (free). In both cases ARMED, CAPTURING and
        CAPTURE_VALID are 0 when the transfer completes. An edge that started the capture leaves TRIGGER_MISSED
        unchanged, and one that did not sets it.
+   * - DISARM taking effect in the cycle in which the last sample of a capture is written
+     - The capture is abandoned, CAPTURING falls and CAPTURE_VALID stays 0. A DISARM in a later cycle leaves the
+       complete capture. Which of these a DISARM transfer meets is free.
    * - Rising edge in the cycle in which BIST takes effect
      - No capture starts, since BIST is accepted only while the capture is not armed. The edge sets
        TRIGGER_MISSED, which the BIST otherwise leaves unchanged.
@@ -355,8 +368,9 @@ asserted, and ends two to three cycles after it is released, because the pin is 
 registers of the domain then reset synchronously (data registers that are read only under a strobe aside, see the
 specification, section 2), so the registers that drive the SRAM pins change only on clock edges and meet their setup
 and hold times in the reset cycle too, and a reset loses at most the memory access in progress. The clock of a
-domain must run while its reset is asserted. A pulse on the pin shorter than one cycle of the clock may be missed,
-and a pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
+domain must run while its reset is asserted. ``pclk`` may stop between APB transfers. The ``clk`` side goes on,
+and a BIST waits for ``pclk`` at its start and its end. A pulse on the pin shorter than one cycle of the clock may
+be missed, and a pulse of three cycles or more always takes effect. In ``test_mode`` the reset pins act directly.
 
 The table lists what a reset of one domain alone does.
 
@@ -392,7 +406,8 @@ The table lists what a reset of one domain alone does.
      - Abandoned. ``pready`` is low from the cycle the reset takes effect until it ends.
    * - Pending request
      - Withdrawn by the ``pclk`` side and never replayed after the reset.
-     - Withdrawn. It executes at most once, if the ``clk`` side had already accepted it.
+     - Withdrawn. It executes at most once, if the ``clk`` side had already accepted it. The master must not hold
+       a write of COMMAND through a reset of ``pclk``.
    * - First access after the reset ends
      - Refused while CLK_RESET still reads 1, then served.
      - Served. A transfer whose access phase meets the end of the reset completes once the reset has ended.
@@ -403,13 +418,15 @@ The table lists what a reset of one domain alone does.
      - Kept, except the access in progress.
      - Kept, except the access in progress.
 
-After a reset of the ``clk`` domain the bank roles may have changed under the firmware. COMMIT is therefore refused
-until the firmware clears COEF_STALE, and the firmware must clear it and then write all 80 shadow words before the
-next commit.
+After a reset of the ``clk`` domain the bank roles may have changed under the firmware, and a shadow write accepted
+before CLK_RESET reads 1 may land in either bank. COMMIT is therefore refused until the firmware clears COEF_STALE,
+and the firmware must clear it and then write all 80 shadow words before the next commit.
 
 Each domain holds its reset notice until the other domain has acknowledged it, and after its own reset the ``clk``
 side accepts a new request only after it has seen the request line low. A short pulse on either reset pin therefore
-cannot be missed by the other domain, and no command is executed twice.
+cannot be missed by the other domain, and no command is executed twice. Resets of ``clk`` that follow each other
+before CLK_RESET has fallen can show as a fall of CLK_RESET followed by a second rise. The second rise sets
+COEF_STALE again.
 
 7. Firmware sequence
 ====================
