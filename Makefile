@@ -35,11 +35,11 @@ all: place
 # A step reruns when the content of its inputs changes, not their dates,
 # because a build folder may come back under a fresh checkout. Each stamp
 # holds a hash of the step's inputs, the stamp before it among them, and is
-# rewritten only when that hash changes.
+# rewritten only when that hash changes. Each make writes its own temporary
+# file, so makes that run side by side may check the same stamp.
 define stamp
 	@mkdir -p $(@D)
-	@cat $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; cat $(1) | sha256sum > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -169,7 +169,7 @@ SPARE_FACTS         := $(VIEW_DIR)/spare_facts.txt
 SPARE_USED          ?=
 SPARE_CHECK_USED    ?=
 CHECK_SPARES        := $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS) \
-	$(if $(SPARE_CHECK_USED),--used $(SPARE_CHECK_USED))
+	$(foreach table,$(SPARE_CHECK_USED),--used $(table))
 
 .PHONY: check-pin-order check-pin-order-bad check-capture-mask check-capture-mask-bad check-spares check-spares-bad \
 	check-spares-used-bad
@@ -251,7 +251,7 @@ check-capture-mask-bad: $(CAPTURE_MASK) $(VIEW_DB_DIR)/final.v
 # Spare cells as the routed database holds them, with the facts that the
 # check holds them to
 $(VIEW_DIR)/spares.stamp: FORCE $(VIEW_STAMP)
-	$(call stamp,scripts/write_spares.tcl $(VIEW_STAMP) $(lastword $(SPARE_USED)))
+	$(call stamp,scripts/write_spares.tcl $(VIEW_STAMP) $(filter %.txt,$(SPARE_USED)))
 
 $(SPARE_TABLE) $(SPARE_FACTS) &: $(VIEW_DIR)/spares.stamp $(SPARE_DB)
 	mkdir -p $(VIEW_DIR)
@@ -278,14 +278,16 @@ check-spares-bad: $(SPARE_TABLE) $(SPARE_FACTS)
 	$(VIEW_DIR)/tests/spares_loaded.log
 	@echo "check-spares-bad: the missing group and the loaded output fail the check as they must"
 
-# A spare that a change uses, left out of a copy of its edit table, must fail
+# A spare that a change uses, left out of a copy of the edit tables, must fail
+SPARE_BAD_NAME ?= spare_g107_flop0
+
 check-spares-used-bad: $(SPARE_TABLE) $(SPARE_FACTS)
 	mkdir -p $(VIEW_DIR)/tests
-	grep -v '^spare_g107_flop0 ' $(SPARE_CHECK_USED) > $(VIEW_DIR)/tests/edits_without_flop.txt
-	! $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS) --used $(VIEW_DIR)/tests/edits_without_flop.txt \
+	cat $(SPARE_CHECK_USED) | grep -v '^$(SPARE_BAD_NAME) ' > $(VIEW_DIR)/tests/edits_without_spare.txt
+	! $(PYTHON) scripts/check_spares.py --chains $(VIEW_CHAINS) --used $(VIEW_DIR)/tests/edits_without_spare.txt \
 	  $(SPARE_TABLE) $(SPARE_FACTS) > $(VIEW_DIR)/tests/spares_unlisted.log 2>&1
-	grep -q "FAIL  used marks: .*marked only \['spare_g107_flop0'\]" $(VIEW_DIR)/tests/spares_unlisted.log
-	@echo "check-spares-used-bad: the used spare left out of the edit table fails the check as it must"
+	grep -q "FAIL  used marks: .*marked only \['$(SPARE_BAD_NAME)'\]" $(VIEW_DIR)/tests/spares_unlisted.log
+	@echo "check-spares-used-bad: the used spare left out of the edit tables fails the check as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.1

@@ -12,7 +12,8 @@ ECO_TB_FILES := $(sort $(wildcard tb/*.sv) tb/README.rst)
 ECO_TB       := $(addprefix $(ECO_DIR)/,$(ECO_TB_FILES))
 ECO_NETLIST  := $(ECO_DIR)/synth.v
 ECO_START    := $(FLOW_DIR)/final.odb
-ECO_ENV       = ECO_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START) ECO_START_DIGEST=eco/cr1_start.sha256
+ECO_ENV       = ECO_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START) ECO_START_DIGEST=eco/cr1_start.sha256 \
+	ECO_NAME=cr1 ECO_EDITS=eco/cr1_edits.txt ECO_START_RELEASE=1.1
 
 .PHONY: eco eco-sources eco-synth eco-route eco-paths eco-equiv eco-picture eco-gds eco-views eco-checks eco-start-bad eco-spares-bad
 
@@ -58,24 +59,24 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.stamp $(ECO_DIR)/sources.done
 # Edit, route of the changed nets with every other wire held, splice of their
 # wires into the edited design, and the final database with its timing
 $(ECO_DIR)/edit.stamp: FORCE $(FLOW_DIR)/12_final.stamp
-	$(call stamp,eco/cr1_common.tcl eco/cr1_edit.tcl eco/cr1_edits.txt eco/cr1_start.sha256 $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
+	$(call stamp,eco/common.tcl eco/edit.tcl eco/cr1_edits.txt eco/cr1_start.sha256 $(STAGE_COMMON) $(FLOW_DIR)/12_final.stamp)
 
 $(ECO_DIR)/cr1_edit.def: $(ECO_DIR)/edit.stamp $(ECO_START)
 	mkdir -p $(ECO_DIR)
-	$(ECO_ENV) $(PNR_CMD) eco/cr1_edit.tcl > $(ECO_DIR)/edit.log 2>&1 || (tail -20 $(ECO_DIR)/edit.log; exit 1)
+	$(ECO_ENV) $(PNR_CMD) eco/edit.tcl > $(ECO_DIR)/edit.log 2>&1 || (tail -20 $(ECO_DIR)/edit.log; exit 1)
 
 $(ECO_DIR)/route.stamp: FORCE $(ECO_DIR)/edit.stamp
-	$(call stamp,eco/cr1_route.tcl eco/cr1_splice.py $(ECO_DIR)/edit.stamp)
+	$(call stamp,eco/route.tcl eco/splice.py $(ECO_DIR)/edit.stamp)
 
 $(ECO_DIR)/cr1_routed.def: $(ECO_DIR)/route.stamp $(ECO_DIR)/cr1_edit.def
-	$(ECO_ENV) $(PNR_CMD) eco/cr1_route.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log; exit 1)
-	$(PYTHON) eco/cr1_splice.py $(ECO_DIR)/cr1_edit.def $(ECO_DIR)/cr1_route.def $(ECO_DIR)/cr1_nets.txt $@
+	$(ECO_ENV) $(PNR_CMD) eco/route.tcl > $(ECO_DIR)/route.log 2>&1 || (tail -20 $(ECO_DIR)/route.log; exit 1)
+	$(PYTHON) eco/splice.py $(ECO_DIR)/cr1_edit.def $(ECO_DIR)/cr1_route.def $(ECO_DIR)/cr1_nets.txt $@
 
 $(ECO_DIR)/final.stamp: FORCE $(ECO_DIR)/route.stamp
-	$(call stamp,eco/cr1_final.tcl eco/cr1_chains.py eco/cr1_chains.txt $(ECO_DIR)/route.stamp)
+	$(call stamp,eco/final.tcl eco/cr1_chains.py eco/cr1_chains.txt $(ECO_DIR)/route.stamp)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp $(ECO_DIR)/cr1_routed.def
-	$(ECO_ENV) $(PNR_CMD) eco/cr1_final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -20 $(ECO_DIR)/final.log; exit 1)
+	$(ECO_ENV) $(PNR_CMD) eco/final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -20 $(ECO_DIR)/final.log; exit 1)
 	$(PYTHON) eco/cr1_chains.py $(FLOW_DIR)/scan_chains.txt eco/cr1_chains.txt $(ECO_DIR)/scan_chains.txt
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/final.odb
@@ -86,7 +87,7 @@ eco-route: $(ECO_DIR)/final.odb
 # corner, one session each
 ECO_PATH_RUNS := $(foreach mode,func bist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl eco/cr1_common.tcl
+$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl eco/common.tcl
 	mkdir -p $(@D)
 	ECO_DIR=$(ECO_DIR) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_CORNER=$(lastword $(subst _, ,$*)) \
 	ECO_PATH_TABLE=$@ $(PNR_CMD) eco/cr1_paths.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
@@ -108,7 +109,7 @@ eco-equiv: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 eco-start-bad: $(FLOW_DIR)/11_eco.odb
 	mkdir -p $(ECO_DIR)/tests
 	! ECO_DIR=$(ECO_DIR)/tests ECO_START_DB=$(FLOW_DIR)/11_eco.odb ECO_START_DIGEST=eco/cr1_start.sha256 \
-	  $(PNR_CMD) eco/cr1_edit.tcl > $(ECO_DIR)/tests/start_bad.log 2>&1
+	  ECO_NAME=cr1 ECO_EDITS=eco/cr1_edits.txt ECO_START_RELEASE=1.1 $(PNR_CMD) eco/edit.tcl > $(ECO_DIR)/tests/start_bad.log 2>&1
 	grep -q "start database .*11_eco.odb has SHA-256 .*, not the .* of release 1.1" $(ECO_DIR)/tests/start_bad.log
 	test ! -e $(ECO_DIR)/tests/cr1_edit.odb
 	@echo "eco-start-bad: another start database stops the ECO as it must"
@@ -126,7 +127,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
 # route session's design, which holds no other wire
 eco-picture: doc/figures/eco_cr1.png
 
-doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/cr1_picture.tcl eco/cr1_common.tcl
+doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/cr1_picture.tcl eco/common.tcl
 	PICTURE_DEF=$(ECO_DIR)/cr1_route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.6 PICTURE_AREA="370 430 1110 610" \
 	$(VIEW_CMD) eco/cr1_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 

@@ -3,7 +3,7 @@
 # Slack of the paths that CR-1 adds, one mode and corner
 # ============================================================================
 
-source [file join [file dirname [info script]] cr1_common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 set eco_dir $::env(ECO_DIR)
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)

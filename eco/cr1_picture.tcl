@@ -3,7 +3,7 @@
 # Picture of the nets that CR-1 routes
 # ============================================================================
 
-source [file join [file dirname [info script]] cr1_common.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 # The route session's design carries the wires of the changed nets alone
 read_def_design $::env(PICTURE_DEF)

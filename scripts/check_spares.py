@@ -289,13 +289,13 @@ def main():
     parser.add_argument("table", help="spare table of the views")
     parser.add_argument("facts", help="connection facts written beside the table")
     parser.add_argument("--chains", required=True, help="chain record of the stitching stage")
-    parser.add_argument("--used", help="edit table of a change wired from spares")
+    parser.add_argument("--used", action="append", help="edit table of a change wired from spares, once a change")
     args = parser.parse_args()
 
     table = read_table(args.table)
     facts = read_facts(args.facts)
     chain_cells = read_chain_cells(args.chains)
-    listed = read_used(args.used) if args.used else set()
+    listed = set().union(*(read_used(path) for path in args.used)) if args.used else set()
     used = {name for name, row in table.items() if row["used"]} | listed
 
     result = Result()

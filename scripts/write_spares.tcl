@@ -83,9 +83,12 @@ while {[llength $queue] > 0} {
 # ----------------------------------------------------------------------------
 # A change wired from spares names them in the first column of its edit
 # table, and the spare table then marks each with the change's name.
+# SPARE_USED holds a change name and an edit table for each change.
 set used {}
-if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
-    lassign $::env(SPARE_USED) change edit_file
+if {![info exists ::env(SPARE_USED)]} {
+    set ::env(SPARE_USED) ""
+}
+foreach {change edit_file} $::env(SPARE_USED) {
     set channel [open $edit_file]
     foreach line [split [read $channel] \n] {
         set name [lindex $line 0]

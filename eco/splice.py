@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# cr1_splice.py
+# splice.py
 # Routed wires of the changed nets into the edited DEF
 # ============================================================================
 """Replace the NETS entries of the listed nets in the edited DEF with those
@@ -61,7 +61,7 @@ def main():
         if pin_count(routed[name]) >= 2 and not any("ROUTED" in line for line in routed[name]):
             errors.append(f"{name} is left unrouted")
     if errors:
-        sys.exit("cr1_splice: " + "; ".join(errors))
+        sys.exit("splice: " + "; ".join(errors))
 
     # Copy the edited DEF, with each changed entry taken from the route
     replaced = 0
@@ -84,8 +84,8 @@ def main():
                 continue
             out.write(line)
     if replaced != len(wanted):
-        sys.exit(f"cr1_splice: {replaced} entries replaced, {len(wanted)} listed")
-    print(f"cr1_splice: {replaced} nets spliced into {args.out}")
+        sys.exit(f"splice: {replaced} entries replaced, {len(wanted)} listed")
+    print(f"splice: {replaced} nets spliced into {args.out}")
 
 
 if __name__ == "__main__":

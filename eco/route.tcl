@@ -1,15 +1,16 @@
 # ============================================================================
-# cr1_route.tcl
+# route.tcl
 # Route of the changed nets with every other wire held
 # ============================================================================
 
-source [file join [file dirname [info script]] cr1_common.tcl]
-set eco_dir $::env(ECO_DIR)
+source [file join [file dirname [info script]] common.tcl]
+set eco_dir  $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
 
-read_def_design $eco_dir/cr1_edit.def
+read_def_design $eco_dir/${eco_name}_edit.def
 set block [ord::get_db_block]
 
-set channel [open $eco_dir/cr1_nets.txt]
+set channel [open $eco_dir/${eco_name}_nets.txt]
 set routed {}
 foreach name [split [string trim [read $channel]] \n] {
     dict set routed $name 1
@@ -22,7 +23,7 @@ close $channel
 # The router moves wires of other nets to make way, so in this session every
 # net but the changed ones becomes a special net, its wires and vias copied
 # shape for shape. The route is taken from here into the edited database,
-# where the other nets keep their 1.1 wires.
+# where the other nets keep their wires of the start database.
 proc hold_net {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -65,10 +66,10 @@ puts "held [llength $held] nets, routing [dict size $routed]"
 # block, so Metal5 and the top metals keep their masks.
 set_routing_layers -signal Metal2-Metal4
 global_route -allow_congestion -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $eco_dir/cr1_route_drc.rpt \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 -output_drc $eco_dir/${eco_name}_route_drc.rpt \
     {*}[tool_options eco_route]
 if {[detailed_route_num_drvs] > 0} {
-    error "[detailed_route_num_drvs] router violations are left, see $eco_dir/cr1_route_drc.rpt"
+    error "[detailed_route_num_drvs] router violations are left, see $eco_dir/${eco_name}_route_drc.rpt"
 }
 
 # ----------------------------------------------------------------------------
@@ -82,4 +83,4 @@ foreach net $held {
     }
     $net clearSpecial
 }
-write_def $eco_dir/cr1_route.def
+write_def $eco_dir/${eco_name}_route.def

@@ -1,9 +1,14 @@
 # ============================================================================
-# cr1_common.tcl
-# Settings and design loading shared by the ECO sessions
+# common.tcl
+# Settings and design loading of the ECO sessions
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow load.tcl]
+# An ECO on a derivative's database loads that derivative's layout scripts
+set eco_flow_scripts [file join [file dirname [info script]] .. flow]
+if {[info exists ::env(ECO_FLOW_SCRIPTS)]} {
+    set eco_flow_scripts $::env(ECO_FLOW_SCRIPTS)
+}
+source [file join $eco_flow_scripts load.tcl]
 
 # A design from DEF, on the flow's technology, cell and macro views
 proc read_def_design {def_file} {

@@ -1,12 +1,14 @@
 # ============================================================================
-# cr1_edit.tcl
-# Pin edits of CR-1 on the routed 1.1 database
+# edit.tcl
+# Pin edits of an ECO on a routed database
 # ============================================================================
 
-source [file join [file dirname [info script]] cr1_common.tcl]
-set eco_dir   $::env(ECO_DIR)
-set start_db  $::env(ECO_START_DB)
-set edit_file [file join [file dirname [info script]] cr1_edits.txt]
+source [file join [file dirname [info script]] common.tcl]
+set eco_dir     $::env(ECO_DIR)
+set eco_name    $::env(ECO_NAME)
+set eco_release $::env(ECO_START_RELEASE)
+set start_db    $::env(ECO_START_DB)
+set edit_file   $::env(ECO_EDITS)
 file mkdir $eco_dir
 
 # ----------------------------------------------------------------------------
@@ -16,7 +18,7 @@ file mkdir $eco_dir
 set expected [lindex [split [string trim [exec cat $::env(ECO_START_DIGEST)]]] 0]
 set found    [lindex [exec sha256sum $start_db] 0]
 if {$found ne $expected} {
-    error "start database $start_db has SHA-256 $found, not the $expected of release 1.1"
+    error "start database $start_db has SHA-256 $found, not the $expected of release $eco_release"
 }
 puts "start database $start_db: SHA-256 $found"
 
@@ -122,8 +124,8 @@ foreach edit $edits {
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 # Only the nets whose pins changed lose their wires. Every other wire stays as
-# routed in 1.1, and the route stage holds it fixed.
-set net_list [open $eco_dir/cr1_nets.txt w]
+# routed in the start database, and the route stage holds it fixed.
+set net_list [open $eco_dir/${eco_name}_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -143,7 +145,7 @@ puts "[llength $edits] pin edits, [dict size $changed] nets to route, [llength $
 
 # The route comes back through DEF, which carries no dont_touch, so the
 # final stage sets it again from this list
-set held [open $eco_dir/cr1_dont_touch.txt w]
+set held [open $eco_dir/${eco_name}_dont_touch.txt w]
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         puts $held "inst [$inst getName]"
@@ -156,5 +158,5 @@ foreach net [$block getNets] {
 }
 close $held
 
-write_db  $eco_dir/cr1_edit.odb
-write_def $eco_dir/cr1_edit.def
+write_db  $eco_dir/${eco_name}_edit.odb
+write_def $eco_dir/${eco_name}_edit.def

@@ -1,19 +1,20 @@
 # ============================================================================
-# cr1_final.tcl
-# Final database, netlist and routed timing of CR-1
+# final.tcl
+# Final database, netlist and routed timing of an ECO
 # ============================================================================
 
-source [file join [file dirname [info script]] cr1_common.tcl]
-set eco_dir $::env(ECO_DIR)
-set reports $eco_dir/reports
+source [file join [file dirname [info script]] common.tcl]
+set eco_dir  $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
+set reports  $eco_dir/reports
 file mkdir $reports
 
 read_libraries {slow fast}
-read_def_design $eco_dir/cr1_routed.def
+read_def_design $eco_dir/${eco_name}_routed.def
 set block [ord::get_db_block]
 
 # dont_touch as the edited database held it
-set channel [open $eco_dir/cr1_dont_touch.txt]
+set channel [open $eco_dir/${eco_name}_dont_touch.txt]
 foreach line [split [string trim [read $channel]] \n] {
     lassign $line kind name
     set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
