@@ -294,8 +294,8 @@ check-spares-used-bad: $(SPARE_TABLE) $(SPARE_FACTS)
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the 1.1 layout in its default out folder, then the
 # project's own checks on its final database and netlist, from fresh tables.
-# Every part runs, and the target fails if any part failed. make signoff runs
-# release 1.2, the ECO on this layout (eco/cr1.mk).
+# Every part runs, and the target fails if any part failed. make signoff
+# signs off the releases of PS-1 (ps1/ps1.mk).
 SIGNOFF        ?= signoff
 SIGNOFF_CHECKS := check-scan check-reset-x check-clock-tree check-ir
 SIGNOFF_INPUTS := SCAN_STAGE=$(FLOW_DIR)/final.odb SCAN_NETLIST=$(FLOW_DIR)/final.v \
@@ -868,6 +868,11 @@ include compact/compact.mk
 # Release 1.5: the 512-sample derivative
 # ----------------------------------------------------------------------------
 include deep512/deep.mk
+
+# ----------------------------------------------------------------------------
+# Releases 1.2.1 to 1.5.1: PS-1 on every product
+# ----------------------------------------------------------------------------
+include ps1/ps1.mk
 
 # ----------------------------------------------------------------------------
 # Cleaning

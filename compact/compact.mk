@@ -174,16 +174,13 @@ compact-checks: compact-sources
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the derivative's configuration, then its own
-# checks. make signoff runs it after release 1.3 as the last of that
-# target's parts, and fails if it fails.
+# checks
 signoff-1.4: compact-sources
 	$(MAKE) $(COMPACT_ARGS) gds
 	status=0; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	exit $$status
-
-ECO_OWN_CHECKS += signoff-1.4
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -223,16 +223,13 @@ deep-checks: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the derivative's configuration, then its own
-# checks. make signoff runs it after release 1.4 as the last of that
-# target's parts, and fails if it fails.
+# checks
 signoff-1.5: $(DEEP_DIR)/sources.done $(DEEP_COPY)/sources.done
 	$(MAKE) $(DEEP_ARGS) gds
 	status=0; \
 	$(SIGNOFF) run $(DEEP_CONFIG) || status=1; \
 	$(MAKE) deep-checks || status=1; \
 	exit $$status
-
-ECO_OWN_CHECKS += signoff-1.5
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -732,3 +732,38 @@ trial plans stand the equation memories side by side in R5. Past module m's samp
 256, so the bench reads module 7's last word at 0xFFFC and the refusal at 0x8800. The capture groups' BIST power
 rose by 16% and 15% against 1.4 (76.1 and 81.5 mW in L2), under the virus. The bench's BIST cycle window and its
 waits that scale with the capture length are scaled in the derivative's test patch.
+
+9. PSTATUS read (releases 1.2.1 to 1.5.1)
+=========================================
+
+A sweep of ``rst_n`` falls across the ``pclk`` period, with PSTATUS read back to back from each fall, found the case
+below in every product. A reading of every PSTATUS and STATUS field and of the registers behind them
+(``apb_registers.sv``, ``engine_registers.sv``, and the status registers of the capture port, the sequencer, the
+link and the march controller) found no other field that is read beside a level from which it is set a cycle later:
+every other pair of STATUS bits changes on the same ``clk`` edge, and PSTATUS.COMMIT_PENDING is taken directly from
+its two sources. The run named is the ``reset_clk`` run of the mended testbench, which ``make ps1-test`` gives the RTL
+of 1.2 and of 1.5 without and with the mend, and which sign-off's bench and gate simulation run on each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PS-1
+     - PSTATUS takes bit 0 (CLK_RESET) from the reset notice of ``clk`` and bit 1 (COEF_STALE) from a register that
+       the notice sets on the next ``pclk`` edge. A read registered on the first edge at which the notice is 1
+       returns 0x1, or 0x5 with a commit pending, against the rule that COEF_STALE is held at 1 while CLK_RESET is
+       1 (interface specification, section 4.2). A COMMIT or shadow write in that cycle is refused through
+       CLK_RESET, so firmware is not led into a wrong action.
+     - low
+     - Bit 1 reads the register OR the notice (``ps1/rtl.patch``). Each product takes the mend as a metal-only ECO
+       on its routed database: a spare NOR and inverter of the nearest free spare group drive the one gate input
+       of the read path that the register drove, found by ``ps1/edits.py`` as the input of the register's fan-out
+       that reaches the D pin of ``read_data[1]`` and no other register.
+     - ``reset_clk``: 50 falls of ``rst_n`` across the ``pclk`` period with eight reads each; without the mend 40
+       reads fail on 1.2 and on 1.5 and nothing else, with it the run passes at 7.41 and 6.666 ns; the PS-1
+       mutants; the equivalence proof of each ECO netlist

@@ -627,3 +627,30 @@ The block's own drop limit stays 24 mV per rail at 1.25 times the power of each 
 taps, so the chip's share of the supply budget is taken as in section 6, with the largest window current that the
 release record gives. The chip reads the block's pin places, insertion delay and timing from its views. The scan
 chains keep their count and balance, and their lengths are in the derivative's chain table.
+
+15. Releases 1.2.1 to 1.5.1
+===========================
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 replace releases 1.2 to 1.5 in the chip. Each is its start release with
+PSTATUS bit 1 read as the OR of the COEF_STALE register and the reset notice from ``clk``, so that no PSTATUS read
+shows CLK_RESET at 1 with COEF_STALE at 0 (specification, section 13). The ports, pins, pin order, outline, taps,
+placement, clock trees, scan chains and every base layer, Metal5 and top-metal mask are those of the start release,
+and only Metal1 to Metal4 and the vias between them differ. The views are built by ``make ps1-checks-1.2`` and its
+like in ``build/ps1/<start release>/views``, with the files of section 8, the mask list against the start release
+and the spare table, which marks the two spares of the mend as used by PS-1.
+
+The table lists what each release changes against its start.
+
+=====================  ===================================  ===================================================
+Item                   Start release                        Release x.y.1
+=====================  ===================================  ===================================================
+PSTATUS bit 1          the COEF_STALE register              the register OR the reset notice from ``clk``
+INFO revision          2 (1.2 to 1.4), 3 (1.5)              unchanged
+Spare cells            as released                          a NOR and an inverter of one more group wired in
+Routing                layout of the start release          5 nets routed again (2 of them new) on Metal1 to
+                                                            Metal4, every other net as released
+=====================  ===================================  ===================================================
+
+Firmware needs no change. A COMMIT or shadow write in the ``pclk`` cycle that the start releases read wrongly is
+refused through CLK_RESET in both, and a firmware loop that waits for CLK_RESET to fall and then clears COEF_STALE
+behaves the same on both.

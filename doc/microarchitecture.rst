@@ -321,4 +321,6 @@ in ``clk`` by ``engine_registers``.
 PSTATUS.COMMIT_PENDING is the OR of ``commit_pending_pclk`` and a local flag. The local flag is set when an accepted
 COMMIT completes and cleared once ``commit_pending_pclk`` has been seen high and then low, so that a shadow write
 just after the COMMIT cannot slip in before the synchronized flag rises. COEF_STALE is set by the ``pclk`` reset and
-held at 1 while ``clk_in_reset`` is 1, so a notice from ``clk`` wins over a clearing write.
+held at 1 while ``clk_in_reset`` is 1, so a notice from ``clk`` wins over a clearing write. The register takes the
+notice one cycle after it rises, so a PSTATUS read takes bit 1 as the OR of the register and ``clk_in_reset``, and
+no read shows CLK_RESET without COEF_STALE.

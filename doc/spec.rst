@@ -588,7 +588,7 @@ moved or resized, the placement and every base layer are frozen, and Metal5, the
 changed. The asynchronous reset of each spare flop used is held inactive, and the synchronous reset of the RTL is
 built into the logic in front of its D input (integration notes, section 9). The ECO has its own sign-off
 configuration with the same locked limits, a frozen table whose start is the 1.1 database, and its own targets, which
-allow no cell added, removed, moved or resized and at most 48 nets routed again. ``make signoff`` rebuilds 1.1,
+allow no cell added, removed, moved or resized and at most 48 nets routed again. ``make signoff-1.2`` rebuilds 1.1,
 applies the ECO and signs off release 1.2, and ``make signoff-1.1`` signs off the layout of 1.1 alone.
 
 The table lists what differs in release 1.2 from release 1.1.
@@ -622,6 +622,17 @@ sum stage +0.499 ns, above the 3% of the period below which a stage would have b
 trial of the grade in the run records, and the design review, SG-2). The grade's constraints and layout scripts are the
 135 MHz ones with the grade's patches in ``grade150/``, and the update takes the same 40,722 cycles, 271.5 us at
 6.666 ns.
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 take PSTATUS bit 1 as the OR of the COEF_STALE register and the reset
+notice from ``clk`` (design review, PS-1), so that no read shows CLK_RESET without COEF_STALE. The mend is a patch in
+``ps1/``, applied after the ECO's and, for 1.5.1, after the derivative's, and each release is a metal-only ECO on
+the routed database of 1.2, 1.3, 1.4 or 1.5: a spare NOR and inverter of the nearest free spare group drive the one
+gate input of the read path that the register drove. Each has its own sign-off configuration with the locked limits
+of its start release, a frozen table whose start is that release's database, and targets that allow no cell added,
+removed, moved or resized and at most five nets routed again. ``make signoff`` rebuilds the four start databases,
+applies the four ECOs and signs off the four releases. INFO keeps its revision, so firmware cannot tell a mended
+block from its start release by a register. It need not, because a COMMIT or shadow write in the cycle concerned is
+refused through CLK_RESET in both.
 
 14. The 512-sample derivative (release 1.5)
 ===========================================

@@ -87,7 +87,7 @@ eco-route: $(ECO_DIR)/final.odb
 # corner, one session each
 ECO_PATH_RUNS := $(foreach mode,func bist shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl eco/common.tcl
+$(ECO_DIR)/paths/%.txt: $(ECO_DIR)/final.odb eco/cr1_paths.tcl eco/common.tcl eco/slack.tcl
 	mkdir -p $(@D)
 	ECO_DIR=$(ECO_DIR) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_CORNER=$(lastword $(subst _, ,$*)) \
 	ECO_PATH_TABLE=$@ $(PNR_CMD) eco/cr1_paths.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; exit 1)
@@ -127,9 +127,9 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
 # route session's design, which holds no other wire
 eco-picture: doc/figures/eco_cr1.png
 
-doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/cr1_picture.tcl eco/common.tcl
+doc/figures/eco_cr1.png: $(ECO_DIR)/cr1_routed.def eco/picture.tcl eco/common.tcl
 	PICTURE_DEF=$(ECO_DIR)/cr1_route.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.6 PICTURE_AREA="370 430 1110 610" \
-	$(VIEW_CMD) eco/cr1_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
+	$(VIEW_CMD) eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 
 # The hand-off views of 1.1's rules, read from the ECO database, with the
 # spares of the change marked in the spare table
@@ -202,11 +202,12 @@ eco-bist-power: $(ECO_DIR)/final.odb
 # Release 1.2: the whole sign-off run of the ECO's configuration, then the own
 # checks on the ECO database and its views, each with the bad input it must
 # fail on. Every part runs, and the target fails if any part failed.
-# signoff-1.1 in the Makefile keeps the run of the 1.1 layout.
+# signoff-1.1 in the Makefile keeps the run of the 1.1 layout, and make
+# signoff signs off the releases of PS-1 (ps1/ps1.mk).
 ECO_OWN_CHECKS := eco-checks eco-bist-power eco-views eco-paths eco-equiv eco-mutants eco-mutants-bad eco-start-bad \
 	eco-mask-list-bad eco-spares-bad
 
-signoff: $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_DIR)/sources.done
+signoff-1.2: $(ECO_DIR)/final.gds $(ECO_NETLIST) $(ECO_DIR)/sources.done
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	for target in $(ECO_OWN_CHECKS); do $(MAKE) $$target || status=1; done; \

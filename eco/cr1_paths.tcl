@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] slack.tcl]
 set eco_dir $::env(ECO_DIR)
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
@@ -34,14 +35,6 @@ set endpoints {
     lane[0].u_mac_lane.sum_q[20]$_DFF_P_/SCD
     lane[0].u_mac_lane.result_q[2]$_DFFE_PP_/SCD
     lane[0].u_mac_lane.accumulator_i[14]$_DFF_P_/SCD
-}
-
-proc slack_of {args} {
-    set ends [find_timing_paths {*}$args -group_path_count 1]
-    if {[llength $ends] == 0} {
-        return "-"
-    }
-    return [format "%.3f" [get_property [lindex $ends 0] slack]]
 }
 
 set out [open $table w]

@@ -90,8 +90,7 @@ grade-checks: grade-sources
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the grade's configuration, then its own checks,
 # the trigger runs of its netlists and the BIST read slack of the 1.2
-# database beside it. make signoff runs it after release 1.2 as the last of
-# that target's parts, and fails if it fails.
+# database beside it.
 signoff-1.3: grade-sources
 	$(MAKE) $(GRADE_ARGS) gds
 	status=0; \
@@ -101,8 +100,6 @@ signoff-1.3: grade-sources
 	$(MAKE) bist-read-slack CHECK_DIR=$(ECO_DIR)/checks CLOCK_DB=$(ECO_DIR)/final.odb \
 	  CLOCK_SPEF=$(ECO_DIR)/final_%.spef || status=1; \
 	exit $$status
-
-ECO_OWN_CHECKS += signoff-1.3
 
 # ----------------------------------------------------------------------------
 # Trigger runs of the grade

@@ -1,6 +1,6 @@
 # ============================================================================
-# cr1_picture.tcl
-# Picture of the nets that CR-1 routes
+# picture.tcl
+# Picture of the nets that an ECO routes
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
