@@ -193,7 +193,8 @@ ps1-$(1): ps1-start-$(1) $(PS1_SOURCES_$(1))
 
 # The ECO netlist proved equal to the mended RTL
 ps1-equiv-$(1): $(PS1_DIR)/$(1)/final.odb $(PS1_SOURCES_$(1))
-	$(EQUIV_HOOK) $(PS1_DIR)/$(1)/final.v $(PS1_DIR)/$(1)/equiv $(PS1_RTL_$(1)) > $(PS1_DIR)/$(1)/equiv.log 2>&1 \
+	SRAM_MASTERS="$(PS1_MASTERS_$(1))" $(EQUIV_HOOK) $(PS1_DIR)/$(1)/final.v $(PS1_DIR)/$(1)/equiv $(PS1_RTL_$(1)) \
+	> $(PS1_DIR)/$(1)/equiv.log 2>&1 \
 	|| (tail -20 $(PS1_DIR)/$(1)/equiv.log; exit 1)
 	tail -1 $(PS1_DIR)/$(1)/equiv.log
 
