@@ -368,14 +368,14 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The mended testbench on the mended RTL at 7.41 ns, at the grade's
-# 6.666 ns and in the derivative. 1.4.1 has the RTL, testbench and period
-# of 1.2.1.
+# 6.666 ns and in the derivative, whose run adds coverage and mutants. 1.4.1
+# has the RTL, testbench and period of 1.2.1.
 .PHONY: ci-ps1
 
 ci-ps1: $(PS1_SRC)/sources.done $(PS1_SRC_512)/sources.done $(DEEP_DIR)/sources.done grade-sources ps1-test
 	$(SIGNOFF) run $(PS1_CONFIG_1.2) --only lock,design,bench --out $(CI_OUT)_ps1
 	$(SIGNOFF) run $(PS1_CONFIG_1.3) --only lock,design,bench --out $(CI_OUT)_ps1_150
-	$(SIGNOFF) run $(PS1_CONFIG_1.5) --only lock,design,bench --out $(CI_OUT)_ps1_512
+	$(SIGNOFF) run $(PS1_CONFIG_1.5) --only lock,design,bench,coverage,mutants --out $(CI_OUT)_ps1_512
 
 ci: ci-ps1
 
