@@ -39,6 +39,26 @@ dpd_adapt_150,setup_slack_ns,0.479672
 dpd_adapt_150,synth_cells,31442
 dpd_adapt_150,timed_endpoints,45954
 dpd_adapt_150,wire_length_um,4.21734e+06
+dpd_adapt_150_ps1,bench_apb_wait_max,6
+dpd_adapt_150_ps1,bench_bist_cycles,15551
+dpd_adapt_150_ps1,bench_update_cycles,40722
+dpd_adapt_150_ps1,bench_virus_from_ns,8303
+dpd_adapt_150_ps1,bench_virus_link_busy_pct,74
+dpd_adapt_150_ps1,bench_virus_ns,28271
+dpd_adapt_150_ps1,bench_virus_to_ns,36573
+dpd_adapt_150_ps1,cell_area_um2,825626
+dpd_adapt_150_ps1,core_area_um2,3.40906e+06
+dpd_adapt_150_ps1,die_area_um2,3.59162e+06
+dpd_adapt_150_ps1,excepted_endpoints,393
+dpd_adapt_150_ps1,exceptions,12
+dpd_adapt_150_ps1,hold_slack_ns,0.099872
+dpd_adapt_150_ps1,max_delays_ns,6.666
+dpd_adapt_150_ps1,period_ns,6.666
+dpd_adapt_150_ps1,power_mw,62.4294
+dpd_adapt_150_ps1,setup_slack_ns,0.479672
+dpd_adapt_150_ps1,synth_cells,31508
+dpd_adapt_150_ps1,timed_endpoints,45954
+dpd_adapt_150_ps1,wire_length_um,4.21747e+06
 dpd_adapt_512,bench_apb_wait_max,8
 dpd_adapt_512,bench_bist_cycles,25900
 dpd_adapt_512,bench_capture_from_ns,8525
