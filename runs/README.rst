@@ -194,7 +194,11 @@ and those named ``dpd_adapt_150`` by ``signoff run
 signoff/dpd_adapt_150.toml --record`` in run ``full_g4`` (G14), and those named
 ``dpd_adapt_compact`` by ``signoff run signoff/dpd_adapt_compact.toml
 --record`` in run ``full_k2`` (C6). Run
-``full_7`` (R22) wrote the copy of release 1.0.
+``full_7`` (R22) wrote the copy of release 1.0. The rows named
+``dpd_adapt_ps1``, ``dpd_adapt_150_ps1``, ``dpd_adapt_compact_ps1`` and
+``dpd_adapt_512_ps1`` were written by the whole runs with ``--record`` of
+their configurations on the PS-1 ECO databases (P2 to P5): ``record_ps1``,
+``record_150_ps1``, ``record_compact_ps1`` and ``record_512_ps1``.
 
 The trials and runs of the 512-sample derivative ``dpd_adapt_512`` (release
 1.5) are in the table below. Trials d1 to d3 went to the global route after
@@ -222,6 +226,21 @@ v2    662a460+  clock tree       --       --       `23_deep512_closure`_
 L7    e82b1c3   sign-off         +0.272   +0.082   `24_release_1_5`_
 ====  ========  ===============  =======  =======  =========================
 
+Runs P2 to P5 are the PS-1 ECOs on the routed databases of 1.2, 1.3, 1.4 and
+1.5 (releases 1.2.1 to 1.5.1), made with ``make ps1-1.2`` and its like on
+commit 3b702e8 at 8 threads. Each start database was rebuilt byte for byte
+first. Setup and hold are sign-off's, from the whole run with ``--record``;
+the five nets are those that the ECO routed again.
+
+====  ========  ===============  =======  =======  =====  =========================
+Run   Commit    Stage reached    WNS ns   Hold ns  Nets   Record
+====  ========  ===============  =======  =======  =====  =========================
+P2    3b702e8   sign-off         +0.685   +0.086   5      `25_ps1`_
+P3    3b702e8   sign-off         +0.480   +0.100   5      `25_ps1`_
+P4    3b702e8   sign-off         +0.591   +0.088   5      `25_ps1`_
+P5    3b702e8   sign-off         +0.272   +0.082   5      `25_ps1`_
+====  ========  ===============  =======  =======  =====  =========================
+
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_channels_and_route: 02_channels_and_route.rst
 .. _03_ci_stops: 03_ci_stops.rst
@@ -245,3 +264,4 @@ L7    e82b1c3   sign-off         +0.272   +0.082   `24_release_1_5`_
 .. _22_deep512_trials: 22_deep512_trials.rst
 .. _23_deep512_closure: 23_deep512_closure.rst
 .. _24_release_1_5: 24_release_1_5.rst
+.. _25_ps1: 25_ps1.rst
