@@ -136,16 +136,14 @@ the layout keeps the start release's cells. The figures of 1.5.1 are those of bo
 4. Own checks
 =============
 
-``make ps1-checks-1.2`` and its like ran every own check of the start release on the mended database, with its
-bad inputs, and the PS-1 checks. In the build folder of section 3 the chains of 1.2.1, 1.3.1 and 1.4.1
-passed with every part (``make`` exit 0), and that of 1.5.1 was still running when this record was written, with every part that it had reached passed: scan
-shift, the reset X check, the clock tree with its schedule and pin pairs, the BIST reads, the drop of the virus, of
-the capture window and of every BIST group, each with its bad input. Each bad input failed its check as it
-must, the committed edit tables equal those that ``ps1/edits.py`` writes from the rebuilt start databases, the
-``reset_clk`` runs of ``make ps1-test`` gave the table of section 1 again, and the three mutants of the OR were
-killed. In the earlier build folder the chain of 1.5.1 ran every part and failed in one alone: its equivalence target passed
-the 256x32 capture master in place of the derivative's 512-deep masters and stopped before any proof. Commit
-3b702e8 passes each release's own masters, and the proof then gave EQUIVALENT.
+``make ps1-checks-1.2`` and its like ran every own check of the start release on the mended database, with its bad
+inputs, and the PS-1 checks. In the build folder of section 3 the chains of all four releases passed with every part
+(``make`` exit 0). Each bad input failed its check as it must, the committed edit tables equal those that
+``ps1/edits.py`` writes from the rebuilt start databases, the ``reset_clk`` runs of ``make ps1-test`` gave the table
+of section 1 again, and the three mutants of the OR were killed. In the earlier build folder the chain of 1.5.1 ran
+every part and failed in one alone: its equivalence target passed the 256x32 capture master in place of the
+derivative's 512-deep masters and stopped before any proof. Commit 3b702e8 passes each release's own masters, and
+the proof then gave EQUIVALENT.
 
 The figures equal those of the start releases, because the ECO moves no cell, tree or grid.
 
