@@ -16,6 +16,8 @@ SDC_FILES   ?= $(wildcard constraints/*.sdc)
 # Folder of the layout's stage scripts and settings
 FLOW_SCRIPTS ?= flow
 PYTHON      ?= python3
+# The lines that a bad input must give, marked as its expected outcome
+EXPECTED_LINES := sh scripts/expected_lines.sh
 # SRAM masters of the netlist, which a derivative with other memories sets
 SRAM_MASTERS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export SRAM_MASTERS
@@ -657,7 +659,7 @@ bist-power-bad: $(BIST_WORK)/bist.vcd
 	! $(IR_REPORT) $(BIST_BAD) > $(BIST_BAD)/ir.rpt 2>&1
 	grep -q "^FAIL VSS: worst drop" $(BIST_BAD)/ir.rpt
 	sed -n '/^Rail VSS/,/^Hot/p' $(BIST_BAD)/ir.rpt | grep -A1 "drop mV  *x um" | grep -q "equation_module0"
-	grep -E "worst drop mV|^FAIL" $(BIST_BAD)/ir.rpt
+	$(EXPECTED_LINES) -E "worst drop mV|^FAIL" $(BIST_BAD)/ir.rpt
 	@echo "bist-power-bad: without the spine straps the group $(BIST_BAD_GROUP) drop fails beside equation_module0"
 
 # The same BIST window of the heaviest group on the layout fed at one tap a
@@ -678,7 +680,7 @@ bist-power-tap-bad: $(BIST_WORK)/bist.vcd
 	! $(IR_REPORT) $(BIST_TAP_BAD) > $(BIST_TAP_BAD)/ir.rpt 2>&1
 	grep -q "^FAIL VDD: worst drop" $(BIST_TAP_BAD)/ir.rpt
 	grep -q "^FAIL VSS: worst drop" $(BIST_TAP_BAD)/ir.rpt
-	grep -E "worst drop mV|^FAIL" $(BIST_TAP_BAD)/ir.rpt
+	$(EXPECTED_LINES) -E "worst drop mV|^FAIL" $(BIST_TAP_BAD)/ir.rpt
 	@echo "bist-power-tap-bad: group $(BIST_TAP_BAD_GROUP) fed at one tap a rail fails the drop check as it must"
 
 # The power method on cases with a known answer: each window of the virus
@@ -716,10 +718,10 @@ check-power-method: $(METHOD_RUNS)
 check-power-method-bad: $(METHOD_RUNS) $(BIST_WORK)/group1/ir.rpt
 	! $(PYTHON) scripts/check_power_method.py split $(METHOD_WORK)/bist_whole $(METHOD_WORK)/bist_half1_2 \
 	  $(METHOD_WORK)/bist_half2_2 --figure analysis_power_mw > $(METHOD_WORK)/timer_alone.log 2>&1
-	grep "^FAIL  design (analysis_power_mw)" $(METHOD_WORK)/timer_alone.log
+	$(EXPECTED_LINES) "^FAIL  design (analysis_power_mw)" $(METHOD_WORK)/timer_alone.log
 	! $(PYTHON) scripts/check_power_method.py idle --window $(BIST_WORK)/group1 "$(BIST_GROUP2)" \
 	  > $(METHOD_WORK)/wrong_group.log 2>&1
-	grep "FAIL  u_capture_store.cap_module0.macro: clock pins" $(METHOD_WORK)/wrong_group.log
+	$(EXPECTED_LINES) "FAIL  u_capture_store.cap_module0.macro: clock pins" $(METHOD_WORK)/wrong_group.log
 	@echo "check-power-method-bad: the timer's own figure and the wrong group fail as they must"
 
 # The same layout fed at one tap a rail must fail
@@ -797,13 +799,13 @@ check-bist-faults-bad: $(RTL_SOURCES) $(BIST_FAULT_BENCH)
 	printf '%s\n' $(RTL_SOURCES) $(BIST_FAULT_BENCH) $(SIM_MODELS) > $(BIST_FAULT_DIR)/bad/sources.f
 	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=output_stuck0_cap_module5 +bist_expect_fail=10 \
 		> $(BIST_FAULT_DIR)/bad/other_bit.log 2>&1
-	grep 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000010' $(BIST_FAULT_DIR)/bad/other_bit.log
+	$(EXPECTED_LINES) 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000010' $(BIST_FAULT_DIR)/bad/other_bit.log
 	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=output_stuck0_cap_module5 +bist_expect_fail=0 \
 		> $(BIST_FAULT_DIR)/bad/clean.log 2>&1
-	grep 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000000' $(BIST_FAULT_DIR)/bad/clean.log
+	$(EXPECTED_LINES) 'BIST_FAIL after BIST: read 0x00000020, expected 0x00000000' $(BIST_FAULT_DIR)/bad/clean.log
 	! $(call BIST_FAULT_RUN,$(BIST_FAULT_DIR)/bad) +fault=coupling_same_bit_equation_combiner +bist_expect_fail=800 \
 		+descending_only > $(BIST_FAULT_DIR)/bad/ascending.log 2>&1
-	grep 'an ascending element .* flagged the fault' $(BIST_FAULT_DIR)/bad/ascending.log
+	$(EXPECTED_LINES) 'an ascending element .* flagged the fault' $(BIST_FAULT_DIR)/bad/ascending.log
 	@echo "check-bist-faults-bad: the wrong expectations and the ascending find fail the runs as they must"
 
 # The fault-free march on the layout's netlist, for the group windows

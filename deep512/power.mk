@@ -61,7 +61,7 @@ capture-power-tap-bad: $(CAPTURE_WORK)/capture.log scripts/ir_map.tcl scripts/ma
 	! $(IR_REPORT) $(CAPTURE_TAP_BAD) > $(CAPTURE_TAP_BAD)/ir.rpt 2>&1
 	grep -q "^FAIL VDD: worst drop" $(CAPTURE_TAP_BAD)/ir.rpt
 	grep -q "^FAIL VSS: worst drop" $(CAPTURE_TAP_BAD)/ir.rpt
-	grep -E "window|capture power mW|worst drop mV|^FAIL" $(CAPTURE_TAP_BAD)/ir.rpt
+	$(EXPECTED_LINES) -E "window|capture power mW|worst drop mV|^FAIL" $(CAPTURE_TAP_BAD)/ir.rpt
 	@echo "capture-power-tap-bad: the capture window fed at one tap a rail fails the drop check as it must"
 
 # The virus dump cut off before the trigger holds no write of a capture

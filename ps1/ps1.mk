@@ -114,7 +114,8 @@ PS1_START_MAKE_1.5 := deep-gds
 # Edit tables
 # ----------------------------------------------------------------------------
 # Written from each start design by ps1/edits.py and committed. The check
-# writes them again and compares.
+# of a release builds its start database, writes its table again and
+# compares, so that it reads no other release's database.
 define ps1_edits
 	$(PYTHON) ps1/edits.py --def $(PS1_START_DIR_$(1))/final.def --lef $(PS1_CELL_LEF) --release $(1) --out $(2)
 
@@ -123,13 +124,18 @@ endef
 ps1-edits:
 	$(foreach release,$(PS1_RELEASES),$(call ps1_edits,$(release),ps1/edits_$(release).txt))
 
-ps1-edits-check:
+define ps1_edits_check
+.PHONY: ps1-edits-check-$(1)
+
+ps1-edits-check-$(1): ps1-start-$(1)
 	mkdir -p $(PS1_DIR)/edits
-	$(foreach release,$(PS1_RELEASES),$(call ps1_edits,$(release),$(PS1_DIR)/edits/edits_$(release).txt))
-	for release in $(PS1_RELEASES); do \
-	  diff -I '^# edits_' ps1/edits_$$release.txt $(PS1_DIR)/edits/edits_$$release.txt || exit 1; \
-	done
-	@echo "ps1-edits-check: the committed edit tables are those that the start databases give"
+	$(call ps1_edits,$(1),$(PS1_DIR)/edits/edits_$(1).txt)
+	diff -I '^# edits_' ps1/edits_$(1).txt $(PS1_DIR)/edits/edits_$(1).txt
+	@echo "ps1-edits-check-$(1): the committed edit table is the one that the start database of $(1) gives"
+endef
+$(foreach release,$(PS1_RELEASES),$(eval $(call ps1_edits_check,$(release))))
+
+ps1-edits-check: $(foreach release,$(PS1_RELEASES),ps1-edits-check-$(release))
 
 # ----------------------------------------------------------------------------
 # ECO stages of one release
@@ -325,25 +331,29 @@ PS1_START_CHECKS_1.5 := deep-floorplan-outline-bad deep-pin-order-taps-bad deep-
 	deep-check-bist-faults-bad
 
 # The PS-1 checks of each release
-PS1_OWN_CHECKS = ps1-edits-check ps1-equiv-$(1) ps1-paths-$(1) ps1-paths-bad-$(1) ps1-start-bad-$(1) ps1-mask-list-$(1)
+PS1_OWN_CHECKS = ps1-edits-check-$(1) ps1-equiv-$(1) ps1-paths-$(1) ps1-paths-bad-$(1) ps1-start-bad-$(1) ps1-mask-list-$(1)
 
 define ps1_checks
 .PHONY: ps1-checks-$(1) signoff-$(1).1
 
 ps1-checks-$(1): ps1-$(1)
-	status=0; \
+	failed=; \
 	rm -rf $(PS1_DIR)/$(1)/checks; \
-	for check in $(PS1_CHECKS_$(1)); do $$(MAKE) $$(PS1_CHECK_ARGS_$(1)) $$$$check || status=1; done; \
-	for check in $(PS1_START_CHECKS_$(1)) $(call PS1_OWN_CHECKS,$(1)); do $$(MAKE) $$$$check || status=1; done; \
-	exit $$$$status
+	for check in $(PS1_CHECKS_$(1)); do $$(MAKE) $$(PS1_CHECK_ARGS_$(1)) $$$$check || failed="$$$$failed $$$$check"; done; \
+	for check in $(PS1_START_CHECKS_$(1)) $(call PS1_OWN_CHECKS,$(1)); do \
+	  $$(MAKE) $$$$check || failed="$$$$failed $$$$check"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "ps1-checks-$(1): FAIL:$$$$failed"; exit 1; fi; \
+	echo "ps1-checks-$(1): every own check passed"
 
 # The whole sign-off run of the release's configuration, then its own checks.
 # Every part runs, and the target fails if any part failed.
 signoff-$(1).1: ps1-$(1)
-	status=0; \
-	$(SIGNOFF) run $(PS1_CONFIG_$(1)) || status=1; \
-	$$(MAKE) ps1-checks-$(1) || status=1; \
-	exit $$$$status
+	failed=; \
+	$(SIGNOFF) run $(PS1_CONFIG_$(1)) || failed="$$$$failed sign-off"; \
+	$$(MAKE) ps1-checks-$(1) || failed="$$$$failed own-checks"; \
+	if [ -n "$$$$failed" ]; then echo "signoff-$(1).1: FAIL:$$$$failed"; exit 1; fi; \
+	echo "signoff-$(1).1: PASS"
 endef
 
 PS1_CONFIG_1.2 := signoff/$(TOP)_ps1.toml
@@ -355,14 +365,15 @@ $(foreach release,$(PS1_RELEASES),$(eval $(call ps1_checks,$(release))))
 # ----------------------------------------------------------------------------
 # Sign-off of every product
 # ----------------------------------------------------------------------------
-# Releases 1.2.1 to 1.5.1, one after the other. Every part runs, and the
-# target fails if any part failed.
+# Releases 1.2.1 to 1.5.1, one after the other. Every part runs, the last
+# line names the releases that failed, and the target fails if any failed.
 .PHONY: signoff
 
 signoff:
-	status=0; \
-	for release in $(PS1_RELEASES); do $(MAKE) signoff-$$release.1 || status=1; done; \
-	exit $$status
+	failed=; \
+	for release in $(PS1_RELEASES); do $(MAKE) signoff-$$release.1 || failed="$$failed $$release.1"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: releases$(foreach release,$(PS1_RELEASES), $(release).1) PASS"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -114,7 +114,7 @@ def idle(args):
             failed += verdict == "FAIL"
             print(f"  {verdict}  {name}: clock pins {macro['dump']:.4f} mW, leakage {macro['leakage']:.4f} mW, "
                   f"input pins and outputs {macro['power'] - macro['leakage']:.4f} mW, "
-                  f"total {macro['power']:.4f} mW (below {bound:.4f} mW)")
+                  f"total {macro['power']:.4f} mW (must be below {bound:.4f} mW)")
     return 1 if failed else 0
 
 
