@@ -77,6 +77,6 @@ capture-window-bad: $(IR_WORK)/virus.vcd scripts/capture_window.py
 	  $(IR_WORK)/virus.vcd > $(CAPTURE_BAD)/before_trigger.vcd
 	! $(CAPTURE_WINDOW) --dump $(CAPTURE_BAD)/before_trigger.vcd > $(CAPTURE_BAD)/window.txt 2>&1
 	grep -q "^FAIL  .*: no capture activity" $(CAPTURE_BAD)/window.txt
-	cat $(CAPTURE_BAD)/window.txt
+	$(EXPECTED_LINES) "" $(CAPTURE_BAD)/window.txt
 	rm -f $(CAPTURE_BAD)/before_trigger.vcd
 	@echo "capture-window-bad: a dump without capture writes fails the window as it must"
