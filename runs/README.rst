@@ -230,7 +230,9 @@ Runs P2 to P5 are the PS-1 ECOs on the routed databases of 1.2, 1.3, 1.4 and
 1.5 (releases 1.2.1 to 1.5.1), made with ``make ps1-1.2`` and its like on
 commit 3b702e8 at 8 threads. Each start database was rebuilt byte for byte
 first. Setup and hold are sign-off's, from the whole run with ``--record``;
-the five nets are those that the ECO routed again.
+the five nets are those that the ECO routed again. The same four releases were
+built and signed off again from empty build folders in fresh clones
+(`26_clean_checkout`_).
 
 ====  ========  ===============  =======  =======  =====  =========================
 Run   Commit    Stage reached    WNS ns   Hold ns  Nets   Record
@@ -265,3 +267,4 @@ P5    3b702e8   sign-off         +0.272   +0.082   5      `25_ps1`_
 .. _23_deep512_closure: 23_deep512_closure.rst
 .. _24_release_1_5: 24_release_1_5.rst
 .. _25_ps1: 25_ps1.rst
+.. _26_clean_checkout: 26_clean_checkout.rst
