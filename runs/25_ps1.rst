@@ -138,9 +138,8 @@ the layout keeps the start release's cells. The figures of 1.5.1 are those of bo
 
 ``make ps1-checks-1.2`` and its like ran every own check of the start release on the mended database, with its bad
 inputs, and the PS-1 checks. In the build folder of section 3 the chains of all four releases passed with every part
-(``make`` exit 0). That build folder held all four start databases; from an empty one the edit table check of
-these chains failed, and each chain now checks its own release's table alone (``runs/26_clean_checkout.rst``). Each
-bad input failed its check as it must, the committed edit tables equal those that
+(``make`` exit 0). That build folder held all four start databases; ``runs/26_clean_checkout.rst`` records the
+runs from empty build folders. Each bad input failed its check as it must, the committed edit tables equal those that
 ``ps1/edits.py`` writes from the rebuilt start databases, the ``reset_clk`` runs of ``make ps1-test`` gave the table
 of section 1 again, and the three mutants of the OR were killed. In the earlier build folder the chain of 1.5.1 ran
 every part and failed in one alone: its equivalence target passed the 256x32 capture master in place of the

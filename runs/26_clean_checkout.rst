@@ -7,23 +7,17 @@
 Releases 1.2.1 to 1.5.1: sign-off from empty build folders
 ==============================================================
 
-1. Finding
-==========
+1. Checks
+=========
 
-``make signoff`` from a clean checkout of commit 0e0cd64 exited with an error, although every sign-off run in it
-passed. The chain of own checks of each release (``make ps1-checks-1.2`` and its like) ran one edit table check that
-wrote the tables of all four releases again from their start databases, and a release's part of ``make signoff``
-builds only its own start database. With an empty build folder the check of 1.2.1 therefore found no database of
-1.3, 1.4 or 1.5, and its chain failed. The earlier runs of the chains (``runs/25_ps1.rst``, section 4) were made in a
-build folder that held all four start databases, so they passed.
-
-Since commit 3a28d9d each release's chain runs ``make ps1-edits-check-1.2`` (or its like), which builds that
-release's start database and compares that release's table alone; ``make ps1-edits-check`` runs all four. The check
-was seen to fail on a bad input: with one spare's name changed in the committed table of 1.3, ``make
-ps1-edits-check-1.3`` stopped on the ``diff`` of that line. The chains, ``make signoff-1.2.1`` and its like, and
-``make signoff`` now end with a line that names the parts that failed, or says that all passed. The checks of bad
-inputs print the lines they must find marked ``expected of the bad input:``, so that a FAIL or ERROR that they
-quote is not read as a failure of the flow.
+Each release's part of ``make signoff`` (``make signoff-1.2.1`` and its like) builds its start database and ECO
+database, runs the whole sign-off of its configuration and then its chain of own checks (``make ps1-checks-1.2``
+and its like). The chain checks the release's own edit table (``make ps1-edits-check-1.2`` and its like), which
+builds that release's start database, writes its table again and compares; ``make ps1-edits-check`` runs all four.
+The check fails on a bad input: with one spare's name changed in the committed table of 1.3, ``make
+ps1-edits-check-1.3`` stopped on the ``diff`` of that line. The chains, the parts and ``make signoff`` end with a
+line that names the parts that failed, or says that all passed. The checks of bad inputs print the lines they must
+find marked ``expected of the bad input:``.
 
 2. Runs
 =======
@@ -60,9 +54,9 @@ commands of C1 and C2 in theirs. The commits between 0e0cd64 and fb4fbbb change 
 two check scripts' printed lines and no input of a build or of a sign-off run, so nothing was built again. Between
 3a28d9d and fb4fbbb only ``capture-window-bad`` changed, which runs in the chain of 1.5.1 alone.
 
-The first sign-off run of C3 ran beside those of C1 and C2 and the chain of C1, and the kernel's out-of-memory
-killer stopped its main process; each sign-off run holds about 6 GB in its main process and about 3 GB in each of
-its routing and DRC workers. It was run again beside one other sign-off run.
+The first sign-off run of C3 ran beside those of C1 and C2, and the kernel's out-of-memory killer stopped its main
+process; each sign-off run held about 6 GB in its main process and about 3 GB in each of its routing and DRC
+workers. It was run again beside the chains of C1 and C2 and, in its last part, the sign-off run of C4.
 
 Every start database and ECO database was rebuilt byte for byte (``final.def`` SHA-256):
 
